@@ -1,0 +1,471 @@
+.. ============================================================================
+.. spec.rst : specification of the remosaic engine
+.. ============================================================================
+
+=================================
+Remosaic engine specification
+=================================
+
+1 Description
+=============
+
+The remosaic engine converts the RGBW raw stream of a phone camera sensor
+into a Bayer stream for the ISP's Bayer pipe. Each output sample is a
+nonlocal mean: the candidates of the wanted color in a 9 x 9 search window
+are weighted by the similarity of their 3 x 3 white patches to the
+target's patch, and the weighted colors are normalized to one 10-bit
+sample.
+
+The block is built in ASAP7 for 1.06 GHz as two signed-off levels. The top
+level, ``remosaic_top``, holds the input port, white interpolation, ten
+line buffers, the column broadcast, output ordering and packing, the
+line-buffer BIST and the register port. The tile, ``remosaic_tile``, is
+hardened once and placed eight times. Tile ``k`` produces the output
+pixels whose column satisfies ``x mod 8 = k``. Two output pixels leave the
+engine per cycle in steady state.
+
+The bit-exact reference model is ``model/remosaic_model.py``. Where this
+document and the model disagree, the document is right and the model is
+corrected.
+
+2 Pixel function
+================
+
+2.1 Frame and CFA
+-----------------
+
+A frame is one vertical stripe of ``W`` columns and ``H`` rows. Pixel
+``(x, y)`` has column ``x`` (0 at the left) and row ``y`` (0 at the top).
+``W`` is a multiple of 24 from 48 to 1,536, and ``H`` runs from 16 to
+8,191.
+
+The phase registers shift the CFA pattern. With ``u = (x + cfa_x) mod 4``
+and ``v = (y + cfa_y) mod 4``, the CFA color at ``(x, y)`` is given in
+the following table.
+
+==================  =============  =====
+``(u + v) mod 4``   ``v mod 2``    color
+==================  =============  =====
+0 or 2              any            W
+3                   any            G
+1                   0              R
+1                   1              B
+==================  =============  =====
+
+With ``cfa_x = cfa_y = 0`` the pattern starts as follows.
+
+.. code-block:: text
+
+   row 0   W R W G
+   row 1   B W G W
+   row 2   W G W R
+   row 3   G W B W
+
+A site that is not W is a color site. The pattern repeats every four
+columns and every four rows.
+
+2.2 White plane
+---------------
+
+Every pixel carries a raw sample ``raw(x, y)`` and a white sample
+``wht(x, y)``, both 10 bits. At a W site ``wht = raw``. At a color site
+the white sample is interpolated from the left, right and upper
+neighbours, which are W sites.
+
+.. code-block:: text
+
+   wht(x, y) = (L + R + 2 U + 2) >> 2      for y > 0
+   wht(x, y) = (L + R + 1) >> 1            for y = 0
+
+``L = raw(x - 1, y)``, ``R = raw(x + 1, y)`` and ``U = raw(x, y - 1)``.
+At ``x = 0``, ``L`` is taken as ``R``, and at ``x = W - 1``, ``R`` is
+taken as ``L``. The row below is not used because it has not arrived when
+the row is written to the line buffers.
+
+2.3 Padding
+-----------
+
+The window of a pixel near the frame edge reaches up to five columns or
+rows outside the frame. The samples there are defined on the frame's own
+samples as below, separately for each axis (a corner sample applies the
+column rule and then the row rule).
+
+=============================  =====================  =======================
+outside position               raw sample taken from  white sample taken from
+=============================  =====================  =======================
+``x = -k``, k = 1 to 4         ``x = 4 - k``          ``x = k``
+``x = -5``                     ``x = 3``              ``x = 5``
+``x = W - 1 + k``, k = 1 to 4  ``x = W - 5 + k``      ``x = W - 1 - k``
+``x = W + 4``                  ``x = W - 4``          ``x = W - 6``
+``y = -k``, k = 1 to 4         ``y = 4 - k``          ``y = k``
+``y = -5``                     ``y = 3``              ``y = 5``
+``y = H - 1 + k``, k = 1 to 4  ``y = H - 5 + k``      ``y = H - 1 - k``
+``y = H + 4``                  ``y = H - 4``          ``y = H - 6``
+=============================  =====================  =======================
+
+Raw samples are padded by translation over four or eight positions, which
+keeps every padded sample on a site of the same color. A mirror would swap
+colors in a pattern of period four. White samples are mirrored about the
+edge pixel.
+
+2.4 Wanted color and candidates
+-------------------------------
+
+The Bayer phase registers give the wanted color of output pixel
+``(x, y)``. With ``p = (x + bayer_x) mod 2`` and ``q = (y + bayer_y) mod 2``
+the color is R for ``(p, q) = (0, 0)``, G for ``(1, 0)`` and ``(0, 1)``, and
+B for ``(1, 1)``.
+
+The candidates of pixel ``(x, y)`` are the positions ``(x + dx, y + dy)``
+with ``dx`` and ``dy`` from -4 to 4 whose CFA color is the wanted color.
+The target itself is a candidate when its own color is the wanted color.
+The CFA colors of padded positions are those of the positions themselves,
+which translation keeps equal to the colors of the samples taken.
+
+A pixel has between 8 and 21 candidates. The hardware holds them in a
+template of 24 slots, listed in section 5.3. A slot without a candidate
+carries zero weight, so the template does not change the result.
+
+2.5 Patch distance and weight
+-----------------------------
+
+The distance of candidate ``(dx, dy)`` is the sum of absolute differences
+of the two 3 x 3 white patches.
+
+.. code-block:: text
+
+   sad = sum over i, j in -1..1 of | wht(x + i, y + j) - wht(x + dx + i, y + dy + j) |
+
+``sad`` runs from 0 to 9,207 (14 bits). Samples outside the frame are the
+padded samples of section 2.3. The weight is read from the falloff curve,
+16 entries ``curve[0..15]`` of 8 bits and a shift ``s`` of 0 to 15.
+
+.. code-block:: text
+
+   weight = curve[min(sad >> s, 15)]
+
+2.6 Normalization
+-----------------
+
+The sums run over all candidates of the pixel.
+
+.. code-block:: text
+
+   wsum = sum of weight                   (at most 21 x 255, 13 bits)
+   csum = sum of weight x raw(candidate)  (at most 23 bits)
+
+When ``wsum`` is not zero, the output is formed through a reciprocal.
+
+.. code-block:: text
+
+   recip = floor(2^24 / wsum)                                (25 bits)
+   out   = min(1023, (csum x recip + 2^23) >> 24)
+
+The product is below ``1024 x 2^24``, so the limit is a guard only. The
+error against the exact rounded quotient is at most 0.37 LSB.
+
+2.7 Zero-weight rule
+--------------------
+
+When ``wsum`` is zero, the output is the raw sample of the fallback
+candidate, which is the candidate nearest the target. Nearest means the
+least ``dx^2 + dy^2``, then the least ``dy``, then the least ``dx``. With
+``u``, ``v`` as in section 2.1 for the target, the fallback offsets
+``(dx, dy)`` are listed in the following table.
+
+======  =====  ==========  ==========  ==========  ==========
+wanted  ``v``  ``u = 0``   ``u = 1``   ``u = 2``   ``u = 3``
+======  =====  ==========  ==========  ==========  ==========
+R       0      (1, 0)      (0, 0)      (-1, 0)     (0, -2)
+R       1      (1, -1)     (0, -1)     (-1, -1)    (0, 1)
+R       2      (-1, 0)     (0, -2)     (1, 0)      (0, 0)
+R       3      (-1, -1)    (0, 1)      (1, -1)     (0, -1)
+G       0      (0, -1)     (-1, -1)    (1, 0)      (0, 0)
+G       1      (-1, -1)    (1, 0)      (0, 0)      (0, -1)
+G       2      (1, 0)      (0, 0)      (0, -1)     (-1, -1)
+G       3      (0, 0)      (0, -1)     (-1, -1)    (1, 0)
+B       0      (0, 1)      (1, -1)     (0, -1)     (-1, -1)
+B       1      (0, 0)      (-1, 0)     (0, -2)     (1, 0)
+B       2      (0, -1)     (-1, -1)    (0, 1)      (1, -1)
+B       3      (0, -2)     (1, 0)      (0, 0)      (-1, 0)
+======  =====  ==========  ==========  ==========  ==========
+
+The table follows from the rule and is generated by
+``model/remosaic_model.py --fallback-table``.
+
+2.8 Output
+----------
+
+The output frame has the input's ``W`` and ``H``. Output pixel ``(x, y)``
+is the 10-bit sample ``out`` of section 2.6 or 2.7. Output beats carry two
+pixels, ``(x, y)`` in TDATA bits 9:0 and ``(x + 1, y)`` in bits 25:16 for
+even ``x``, in raster order. Other TDATA bits are zero.
+
+3 Stream operation
+==================
+
+3.1 Frame structure
+-------------------
+
+A frame starts with the input beat that has TUSER set while the engine is
+idle. The active WIDTH, HEIGHT and PHASE values are loaded at that beat
+and hold for the whole frame. The frame then takes exactly ``H`` lines of
+``W / 2`` beats. The beat count, not TLAST, ends a line. The output frame
+has ``H`` lines of ``W / 2`` beats, TUSER on its first beat and TLAST on
+the last beat of each line.
+
+Input rules that are broken are handled as below, and each sets a sticky
+bit of the STATUS register.
+
+========================================  ==========================================  =============
+case                                      engine behaviour                            STATUS bit
+========================================  ==========================================  =============
+TLAST on a beat that does not end a line  beat taken as data, framing by count        ``ERR_TLAST``
+no TLAST on the beat that ends a line     beat taken as data, framing by count        ``ERR_TLAST``
+TUSER on a beat inside a frame            beat taken as data                          ``ERR_TUSER``
+beat without TUSER while idle             beat accepted and dropped                   ``ERR_SOF``
+========================================  ==========================================  =============
+
+While CONTROL.ENABLE is 0 and the engine is idle, ``s_axis_tready`` is low.
+Clearing ENABLE during a frame lets that frame finish.
+
+3.2 Rows in flight
+------------------
+
+Output row ``y`` needs input rows up to ``y + 5``. Input rows 0 to 4 fill
+the line buffers and produce no output. Each later input row ``y``
+produces output row ``y - 5``. After the last input row, the engine reads
+five flush rows from the line buffers, which produce output rows
+``H - 5`` to ``H - 1``. From the acceptance of the last beat of a frame
+until the flush rows are launched, ``s_axis_tready`` is low. The next
+frame can start after that.
+
+3.3 Column stream and throughput
+--------------------------------
+
+Each line is sent to the tiles as ``W / 2 + 5`` column beats of two
+columns each. Beat ``c`` of a line (``c = 0`` first) carries columns
+``2c - 5`` and ``2c - 4``, so the stream runs from column -5 to column
+``W + 4`` with the padding of section 2.3 in place. A line of 1,536
+pixels costs at most 773 cycles.
+
+Beat ``c`` completes the windows of pixels ``2c - 10`` and ``2c - 9``.
+Over a stripe of ``H`` rows with five fill rows and five flush rows the
+engine needs at most ``(W / 2 + 5) x (H + 5)`` cycles for ``W x H``
+pixels. For ``W = 1,536`` and ``H = 6,144``:
+
+.. code-block:: text
+
+   1536 x 6144 / (773 x 6149) = 1.985 pixels per cycle  >=  1.981 (2.1 Gpixel/s at 1.06 GHz)
+
+In steady state, with both streams never stalled, one line takes exactly
+773 cycles, which is 1,987 pixels per thousand cycles. The bench's
+``workload`` run measures this figure (``FIGURE pixels_per_kilocycle``).
+
+3.4 Flow control
+----------------
+
+The tiles never stall. Cycles without a column beat travel through the
+tiles as bubbles. Every column beat, of an input row or of a flush row,
+is launched only when the output FIFO has room for the pixels that it
+will produce, counting the pixels already in flight. ``s_axis_tready``
+depends only on the room in the input skid buffer, on the flush of
+section 3.2, on ENABLE, on BIST and on the core reset. ``m_axis_tready``
+held low for any time loses no pixel, and the engine keeps TVALID and
+TDATA stable while TREADY is low.
+
+With ``LANES`` candidate lanes per tile, the top launches at most four
+column beats in any ``24 / LANES`` consecutive cycles. At six lanes that
+allows a beat in every cycle.
+
+4 Line buffers and broadcast
+============================
+
+4.1 Line-buffer words
+---------------------
+
+Each of the ten line buffers is a single-port ``fakeram_256x128`` behind
+the ``line_buffer_ram`` wrapper. A word holds six pixels of one row.
+Pixel ``i`` of word ``a`` is column ``6a + i``, with its raw sample in
+bits ``20i + 9 : 20i`` and its white sample in bits ``20i + 19 : 20i + 10``.
+Bits 127:120 are written as zero. A line of ``W`` pixels fills words 0 to
+``W / 6 - 1``.
+
+4.2 Schedule
+------------
+
+Row ``y`` is stored in buffer ``y mod 10``. Words are handled in slots of
+three cycles. In a slot, all ten buffers are read at one address, and the
+buffer that held row ``y - 10`` is then written with the incoming row's
+word at the same address. Each macro therefore sees at most one read and
+one write per slot. The incoming row bypasses the buffers. Together the
+reads and the bypass give white rows ``y - 10`` to ``y`` and raw rows
+``y - 9`` to ``y - 1`` for output row ``y - 5``.
+
+4.3 Broadcast latency
+---------------------
+
+A line-buffer read reaches the window of the farthest tile in at most five
+cycles. Every tile sees each column beat in the same cycle.
+
+============  ============================================  ===================================
+clock edge    register                                      location
+============  ============================================  ===================================
+0             SRAM address and enable                       at the macro
+1             read word                                     SRAM channel
+2             launch (row select, padding, column select)   centre section, below the bus channel
+3             repeater bank                                 bus channel, centre end of each four-tile group
+4             tile input                                    tile, north edge
+5             newest window column                          tile
+============  ============================================  ===================================
+
+5 Tile
+======
+
+5.1 Ports
+---------
+
+The tile's ports are listed in ``doc/interface.rst``. Beat content on
+``col_white`` and ``col_raw`` is arranged by column ``j`` (0 for the older
+column ``2c - 5``, 1 for the newer ``2c - 4``) and window row ``r`` (0 at
+the top). ``col_white`` bits ``(11j + r) x 10 + 9 : (11j + r) x 10`` carry
+white row ``y - 5 + r`` of output row ``y``, and ``col_raw`` bits
+``(9j + r) x 10 + 9 : (9j + r) x 10`` carry raw row ``y - 4 + r``.
+``col_first`` marks beat 0 of a line and ``col_last`` its last beat.
+``col_row_phase`` is ``y mod 4`` of the output row.
+
+5.2 Window
+----------
+
+The window is a shift register of 17 columns of 11 white and 9 raw
+samples, which advances by two columns on each valid beat. Tiles with an
+even ``tile_index`` put a one-column skew register ahead of the window,
+so that in every tile column ``x + 5`` is the newest column when pixel
+``x`` starts. A pixel starts on the beat that completes its window and
+its slot groups then run on consecutive cycles. The target's 3 x 3 white
+patch is captured when the pixel starts. Because the top launches at most
+four beats in any ``24 / LANES`` cycles, the window advances by at most six
+columns during a pixel, and seventeen columns hold every candidate.
+
+5.3 Slot template
+-----------------
+
+The wanted color is constant within a tile and a row, so the slots change
+only per row. In each candidate row ``dy`` the wanted color, where it
+occurs, lies at columns ``d0`` and ``d0 + 4`` with ``d0`` from -4 to -1,
+and also at column +4 when ``d0 = -4``. Slots 0 to 17 are the row slots,
+two for each of the nine rows. Slots 18 to 23 hold the column +4
+candidates in the order of their rows. At most three of those are used.
+
+With ``LANES`` lanes, the 24 slots run as ``24 / LANES`` groups of
+``LANES`` slots. The slot-to-group order is the tile's own choice. Each
+group's weights and products are added into the pixel's sums in a single
+cycle.
+
+5.4 Lane
+--------
+
+A lane takes one slot per cycle. It forms the distance of section 2.5,
+reads the weight from the tile's copy of the curve, and multiplies the
+weight by the candidate's raw sample. A slot without a candidate adds
+zero.
+
+5.5 Configuration
+-----------------
+
+Each tile keeps its own copy of the curve, the shift and the phases,
+written over the ``cfg_*`` bus.
+
+============  =========================================================
+cfg_addr      content of cfg_data
+============  =========================================================
+0 to 15       ``curve[cfg_addr]``
+16            bits 3:0 shift ``s``
+17            bits 1:0 ``cfa_x``, 3:2 ``cfa_y``, 4 ``bayer_x``, 5 ``bayer_y``
+18 to 31      no effect
+============  =========================================================
+
+A tile's copy resets to zero. The top replays the registers to every tile
+as described in section 6.2, before the first pixel that uses them.
+
+6 Configuration and control
+===========================
+
+6.1 Register port
+-----------------
+
+The register file is in the ``clk`` domain and is reached from ``reg_clk``
+by a four-phase handshake. The registers and the handshake are specified
+in ``doc/interface.rst``.
+
+6.2 Shadowing and curve replay
+------------------------------
+
+WIDTH, HEIGHT and PHASE are shadowed. A write changes the register at
+once and the active copy at the next start of frame. The curve (CURVE0 to
+CURVE15 and SHIFT) takes effect through COMMIT. A write of 1 to
+COMMIT.PENDING marks the curve for the next start of frame. At every start
+of frame the top sends the active PHASE to every tile, and at the first
+start of frame after a commit also the curve and the shift. The replay
+starts once no pixel of the previous frame is left in the tiles and ends
+long before the first output row of the new frame. A write to CURVE0 to
+CURVE15, SHIFT or COMMIT that arrives during the replay gets no
+``reg_ack`` until the replay ends, so it takes effect at a later commit.
+After a core reset COMMIT.PENDING is 1, so the first frame replays the
+reset curve.
+
+6.3 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk``
+domain. Both are active low and asynchronous to the clocks. Each is
+synchronized in its own domain. The tiles get the core reset as a
+pipelined synchronous reset.
+
+=========================  ==================================================  ==================================================
+event                      stream                                              register port
+=========================  ==================================================  ==================================================
+``rst_n`` asserted alone   frame abandoned, ``s_axis_tready`` and              no ``reg_ack`` while in reset. A pending request
+                           ``m_axis_tvalid`` low, output FIFO emptied,         completes after the reset ends, on the reset
+                           registers to their reset values, BIST results       register values.
+                           cleared. After the reset the engine waits for a
+                           start of frame.
+``reg_rst_n`` alone        unaffected, frames go on                            ``reg_ack`` low. A request dropped during the
+                                                                               reset takes effect if the core had sampled it,
+                                                                               else not. The first request after the reset
+                                                                               completes normally.
+=========================  ==================================================  ==================================================
+
+A transfer in the first cycle after either reset ends is handled as any
+other: a start of frame in the first cycle after ``rst_n`` rises is
+accepted once ``s_axis_tready`` is high, and a request raised in the
+first ``reg_clk`` cycle after ``reg_rst_n`` rises is answered.
+
+6.4 BIST
+--------
+
+``bist_mode`` passes through a two-flop synchronizer. When the
+synchronized value rises, the frame in progress is abandoned, the stream
+stops (``s_axis_tready`` and ``m_axis_tvalid`` low), and a March C- test
+runs on all ten line buffers in parallel at core speed:
+
+.. code-block:: text
+
+   up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+A word of 0 is all 128 bits at 0 and a word of 1 all bits at 1. At the
+end ``bist_done`` rises and ``bist_fail`` is 1 if any read differed. Both
+hold until the core reset, and the STATUS and BIST registers show them.
+After BIST the stream stays stopped until ``rst_n`` is asserted, because
+the buffers hold March data.
+
+7 Test
+======
+
+Every flip-flop outside the synchronizers' first stages is a scan
+flip-flop. The top has 16 chains. Chain ``2t + c`` passes through a
+segment of top flip-flops and then chain ``c`` of tile ``t``. Clock gates
+are ICG cells behind the ``clock_gate`` wrapper, with ``scan_en`` on the
+test enable. ``test_mode`` makes the core reset follow ``rst_n`` directly,
+so that scan controls it. Scan ports stand in the RTL with their outputs
+tied low until the chains are stitched after placement.
