@@ -1,0 +1,18 @@
+// ============================================================================
+// sync_cell.sv : two-flop level synchronizer
+// ============================================================================
+
+module sync_cell (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q    <= meta;
+  end
+
+endmodule
