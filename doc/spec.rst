@@ -469,3 +469,92 @@ are ICG cells behind the ``clock_gate`` wrapper, with ``scan_en`` on the
 test enable. ``test_mode`` makes the core reset follow ``rst_n`` directly,
 so that scan controls it. Scan ports stand in the RTL with their outputs
 tied low until the chains are stitched after placement.
+
+8 Clocks and modes
+==================
+
+8.1 Clocks
+----------
+
+The clocks are listed in the following table.
+
+===========  ==========  ===========  =============================================================
+clock        frequency   period       domain
+===========  ==========  ===========  =============================================================
+``clk``      1.06 GHz    943 ps       stream, line buffers, tiles, register file, BIST
+``reg_clk``  200 MHz     5 ns         register port only, asynchronous to ``clk``
+===========  ==========  ===========  =============================================================
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode. On-chip
+variation is taken as a 5% derate, early and late, on cells and nets. The
+SRAM has a typical timing view only and gets a 10% derate. Setup is closed
+at SS (0.63 V, 100 C) and hold at SS and FF.
+
+8.2 Modes
+---------
+
+The modes are listed in the following table. The tile has ``func`` and
+``shift`` only.
+
+=========  =========  ===========  ================================================
+mode       ``clk``    ``reg_clk``  case analysis
+=========  =========  ===========  ================================================
+``func``   943 ps     5 ns         ``scan_en``, ``test_mode``, ``bist_mode`` at 0
+``shift``  10 ns      10 ns        ``scan_en``, ``test_mode`` at 1, ``bist_mode`` at 0
+``bist``   943 ps     5 ns         ``bist_mode`` at 1, ``scan_en``, ``test_mode`` at 0
+=========  =========  ===========  ================================================
+
+8.3 Port budgets
+----------------
+
+In ``func`` and ``bist`` the stream inputs have 425 ps of input delay (45%
+of the period) and the stream outputs 380 ps of output delay (40%). The
+register port has 2.5 ns each way on ``reg_clk``. Other ports in those
+modes take the stream budgets. In ``shift`` every port has 4 ns each way.
+Port drivers are ``BUFx2_ASAP7_75t_R`` and loads are 4 fF. Budgets count
+from the mean clock arrival at the registers.
+
+The crossings between ``reg_clk`` and ``clk`` are the request and
+acknowledge levels, each through a two-flop synchronizer, and the request
+fields and read data, which are held stable while the handshake is
+pending. They are bounded by ``set_max_delay`` with no hold check.
+
+8.4 Clock structure
+-------------------
+
+The top's clock enters over the centre and runs as a balanced trunk along
+the bus channel to the eight tile clock pins, the SRAMs and the top's
+registers. Each tile clock pin is reached earlier than the top's registers
+by the tile's own insertion delay, taken from the tile's clock-tree report,
+so that registers on both sides of every tile port are clocked together.
+The SRAM clock pins hang on the register tree.
+
+9 Power and IR drop
+===================
+
+The static IR drop target is 3% per rail at 1.25 times the power-virus
+power, with all tiles in place. Drop scales with current, so the limit is
+2.4% at the virus power that sign-off simulates. The top and tile drops
+add, and the limit is shared as 2.0% at the top and 0.4% in the tile.
+
+The power-virus workload keeps every lane busy with random full-scale raw
+and white samples and a curve that gives every candidate full weight. It
+is the bench's ``workload`` run, which also measures throughput. Each SRAM
+is taken at 3.5 mW, its full access rate, because the SRAM models carry no
+power. This is an estimate.
+
+The plan's power estimate at the typical corner is listed in the following
+table. It is replaced by the measured figures of the first full pass.
+
+=============================  ==========
+part                           power
+=============================  ==========
+one tile                       30 mW
+top logic with the bus wires   25 mW
+SRAMs (10 x 3.5 mW)            35 mW
+total                          300 mW
+=============================  ==========
+
+Bumps come from the package's 50 um array, VDD and VSS alternating in both
+directions over the whole outline, each bump a feed point on the M9 strap
+under it.

@@ -1,0 +1,104 @@
+.. ============================================================================
+.. design_review.rst : findings of the plan review and their cover
+.. ============================================================================
+
+=========================
+Design review of the plan
+=========================
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Each finding below was shown with a
+failing case and fixed in the plan. The last column names the test or run
+that covers it, and its state in this revision.
+
+1 Findings
+==========
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - DR-1
+     - Tile 0, target (8, 3) wanting green: candidate (4, 3) needs column 3, which has left the window by group 3.
+     - serious
+     - One-column skew register ahead of the window in tiles with an even ``tile_index``.
+     - bench run ``window``
+   * - DR-2
+     - 775 cycles a line gives 1.9803 pixels per cycle over a 6,144-row stripe, below 1.981.
+     - serious
+     - A line costs at most 773 cycles, derived in spec 3.3.
+     - bench run ``workload``: figure and cycles-per-line assertion
+   * - DR-3
+     - ``m_axis_tready`` low for 200 cycles in flush row 1 overflows a 40-pixel FIFO, since nothing stops the launch.
+     - serious
+     - Every column beat is launched against output FIFO credit.
+     - bench run ``flush``
+   * - DR-4
+     - Slot 0 is not always the nearest candidate (red target at (0, 0)).
+     - minor
+     - The fallback candidate is named for each phase, spec 2.7.
+     - bench run ``zeroweight``, model unit test
+   * - DR-5
+     - At four lanes the window loses columns -5 and -4 by t = 4, and the lag grows by 2 cycles a pixel.
+     - serious
+     - Groups on consecutive cycles, at most four beats in any ``24 / LANES`` cycles.
+     - every bench run, if trial synthesis chooses 4 or 8 lanes
+   * - DR-6
+     - Mirror padding of raw samples swaps colors: output (0, 0) wanting red reads a green sample.
+     - serious
+     - Raw samples padded by translation, white mirrored, spec 2.3.
+     - bench run ``geometry``, model unit test
+   * - DR-7
+     - ``bist_mode`` raised mid-frame switches the SRAM port multiplexers at an arbitrary point of a cycle.
+     - serious
+     - Two-flop synchronizer, core reset required after BIST, spec 6.4.
+     - bench run ``bist``
+   * - DR-8
+     - A 1 us ``reg_rst_n`` pulse stopped the input for about 1,060 cycles.
+     - minor
+     - ``s_axis_tready`` follows the core reset only, spec 6.3.
+     - bench run ``resets``
+   * - DR-9
+     - A curve write completing after start of frame but before its entry is replayed takes effect in the current frame.
+     - minor
+     - Commit register, replay at the first start of frame after a commit, ack held off during a replay, spec 6.2.
+     - bench run ``registers``
+   * - DR-10
+     - The bus channel beside mid-group repeater banks carries about 970 wires against 660 tracks.
+     - serious
+     - Banks at the centre end of each four-tile group, channel of at least 32 um.
+     - top global route with no overflow and its congestion map (first full pass)
+   * - DR-11
+     - 22 mA a VDD bump over the tile row gives the top 2.1% at 30% coverage of M7 to M9.
+     - serious
+     - 2.0% at the top and 0.4% in the tile, near-solid M8 and M9 over the tile row.
+     - ir at both levels and the hot-spot record (first full pass)
+   * - DR-12
+     - A window across the north of the tile needs about 1,990 vertical tracks against 1,950.
+     - serious
+     - Window as a north-to-south spine between the lane columns.
+     - tile placement and its congestion map
+   * - DR-13
+     - Balanced at the tile clock pins, tile registers lag the top's by 200 to 300 ps, which breaks ``pix_data`` setup and bus hold at FF.
+     - serious
+     - Each tile clock pin is reached earlier by the tile's insertion delay.
+     - flat timing in every mode and corner (first full pass)
+   * - DR-14
+     - Bus wires and clock put the top near 25 mW, and a 70-pixel FIFO needs 700 bits against 600 flip-flops.
+     - minor
+     - 25 mW in the power map, 1,000 flip-flops for ordering and the FIFO.
+     - top power figure against the estimate (first full pass)
+
+2 State of the cover
+====================
+
+The state of each cover in this revision is kept in the README's results
+table and in ``runs/``. A cover that has not been run is marked open
+there.
