@@ -228,7 +228,7 @@ def build_cases():
 
     rng = np.random.default_rng(1008)
     zero_phases = (phase_value(1, 3, 0, 0), phase_value(2, 0, 1, 0),
-                   phase_value(3, 1, 0, 1), phase_value(0, 2, 1, 1))
+                   phase_value(0, 1, 0, 1), phase_value(3, 2, 1, 1))
     cases["zeroweight"] = [
         Frame(random_frame(rng, 48, 16), phase=phase, curve=ZERO_CURVE, shift=0,
               commit=index == 0)
@@ -256,7 +256,9 @@ def build_cases():
 def check_content(cases, targets, expected):
     problems = []
 
-    # Every output of a zero-weight frame is its fallback candidate's raw sample
+    # Every output of a zero-weight frame is its fallback candidate's raw sample,
+    # and the frames together reach all 48 entries of the fallback table
+    entries = set()
     for frame, output in zip(cases["zeroweight"], expected["zeroweight"]):
         cfa_x, cfa_y, bayer_x, bayer_y = model.split_phase(frame.phase)
         raw_columns, _ = model.pad_indices(frame.width)
@@ -264,10 +266,13 @@ def check_content(cases, targets, expected):
         for y in range(frame.height):
             for x in range(frame.width):
                 wanted = int(model.bayer_color(x, y, bayer_x, bayer_y))
+                entries.add((wanted, (x + cfa_x) % 4, (y + cfa_y) % 4))
                 dx, dy = model.fallback_offset(wanted, (x + cfa_x) % 4, (y + cfa_y) % 4)
                 source = frame.raw[raw_rows[y + dy + 5], raw_columns[x + dx + 5]]
                 if output[y, x] != source:
                     problems.append(f"zeroweight: ({x}, {y}) is not its fallback sample")
+    if len(entries) != 48:
+        problems.append(f"zeroweight: {len(entries)} of 48 fallback table entries reached")
 
     # Window targets on every tile
     tiles = [sum(1 for x, _, _ in targets if x % 8 == tile) for tile in range(8)]
