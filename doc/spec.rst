@@ -103,6 +103,10 @@ outside position               raw sample taken from  white sample taken from
 ``y = H + 4``                  ``y = H - 4``          ``y = H - 6``
 =============================  =====================  =======================
 
+No candidate lies five positions outside the frame, so the raw samples at
+``x = -5``, ``x = W + 4``, ``y = -5`` and ``y = H + 4`` reach no output.
+They are still sent in the column stream.
+
 Raw samples are padded by translation over four or eight positions, which
 keeps every padded sample on a site of the same color. A mirror would swap
 colors in a pattern of period four. White samples are mirrored about the
@@ -161,8 +165,10 @@ When ``wsum`` is not zero, the output is formed through a reciprocal.
    recip = floor(2^24 / wsum)                                (25 bits)
    out   = min(1023, (csum x recip + 2^23) >> 24)
 
-The product is below ``1024 x 2^24``, so the limit is a guard only. The
-error against the exact rounded quotient is at most 0.37 LSB.
+The product is below ``1024 x 2^24``, so the limit is a guard only.
+Because ``recip`` is rounded down, the scaled product lies at most
+0.33 LSB below the exact quotient (``csum`` is at most
+``21 x 255 x 1023``), so ``out`` is the rounded quotient or one less.
 
 2.7 Zero-weight rule
 --------------------
