@@ -25,8 +25,7 @@ module reg_bridge (
 );
 
   logic       acknowledge_sync;
-  logic [2:0] settle_count;
-  logic       settled;
+  logic [1:0] launch_delay;
   logic       launch;
   logic       complete;
   logic       request_clk;
@@ -40,23 +39,25 @@ module reg_bridge (
   );
 
   // Handshake control
-  assign settled  = &settle_count;
-  assign launch   = reg_req & ~request & ~reg_ack & ~acknowledge_sync & settled;
-  assign complete = request & acknowledge_sync;
+  // A register port reset can withdraw a request that the clk side performs
+  // in the same moment, and its acknowledge may arrive just after the next
+  // launch. The acknowledge is ignored in the first two cycles after a
+  // launch, because a real one needs at least three. This holds while clk
+  // runs more than twice as fast as reg_clk.
+  assign launch   = reg_req & ~request & ~reg_ack & ~acknowledge_sync;
+  assign complete = request & acknowledge_sync & ~|launch_delay;
 
-  // A register port reset can withdraw a request that the clk side has just
-  // performed, and that acknowledge is still in flight. New requests wait
-  // seven reg_clk cycles after the reset, which outlasts such an acknowledge
-  // while clk is at least as fast as reg_clk.
+  // A request that the host drops early, as it enters reset, completes
+  // without reg_ack
   always_ff @(posedge reg_clk) begin
     if (!port_rst_n) begin
-      settle_count <= 3'd0;
+      launch_delay <= 2'd0;
       request      <= 1'b0;
       reg_ack      <= 1'b0;
     end else begin
-      settle_count <= settle_count + {2'd0, ~settled};
-      request      <= launch | (request & ~acknowledge_sync);
-      reg_ack      <= complete | (reg_ack & reg_req);
+      launch_delay <= {launch_delay[0], launch};
+      request      <= launch | (request & ~complete);
+      reg_ack      <= reg_req & (complete | reg_ack);
     end
   end
 
