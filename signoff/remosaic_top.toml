@@ -1,0 +1,39 @@
+# ==============================================================================
+# remosaic_top.toml : sign-off configuration of the top level
+# ==============================================================================
+
+include  = "signoff/remosaic_top.limits.toml"
+design   = "designs/remosaic_top.json"
+patience = 4
+
+[files]
+synth = "build/top/1_synth.v"
+odb   = "build/top/6_final.odb"
+gds   = "build/top/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/remosaic_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/remosaic_top_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/remosaic_top_bist.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "remosaic_tile"
+lef  = "build/tile/remosaic_tile.lef"
+gds  = "build/tile/6_final.gds"
+lib  = { slow = "build/tile/remosaic_tile_slow.lib", fast = "build/tile/remosaic_tile_fast.lib", typical = "build/tile/remosaic_tile_typical.lib" }
