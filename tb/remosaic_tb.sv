@@ -1,0 +1,1013 @@
+// ============================================================================
+// remosaic_tb.sv : self-checking top-level testbench of remosaic_top
+// ============================================================================
+
+module remosaic_tb;
+
+  localparam int SAMPLES       = 65536;
+  localparam int FRAMES        = 4;
+  localparam int CONFIG_WORDS  = 1 + 24 * FRAMES;
+  localparam real REG_PERIOD_NS = 5.0;
+
+  // Register map
+  localparam logic [7:0] ADDR_ID          = 8'h00;
+  localparam logic [7:0] ADDR_CONTROL     = 8'h01;
+  localparam logic [7:0] ADDR_WIDTH       = 8'h02;
+  localparam logic [7:0] ADDR_HEIGHT      = 8'h03;
+  localparam logic [7:0] ADDR_PHASE       = 8'h04;
+  localparam logic [7:0] ADDR_SHIFT       = 8'h05;
+  localparam logic [7:0] ADDR_COMMIT      = 8'h06;
+  localparam logic [7:0] ADDR_STATUS      = 8'h07;
+  localparam logic [7:0] ADDR_FRAME_COUNT = 8'h08;
+  localparam logic [7:0] ADDR_BIST_MAP    = 8'h09;
+  localparam logic [7:0] ADDR_CURVE       = 8'h10;
+
+  localparam logic [31:0] ID_VALUE    = 32'h524D_5301;
+  localparam logic [31:0] BUSY        = 32'h0000_0001;
+  localparam logic [31:0] BIST_DONE   = 32'h0000_0002;
+  localparam logic [31:0] BIST_FAIL   = 32'h0000_0004;
+  localparam logic [31:0] STOPPED     = 32'h0000_0008;
+  localparam logic [31:0] ERR_TLAST   = 32'h0000_0100;
+  localparam logic [31:0] ERR_TUSER   = 32'h0000_0200;
+  localparam logic [31:0] ERR_SOF     = 32'h0000_0400;
+  localparam logic [31:0] STATUS_BITS = 32'h0000_070F;
+
+  localparam int RESET_CURVE [16] = '{255, 180, 128, 90, 64, 45, 32, 23, 16, 11, 8, 6, 4, 3, 2, 0};
+  localparam int RESET_SHIFT      = 6;
+
+  localparam int INJECT_NONE       = 0;
+  localparam int INJECT_FLIP_TLAST = 1;
+  localparam int INJECT_SET_TUSER  = 2;
+  localparam int INJECT_BOTH       = 3;
+
+  // ---------------------------------------------------------------------------
+  // Clocks and resets
+  // ---------------------------------------------------------------------------
+  real   clk_period_ns = 0.943;
+  logic  clk           = 1'b0;
+  logic  reg_clk       = 1'b0;
+  logic  rst_n         = 1'b0;
+  logic  reg_rst_n     = 1'b0;
+  string test_name     = "";
+
+  initial begin
+    real high_ns;
+    real low_ns;
+
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 0.943;
+    high_ns = real'($rtoi(clk_period_ns * 500.0)) / 1000.0;
+    low_ns  = clk_period_ns - high_ns;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // The register clock starts at an odd offset, so its edges drift against clk
+  initial begin
+    #1.37;
+    forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Design and agents
+  // ---------------------------------------------------------------------------
+  logic [31:0] s_axis_tdata;
+  logic        s_axis_tvalid;
+  logic        s_axis_tuser;
+  logic        s_axis_tlast;
+  logic        s_axis_tready;
+  logic [31:0] m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        m_axis_tuser;
+  logic        m_axis_tlast;
+  logic        m_axis_tready;
+  logic        reg_req;
+  logic        reg_we;
+  logic [7:0]  reg_addr;
+  logic [31:0] reg_wdata;
+  logic [31:0] reg_rdata;
+  logic        reg_ack;
+  logic        bist_mode = 1'b0;
+  logic        bist_done;
+  logic        bist_fail;
+  logic [15:0] scan_out;
+
+  remosaic_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready),
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_rdata     (reg_rdata),
+    .reg_ack       (reg_ack),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .bist_mode     (bist_mode),
+    .scan_in       (16'h0000),
+    .scan_out      (scan_out),
+    .bist_done     (bist_done),
+    .bist_fail     (bist_fail)
+  );
+
+  axis_source #(.SAMPLES(SAMPLES)) source (
+    .clk           (clk),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready)
+  );
+
+  axis_sink #(.SAMPLES(SAMPLES), .FRAMES(FRAMES)) sink (
+    .clk           (clk),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready)
+  );
+
+  reg_host host (
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_rdata (reg_rdata),
+    .reg_ack   (reg_ack)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Errors
+  // ---------------------------------------------------------------------------
+  int errors = 0;
+
+  function automatic void report(string message);
+    errors++;
+    $display("ERROR %s: %s (%0.3f ns)", test_name, message, $realtime);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + source.errors + sink.errors + sink.mismatches + host.errors;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Case data
+  // ---------------------------------------------------------------------------
+  logic [31:0] config_words [0:CONFIG_WORDS-1];
+
+  int frames = 0;
+  int frame_width  [FRAMES];
+  int frame_height [FRAMES];
+  int frame_phase  [FRAMES];
+  int frame_shift  [FRAMES];
+  int frame_curve  [FRAMES][16];
+  int frame_commit [FRAMES];
+  int frame_flags  [FRAMES];
+  int frame_base   [FRAMES];
+  int frame_beats  [FRAMES];
+  int used_shift   [FRAMES];
+  int used_curve   [FRAMES][16];
+  int samples_total = 0;
+
+  function automatic int word(int frame, int index);
+    return int'(config_words[1 + 24 * frame + index]);
+  endfunction
+
+  task automatic load_case();
+    string path;
+    int    shift;
+    int    curve [16];
+
+    path = {"tests/cases/", test_name};
+    for (int index = 0; index < CONFIG_WORDS; index++)
+      config_words[index] = 32'hffff_ffff;
+    for (int index = 0; index < SAMPLES; index++) begin
+      source.samples[index] = 16'hffff;
+      sink.expected[index]  = 16'hffff;
+    end
+    $readmemh({path, ".cfg.hex"}, config_words);
+    $readmemh({path, ".in.hex"}, source.samples);
+    $readmemh({path, ".exp.hex"}, sink.expected);
+
+    frames = int'(config_words[0]);
+    if (config_words[0] === 32'hffff_ffff || frames < 1 || frames > FRAMES) begin
+      report($sformatf("%s.cfg.hex is missing or holds %0d frames", path, frames));
+      frames = 0;
+      return;
+    end
+
+    shift = RESET_SHIFT;
+    curve = RESET_CURVE;
+    samples_total = 0;
+    for (int frame = 0; frame < frames; frame++) begin
+      frame_width[frame]  = 24 * word(frame, 0);
+      frame_height[frame] = word(frame, 1);
+      frame_phase[frame]  = word(frame, 2);
+      frame_shift[frame]  = word(frame, 3);
+      for (int entry = 0; entry < 16; entry++)
+        frame_curve[frame][entry] = word(frame, 4 + entry);
+      frame_commit[frame] = word(frame, 20);
+      frame_flags[frame]  = word(frame, 21);
+      frame_base[frame]   = samples_total;
+      frame_beats[frame]  = frame_width[frame] * frame_height[frame] / 2;
+      if (frame_commit[frame] != 0) begin
+        shift = frame_shift[frame];
+        curve = frame_curve[frame];
+      end
+      used_shift[frame] = shift;
+      used_curve[frame] = curve;
+      samples_total += frame_width[frame] * frame_height[frame];
+      sink.plan(frame, frame_width[frame], frame_height[frame], frame_base[frame]);
+      $display("case %s frame %0d: W %0d H %0d PHASE 0x%02h SHIFT %0d commit %0d flags 0x%08h", test_name,
+               frame, frame_width[frame], frame_height[frame], frame_phase[frame], frame_shift[frame],
+               frame_commit[frame], frame_flags[frame]);
+      if (frame_width[frame] < 48 || frame_width[frame] > 1536 || frame_height[frame] < 16 ||
+          frame_height[frame] > 8191)
+        report($sformatf("frame %0d geometry out of range", frame));
+    end
+
+    if (samples_total >= SAMPLES) begin
+      report($sformatf("case holds %0d samples, the bench %0d", samples_total, SAMPLES));
+      frames = 0;
+      return;
+    end
+    for (int index = 0; index < samples_total; index++) begin
+      if (source.samples[index] > 16'h03ff || sink.expected[index] > 16'h03ff) begin
+        report($sformatf("%s.in.hex or .exp.hex ends before sample %0d of %0d", path, index, samples_total));
+        frames = 0;
+        return;
+      end
+    end
+    if (source.samples[samples_total] !== 16'hffff || sink.expected[samples_total] !== 16'hffff)
+      report($sformatf("%s.in.hex or .exp.hex holds more than %0d samples", path, samples_total));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Monitors
+  // ---------------------------------------------------------------------------
+  bit     x_check       = 1'b0;
+  bit     input_closed  = 1'b0;
+  string  input_reason  = "";
+  bit     output_closed = 1'b0;
+  bit     bist_allowed  = 1'b0;
+  int     core_reset_edges = 0;
+  int     reg_core_edges   = 0;
+  int     reg_reset_edges  = 0;
+  longint cycle            = 0;
+
+  // Input flow during a register-port reset
+  bit     flow_watch      = 1'b0;
+  int     flow_limit      = 0;
+  int     flow_blocked    = 0;
+  int     flow_worst      = 0;
+  longint flow_accepted   = 0;
+
+  always @(posedge clk) begin
+    cycle++;
+    core_reset_edges = (rst_n === 1'b0) ? core_reset_edges + 1 : 0;
+
+    if (core_reset_edges > 2) begin
+      if (s_axis_tready !== 1'b0)
+        report("s_axis_tready is not low in core reset");
+      if (m_axis_tvalid !== 1'b0)
+        report("m_axis_tvalid is not low in core reset");
+    end
+    if (input_closed && s_axis_tready !== 1'b0)
+      report($sformatf("s_axis_tready is high while %s", input_reason));
+    if (output_closed && m_axis_tvalid !== 1'b0)
+      report("m_axis_tvalid is high while the stream must be stopped");
+    if (x_check && $isunknown({m_axis_tvalid, s_axis_tready, bist_done, bist_fail}))
+      report($sformatf("output control unknown: m_axis_tvalid %b s_axis_tready %b bist_done %b bist_fail %b",
+                       m_axis_tvalid, s_axis_tready, bist_done, bist_fail));
+    if (x_check && m_axis_tvalid === 1'b1 && $isunknown({m_axis_tdata, m_axis_tuser, m_axis_tlast}))
+      report("output beat carries unknown bits");
+    if (x_check && !bist_allowed && (bist_done !== 1'b0 || bist_fail !== 1'b0))
+      report($sformatf("bist_done %b bist_fail %b outside BIST", bist_done, bist_fail));
+
+    if (flow_watch) begin
+      if (s_axis_tvalid === 1'b1 && s_axis_tready !== 1'b1)
+        flow_blocked++;
+      else
+        flow_blocked = 0;
+      if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1)
+        flow_accepted++;
+      if (flow_blocked > flow_worst)
+        flow_worst = flow_blocked;
+      if (flow_blocked == flow_limit + 1)
+        report($sformatf("input held off for more than %0d cycles during the register-port reset", flow_limit));
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    reg_core_edges  = (rst_n === 1'b0) ? reg_core_edges + 1 : 0;
+    reg_reset_edges = (reg_rst_n === 1'b0) ? reg_reset_edges + 1 : 0;
+    if (reg_core_edges > 2 && reg_ack !== 1'b0)
+      report("reg_ack is not low in core reset");
+    if (reg_reset_edges > 2 && reg_ack !== 1'b0)
+      report("reg_ack is not low in register-port reset");
+    if (x_check && $isunknown(reg_ack))
+      report("reg_ack unknown");
+  end
+
+  // ---------------------------------------------------------------------------
+  // Common steps
+  // ---------------------------------------------------------------------------
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Resets are released a fraction of a cycle after an edge, never on one
+  task automatic power_on_reset();
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    cycles(24);
+    @(posedge reg_clk);
+    #1.7 reg_rst_n = 1'b1;
+    @(posedge clk);
+    #(0.31 * clk_period_ns) rst_n = 1'b1;
+    input_closed = 1'b1;
+    input_reason = "ENABLE is 0 after reset";
+    cycles(8);
+    x_check = 1'b1;
+  endtask
+
+  task automatic wait_output_row(input int frame, input int row);
+    while (!(sink.frames_done > frame || (sink.frames_done == frame && sink.rows_done >= row)))
+      @(posedge clk);
+  endtask
+
+  task automatic wait_frames_out(input int count);
+    while (sink.frames_done < count)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_beats_in(input longint count);
+    while (source.beats_accepted < count)
+      @(posedge clk);
+  endtask
+
+  task automatic write_curve(input int shift, input int curve [16], input bit bounded);
+    host.write(ADDR_SHIFT, shift, bounded);
+    for (int entry = 0; entry < 16; entry++)
+      host.write(ADDR_CURVE + entry, curve[entry], bounded);
+  endtask
+
+  task automatic configure_frame(input int frame);
+    host.write(ADDR_WIDTH, frame_width[frame] / 24);
+    host.write(ADDR_HEIGHT, frame_height[frame]);
+    host.write(ADDR_PHASE, frame_phase[frame]);
+    if (frame_commit[frame] != 0) begin
+      write_curve(frame_shift[frame], frame_curve[frame], 1'b1);
+      host.write(ADDR_COMMIT, 1);
+    end
+  endtask
+
+  task automatic enable_input();
+    input_closed = 1'b0;
+    host.write(ADDR_CONTROL, 1);
+  endtask
+
+  // Frame 0 is presented at once; frame f + 1 waits until its registers are
+  // written, which happens while frame f streams, after its first output row,
+  // by which time the curve replay of frame f is over.
+  int configured_frames = 0;
+
+  task automatic feed(input int count);
+    bit complete;
+
+    for (int frame = 0; frame < count; frame++) begin
+      while (frame > 0 && configured_frames <= frame)
+        @(posedge clk);
+      source.send_frame(frame_base[frame], frame_width[frame], frame_height[frame], complete);
+      if (!complete)
+        return;
+    end
+  endtask
+
+  task automatic configure_following(input int count);
+    for (int frame = 1; frame < count; frame++) begin
+      wait_output_row(frame - 1, 1);
+      configure_frame(frame);
+      configured_frames = frame + 1;
+    end
+  endtask
+
+  task automatic stream_frames(input int count);
+    configured_frames = 1;
+    fork
+      feed(count);
+      configure_following(count);
+    join
+  endtask
+
+  task automatic check_reset_values(input string when);
+    host.expect_read(ADDR_ID, ID_VALUE, when);
+    host.expect_read(ADDR_CONTROL, 32'h0, when);
+    host.expect_read(ADDR_WIDTH, 32'h40, when);
+    host.expect_read(ADDR_HEIGHT, 32'h1800, when);
+    host.expect_read(ADDR_PHASE, 32'h0, when);
+    host.expect_read(ADDR_SHIFT, RESET_SHIFT, when);
+    host.expect_read(ADDR_COMMIT, 32'h1, when);
+    host.expect_read(ADDR_STATUS, 32'h0, when);
+    host.expect_read(ADDR_FRAME_COUNT, 32'h0, when);
+    host.expect_read(ADDR_BIST_MAP, 32'h0, when);
+    for (int entry = 0; entry < 16; entry++)
+      host.expect_read(ADDR_CURVE + entry, RESET_CURVE[entry], when);
+  endtask
+
+  // Asserted and released away from clock edges; the stream is cut
+  task automatic core_reset(input int low_cycles);
+    @(posedge clk);
+    #(0.43 * clk_period_ns);
+    rst_n         = 1'b0;
+    source.abort  = 1'b1;
+    output_closed = 1'b0;
+    sink.stop(2);
+    cycles(low_cycles);
+    source.abort = 1'b0;
+    @(posedge clk);
+    #(0.27 * clk_period_ns);
+    rst_n        = 1'b1;
+    input_closed = 1'b1;
+    input_reason = "ENABLE is 0 after reset";
+    sink.restart();
+  endtask
+
+  task automatic finish_run(input int frames_expected, input bit check_registers);
+    int  pixels;
+    int  spent;
+    int  per_kilocycle;
+
+    wait_frames_out(frames_expected);
+    cycles(300);
+    if (sink.frame_index != frames_expected || sink.beat_index != 0)
+      report($sformatf("output stopped at frame %0d beat %0d, %0d frames expected", sink.frame_index,
+                       sink.beat_index, frames_expected));
+    if (check_registers) begin
+      host.expect_read(ADDR_FRAME_COUNT, frames_expected, "FRAME_COUNT at the end");
+      host.expect_read(ADDR_STATUS, 32'h0, "STATUS at the end");
+    end
+
+    if (test_name == "workload") begin
+      if (!sink.steady_complete[0]) begin
+        report("steady-state rows of the workload were stalled or not measured");
+      end
+      else begin
+        pixels        = (frame_height[0] - 6) * frame_width[0];
+        spent         = int'(sink.steady_last_cycle[0] - sink.steady_first_cycle[0]);
+        per_kilocycle = (pixels * 1000) / spent;
+        if (spent > (frame_height[0] - 6) * (frame_width[0] / 2 + 5))
+          report($sformatf("steady rows took %0d cycles for %0d lines", spent, frame_height[0] - 6));
+        $display("FIGURE pixels_per_kilocycle %0d", per_kilocycle);
+        $display("FIGURE steady_from_ns %0.1f", sink.steady_first_ns[0]);
+        $display("FIGURE steady_to_ns %0.1f", sink.steady_last_ns[0]);
+      end
+    end
+
+    $display("summary %s: %0d cycles, %0d output beats, %0d pixel mismatches, %0d lines timed (worst %0d over the limit), %0d register accesses (slowest %0.1f ns)",
+             test_name, cycle, sink.beats_taken, sink.mismatches, sink.lines_measured, sink.worst_line_excess,
+             host.accesses, host.worst_latency_ns);
+    if (sink.mismatches > 0)
+      $display("pixel mismatches by tile: %0d %0d %0d %0d %0d %0d %0d %0d", sink.tile_mismatches[0],
+               sink.tile_mismatches[1], sink.tile_mismatches[2], sink.tile_mismatches[3], sink.tile_mismatches[4],
+               sink.tile_mismatches[5], sink.tile_mismatches[6], sink.tile_mismatches[7]);
+    $display("FIGURE cycles %0d", cycle);
+    if (total_errors() == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, total_errors());
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs on free streams: workload, natural, geometry, zeroweight, window
+  // ---------------------------------------------------------------------------
+  task automatic run_plain();
+    configure_frame(0);
+    enable_input();
+    sink.line_check = 1'b1;
+    stream_frames(frames);
+    finish_run(frames, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Random gaps on the input, random back-pressure on the output
+  // ---------------------------------------------------------------------------
+  task automatic run_stalls();
+    configure_frame(0);
+    enable_input();
+    source.gap_percent   = 35;
+    source.gap_longest   = 6;
+    source.pause_percent = 3;
+    source.pause_longest = 90;
+    sink.ready_mode      = 1;
+    sink.ready_percent   = 55;
+    sink.stall_percent   = 6;
+    sink.stall_longest   = 120;
+    stream_frames(frames);
+    finish_run(frames, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Output held through the end-of-frame flush
+  // ---------------------------------------------------------------------------
+  task automatic run_flush();
+    int height;
+
+    height = frame_height[0];
+    configure_frame(0);
+    enable_input();
+    sink.line_check = 1'b1;
+    fork
+      stream_frames(1);
+      begin : backpressure
+        wait_output_row(0, height - 9);
+        sink.ready_mode    = 1;
+        sink.ready_percent = 50;
+        wait_beats_in(frame_beats[0]);
+        sink.ready_mode = 2;
+        cycles(400);
+        sink.ready_mode = 1;
+        wait_output_row(0, height - 3);
+        sink.ready_mode = 2;
+        cycles(300);
+        sink.ready_mode = 1;
+        wait_frames_out(1);
+        sink.ready_mode = 0;
+      end
+    join
+    finish_run(1, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register map, clamping, shadowing and the curve commit
+  // ---------------------------------------------------------------------------
+  task automatic rw_check(input logic [7:0] addr, input logic [31:0] data, input logic [31:0] expected);
+    host.write(addr, data);
+    host.expect_read(addr, expected, $sformatf("write 0x%08h", data));
+  endtask
+
+  task automatic run_registers();
+    logic [7:0]  unmapped [] = '{8'h0a, 8'h0b, 8'h0c, 8'h0d, 8'h0e, 8'h0f, 8'h20, 8'h21, 8'h22, 8'h26, 8'h29,
+                                 8'h30, 8'h3f, 8'h40, 8'h41, 8'h44, 8'h50, 8'h5f, 8'h80, 8'h81, 8'h82, 8'h83,
+                                 8'h84, 8'h85, 8'h86, 8'h87, 8'h88, 8'h89, 8'h90, 8'h9f, 8'ha5, 8'hc4, 8'hff};
+    int          curve_test [16];
+    int          poison [16];
+    int          poison_shift;
+    int          wrong_curve [16];
+    bit          configured;
+    int          height;
+
+    height = frame_height[0];
+
+    // Reset values
+    check_reset_values("reset value");
+
+    // Read and write, with clamping
+    input_closed = 1'b0;
+    rw_check(ADDR_CONTROL, 32'hffff_ffff, 32'h1);
+    rw_check(ADDR_CONTROL, 32'h0, 32'h0);
+    input_closed = 1'b1;
+    input_reason = "ENABLE is 0";
+    rw_check(ADDR_WIDTH, 32'hffff_ffff, 64);
+    rw_check(ADDR_WIDTH, 0, 2);
+    rw_check(ADDR_WIDTH, 1, 2);
+    rw_check(ADDR_WIDTH, 2, 2);
+    rw_check(ADDR_WIDTH, 3, 3);
+    rw_check(ADDR_WIDTH, 42, 42);
+    rw_check(ADDR_WIDTH, 64, 64);
+    rw_check(ADDR_WIDTH, 65, 64);
+    rw_check(ADDR_WIDTH, 127, 64);
+    rw_check(ADDR_HEIGHT, 32'hffff_ffff, 8191);
+    rw_check(ADDR_HEIGHT, 0, 16);
+    rw_check(ADDR_HEIGHT, 15, 16);
+    rw_check(ADDR_HEIGHT, 16, 16);
+    rw_check(ADDR_HEIGHT, 17, 17);
+    rw_check(ADDR_HEIGHT, 32'h1234, 32'h1234);
+    rw_check(ADDR_HEIGHT, 32'h0aaa, 32'h0aaa);
+    rw_check(ADDR_HEIGHT, 8191, 8191);
+    rw_check(ADDR_PHASE, 32'hffff_ffff, 32'h3f);
+    rw_check(ADDR_PHASE, 32'h2a, 32'h2a);
+    rw_check(ADDR_PHASE, 32'hffff_ffd5, 32'h15);
+    rw_check(ADDR_SHIFT, 32'hffff_ffff, 32'hf);
+    rw_check(ADDR_SHIFT, 32'h5, 32'h5);
+    rw_check(ADDR_SHIFT, 32'hffff_fffa, 32'ha);
+    for (int entry = 0; entry < 16; entry++) begin
+      curve_test[entry] = (entry * 37 + 11) & 255;
+      host.write(ADDR_CURVE + entry, 32'h5a5a_5a00 | curve_test[entry]);
+    end
+    for (int entry = 0; entry < 16; entry++)
+      host.expect_read(ADDR_CURVE + entry, curve_test[entry], "curve entry");
+    rw_check(ADDR_COMMIT, 32'h0, 32'h1);
+    rw_check(ADDR_COMMIT, 32'hffff_ffff, 32'h1);
+
+    // Read-only registers ignore writes
+    rw_check(ADDR_ID, 32'h0, ID_VALUE);
+    rw_check(ADDR_FRAME_COUNT, 32'hffff_ffff, 32'h0);
+    rw_check(ADDR_BIST_MAP, 32'hffff_ffff, 32'h0);
+    rw_check(ADDR_STATUS, 32'hffff_ffff, 32'h0);
+
+    // Unmapped addresses, including aliases of mapped ones
+    host.write(ADDR_WIDTH, 5);
+    host.write(ADDR_HEIGHT, 300);
+    host.write(ADDR_PHASE, 32'h21);
+    for (int index = 0; index < unmapped.size(); index++) begin
+      host.write(unmapped[index], 32'hffff_ffff);
+      host.expect_read(unmapped[index], 32'h0, "unmapped address");
+    end
+    host.expect_read(ADDR_ID, ID_VALUE, "after unmapped writes");
+    host.expect_read(ADDR_CONTROL, 32'h0, "after unmapped writes");
+    host.expect_read(ADDR_WIDTH, 5, "after unmapped writes");
+    host.expect_read(ADDR_HEIGHT, 300, "after unmapped writes");
+    host.expect_read(ADDR_PHASE, 32'h21, "after unmapped writes");
+    host.expect_read(ADDR_SHIFT, 32'ha, "after unmapped writes");
+    host.expect_read(ADDR_COMMIT, 32'h1, "after unmapped writes");
+    host.expect_read(ADDR_STATUS, 32'h0, "after unmapped writes");
+    host.expect_read(ADDR_FRAME_COUNT, 32'h0, "after unmapped writes");
+    host.expect_read(ADDR_BIST_MAP, 32'h0, "after unmapped writes");
+    for (int entry = 0; entry < 16; entry++)
+      host.expect_read(ADDR_CURVE + entry, curve_test[entry], "after unmapped writes");
+
+    // Frame 0 replays whatever the curve registers hold, since COMMIT is
+    // still pending from reset.
+    write_curve(used_shift[0], used_curve[0], 1'b1);
+    host.write(ADDR_WIDTH, frame_width[0] / 24);
+    host.write(ADDR_HEIGHT, frame_height[0]);
+    host.write(ADDR_PHASE, frame_phase[0]);
+    if (frame_commit[0] != 0)
+      host.write(ADDR_COMMIT, 1);
+    enable_input();
+    sink.line_check = 1'b1;
+
+    configured = 1'b0;
+    for (int entry = 0; entry < 16; entry++) begin
+      wrong_curve[entry] = 255 - used_curve[1][entry];
+      poison[entry]      = used_curve[1][15 - entry] ^ 8'h5a;
+    end
+    poison_shift = (used_shift[1] + 5) % 16;
+
+    fork
+      begin : feeder
+        bit complete;
+        source.send_frame(frame_base[0], frame_width[0], frame_height[0], complete);
+        while (!configured)
+          @(posedge clk);
+        source.send_frame(frame_base[1], frame_width[1], frame_height[1], complete);
+      end
+
+      begin : frame_1_setup
+        wait_output_row(0, 1);
+        host.expect_bits(ADDR_STATUS, STATUS_BITS, BUSY, "STATUS in frame 0");
+
+        // Shadowed values that would break frame 0 if they took effect at once
+        rw_check(ADDR_WIDTH, 64, 64);
+        rw_check(ADDR_HEIGHT, 8191, 8191);
+        rw_check(ADDR_PHASE, frame_phase[0] ^ 32'h3f, frame_phase[0] ^ 32'h3f);
+        rw_check(ADDR_WIDTH, frame_width[1] / 24, frame_width[1] / 24);
+        rw_check(ADDR_HEIGHT, frame_height[1], frame_height[1]);
+        rw_check(ADDR_PHASE, frame_phase[1], frame_phase[1]);
+
+        // Two commits before the start of frame; the curve at the start counts
+        write_curve(used_shift[1], wrong_curve, 1'b1);
+        host.write(ADDR_COMMIT, 1);
+        host.expect_read(ADDR_COMMIT, 1, "COMMIT after a commit");
+        write_curve(used_shift[1], used_curve[1], 1'b1);
+        host.write(ADDR_COMMIT, 1);
+        configured = 1'b1;
+      end
+
+      // The output is held near the end of frame 0 until frame 1 is set up,
+      // so that frame 1 starts while frame 0 still has pixels in the tiles.
+      begin : output_hold
+        wait_output_row(0, height - 7);
+        if (!configured) begin
+          sink.ready_mode = 2;
+          while (!configured)
+            @(posedge clk);
+          sink.ready_mode = 0;
+        end
+      end
+
+      // Curve writes that arrive after the start of frame 1 belong to a later
+      // commit; the first is raised in the first register cycle after it.
+      begin : after_start_of_frame
+        wait_beats_in(frame_beats[0] + 1);
+        host.write(ADDR_SHIFT, poison_shift, 1'b0);
+        host.expect_bits(ADDR_STATUS, STATUS_BITS, BUSY, "STATUS in frame 1");
+        host.write(ADDR_CONTROL, 0);
+        for (int entry = 0; entry < 16; entry++)
+          host.write(ADDR_CURVE + entry, poison[entry], 1'b0);
+        rw_check(ADDR_WIDTH, 3, 3);
+        rw_check(ADDR_HEIGHT, 40, 40);
+        rw_check(ADDR_PHASE, frame_phase[1] ^ 32'h15, frame_phase[1] ^ 32'h15);
+      end
+    join
+
+    // Frame 1 ends although ENABLE was cleared during it
+    wait_frames_out(2);
+    cycles(100);
+    host.expect_read(ADDR_STATUS, 32'h0, "STATUS after frame 1");
+    host.expect_read(ADDR_FRAME_COUNT, 2, "FRAME_COUNT after frame 1");
+    host.expect_read(ADDR_COMMIT, 0, "COMMIT after the replay");
+    host.expect_read(ADDR_SHIFT, poison_shift, "SHIFT written after the start of frame");
+    for (int entry = 0; entry < 16; entry++)
+      host.expect_read(ADDR_CURVE + entry, poison[entry], "curve written after the start of frame");
+
+    // Idle with ENABLE at 0: nothing is taken
+    input_closed = 1'b1;
+    input_reason = "ENABLE is 0 and the engine is idle";
+    fork
+      begin : stray_beats
+        bit complete;
+        source.send_stray(600, complete);
+      end
+      begin : sticky_bit
+        cycles(100);
+        enable_input();
+        // Every cycle drops a beat and sets ERR_SOF, also the cycle of the clear
+        wait_beats_in(source.beats_accepted + 20);
+        host.write(ADDR_STATUS, ERR_SOF);
+        host.expect_bits(ADDR_STATUS, STATUS_BITS, ERR_SOF, "ERR_SOF cleared while being set");
+      end
+    join
+    cycles(50);
+    host.write(ADDR_STATUS, ERR_SOF | ERR_TLAST | ERR_TUSER);
+    finish_run(2, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset and register-port reset, each alone, in mid-traffic
+  // ---------------------------------------------------------------------------
+  task automatic run_resets();
+    logic [31:0] pending_value;
+    bit          pending_done;
+    int          pulse_cycles;
+
+    // Core reset in frame 0, with a read raised while it is asserted
+    configure_frame(0);
+    enable_input();
+    sink.line_check   = 1'b1;
+    configured_frames = 1;
+    fork
+      feed(1);
+    join_none
+    wait_output_row(0, 3);
+    pending_done = 1'b0;
+    fork
+      begin
+        cycles(6);
+        host.read(ADDR_WIDTH, pending_value, 1'b0);
+        pending_done = 1'b1;
+      end
+    join_none
+    core_reset(60);
+    if (pending_done)
+      report("read raised in core reset was answered before the reset ended");
+
+    // Start of frame presented from the first cycle after the reset
+    configured_frames = 0;
+    fork
+      feed(frames);
+      configure_following(frames);
+    join_none
+    while (!pending_done)
+      @(posedge clk);
+    if (pending_value !== 32'h40)
+      report($sformatf("read pending through core reset gave WIDTH 0x%08h, expected the reset value 0x40",
+                       pending_value));
+    check_reset_values("after core reset");
+    configure_frame(0);
+    enable_input();
+
+    // Core reset in frame 1, then a write in the first register cycle after it
+    wait_output_row(1, 2);
+    core_reset(45);
+    configured_frames = 0;
+    fork
+      feed(frames);
+      configure_following(frames);
+    join_none
+    configure_frame(0);
+    host.expect_read(ADDR_WIDTH, frame_width[0] / 24, "WIDTH written in the first cycle after core reset");
+    enable_input();
+
+    // Register-port reset in frame 1 while both streams run free
+    wait_output_row(1, 1);
+    pulse_cycles  = 30;
+    flow_limit    = frame_width[1] / 2 + 5;
+    flow_accepted = 0;
+    flow_watch    = 1'b1;
+    @(posedge reg_clk);
+    #1.3 reg_rst_n = 1'b0;
+    repeat (pulse_cycles) @(posedge reg_clk);
+    #2.1 reg_rst_n = 1'b1;
+    flow_watch = 1'b0;
+    host.expect_read(ADDR_ID, ID_VALUE, "read raised in the first cycle after the register-port reset");
+    if (flow_accepted == 0)
+      report("no input beat was taken during the register-port reset");
+    $display("register-port reset: %0d input beats taken, longest hold-off %0d cycles", flow_accepted,
+             flow_worst);
+    host.expect_read(ADDR_WIDTH, frame_width[1] / 24, "WIDTH kept through the register-port reset");
+    host.expect_read(ADDR_PHASE, frame_phase[1], "PHASE kept through the register-port reset");
+    host.expect_read(ADDR_CONTROL, 32'h1, "CONTROL kept through the register-port reset");
+
+    finish_run(frames, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Protocol errors on the input
+  // ---------------------------------------------------------------------------
+  task automatic run_errors();
+    int          line;
+    int          ends [7];
+    int          kinds [7];
+    logic [31:0] flagged [7];
+    int          first;
+    bit          complete;
+
+    configure_frame(0);
+    enable_input();
+
+    // Beats before the start of frame are dropped
+    source.send_stray(7, complete);
+    if (!complete)
+      report("beats before the start of frame were not taken");
+    cycles(60);
+    host.expect_read(ADDR_STATUS, ERR_SOF, "STATUS after beats before the start of frame");
+    host.write(ADDR_STATUS, ERR_SOF);
+    host.expect_read(ADDR_STATUS, 32'h0, "STATUS after clearing ERR_SOF");
+
+    // Each segment ends with one broken beat, then STATUS is read and cleared
+    line  = frame_width[0] / 2;
+    ends  = '{2 * line + 5, 5 * line - 1, 5 * line, 7 * line, 11 * line - 1, 12 * line, frame_beats[0] - 1};
+    kinds = '{INJECT_FLIP_TLAST, INJECT_FLIP_TLAST, INJECT_FLIP_TLAST, INJECT_SET_TUSER, INJECT_SET_TUSER,
+              INJECT_BOTH, INJECT_NONE};
+    flagged = '{ERR_TLAST, ERR_TLAST, ERR_TLAST, ERR_TUSER, ERR_TUSER, ERR_TLAST | ERR_TUSER, 32'h0};
+    first = 0;
+    for (int segment = 0; segment < 7; segment++) begin
+      source.send_range(frame_base[0], frame_width[0], frame_height[0], first, ends[segment], kinds[segment],
+                        complete);
+      first = ends[segment] + 1;
+      if (segment < 6) begin
+        cycles(100);
+        host.expect_bits(ADDR_STATUS, STATUS_BITS, BUSY | flagged[segment],
+                         $sformatf("STATUS after the broken beat %0d", ends[segment]));
+        host.write(ADDR_STATUS, 32'hffff_ffff);
+        host.expect_bits(ADDR_STATUS, STATUS_BITS, BUSY, "STATUS after the clear");
+      end
+    end
+    finish_run(1, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // BIST entered in mid-frame
+  // ---------------------------------------------------------------------------
+  task automatic run_bist();
+    int waited;
+
+    configure_frame(0);
+    enable_input();
+    configured_frames = 1;
+    fork
+      feed(1);
+    join_none
+    wait_output_row(0, 3);
+
+    // bist_mode is asynchronous; two synchronizer flops and a stage are allowed
+    @(posedge clk);
+    #(0.37 * clk_period_ns);
+    bist_mode    = 1'b1;
+    bist_allowed = 1'b1;
+    sink.stop(4);
+    cycles(4);
+    input_closed  = 1'b1;
+    input_reason  = "BIST runs";
+    output_closed = 1'b1;
+
+    waited = 0;
+    while (bist_done !== 1'b1 && waited < 100000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (bist_done !== 1'b1)
+      report("bist_done did not rise");
+    else
+      $display("BIST done %0d cycles after bist_mode rose", waited + 4);
+    if (bist_fail !== 1'b0)
+      report("bist_fail is set on good line buffers");
+    host.expect_bits(ADDR_STATUS, STATUS_BITS & ~STOPPED, BIST_DONE, "STATUS after BIST");
+    host.expect_read(ADDR_BIST_MAP, 32'h0, "BIST_MAP after BIST");
+
+    // Leaving BIST does not restart the stream; a start of frame waits
+    @(posedge clk);
+    #(0.61 * clk_period_ns);
+    bist_mode    = 1'b0;
+    input_reason = "the stream is stopped after BIST";
+    source.abort = 1'b1;
+    cycles(2);
+    source.abort      = 1'b0;
+    configured_frames = 1;
+    fork
+      feed(1);
+    join_none
+    repeat (600) begin
+      @(posedge clk);
+      if (bist_done !== 1'b1 || bist_fail !== 1'b0)
+        report($sformatf("bist_done %b bist_fail %b after bist_mode fell", bist_done, bist_fail));
+    end
+    host.expect_read(ADDR_STATUS, BIST_DONE | STOPPED, "STATUS after bist_mode fell");
+    host.expect_read(ADDR_BIST_MAP, 32'h0, "BIST_MAP after bist_mode fell");
+    host.expect_read(ADDR_CONTROL, 32'h1, "CONTROL after bist_mode fell");
+
+    // A core reset clears the results and restarts the stream
+    core_reset(40);
+    output_closed = 1'b0;
+    bist_allowed  = 1'b0;
+    host.expect_read(ADDR_STATUS, 32'h0, "STATUS after core reset");
+    host.expect_read(ADDR_BIST_MAP, 32'h0, "BIST_MAP after core reset");
+    sink.line_check   = 1'b1;
+    configured_frames = 1;
+    fork
+      feed(1);
+    join_none
+    configure_frame(0);
+    enable_input();
+    finish_run(1, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main
+  // ---------------------------------------------------------------------------
+  initial begin : main
+    int limit_cycles;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 0.943;
+    host.clk_period_ns = clk_period_ns;
+    host.reg_period_ns = REG_PERIOD_NS;
+    source.skew_ns     = 0.2 * clk_period_ns;
+
+    load_case();
+
+    limit_cycles = 200000;
+    if (test_name == "stalls")
+      limit_cycles = 400000;
+    fork
+      begin : watchdog
+        cycles(limit_cycles);
+        $display("ERROR %s: watchdog after %0d cycles, output at frame %0d beat %0d", test_name, limit_cycles,
+                 sink.frame_index, sink.beat_index);
+        $display("BENCH FAIL %s: watchdog", test_name);
+        $finish;
+      end
+    join_none
+
+    power_on_reset();
+
+    if (frames == 0) begin
+      report("no case data");
+      finish_run(0, 1'b0);
+    end
+
+    case (test_name)
+      "workload", "natural", "geometry", "zeroweight", "window":
+        run_plain();
+      "stalls":
+        run_stalls();
+      "flush":
+        run_flush();
+      "registers":
+        run_registers();
+      "resets":
+        run_resets();
+      "errors":
+        run_errors();
+      "bist":
+        run_bist();
+      default: begin
+        report($sformatf("unknown test '%s'", test_name));
+        finish_run(0, 1'b0);
+      end
+    endcase
+  end
+
+endmodule
