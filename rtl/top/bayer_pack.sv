@@ -1,0 +1,126 @@
+// ============================================================================
+// bayer_pack.sv : output stream register, framing and frame status
+// ============================================================================
+
+module bayer_pack (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  // FIFO head
+  input  logic          not_empty,
+  input  logic [19:0]   head_data,
+  output logic          pop,
+  output logic          returned,
+
+  // Geometry of the newest frame
+  input  logic [9:0]    last_pair,
+  input  logic [12:0]   last_row,
+
+  // Output stream
+  output logic [31:0]   m_axis_tdata,
+  output logic          m_axis_tvalid,
+  output logic          m_axis_tuser,
+  output logic          m_axis_tlast,
+  input  logic          m_axis_tready,
+
+  // Frame status
+  input  logic          frame_start,
+  output logic          frame_done,
+  output logic          frame_busy
+);
+
+  logic         valid_q;
+  logic         user_q;
+  logic         last_q;
+  logic         frame_last_q;
+  logic [19:0]  data_q;
+  logic         transfer;
+  logic         frame_first;
+  logic [9:0]   pair;
+  logic [12:0]  row;
+  logic [9:0]   frame_last_pair;
+  logic [12:0]  frame_last_row;
+  logic         line_end;
+  logic         frame_end;
+  logic [1:0]   frames;
+
+  assign transfer = valid_q && m_axis_tready;
+  assign pop      = not_empty && (!valid_q || m_axis_tready);
+
+  // --------------------------------------------------------------------------
+  // Beat position in the output frame
+  // --------------------------------------------------------------------------
+  // A frame's geometry is taken with its first output beat, because the
+  // next frame may start while this one still drains.
+  assign frame_first = pair == 10'd0 && row == 13'd0;
+  assign line_end    = pair == frame_last_pair;
+  assign frame_end   = line_end && row == frame_last_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair            <= '0;
+      row             <= '0;
+      frame_last_pair <= 10'd767;
+      frame_last_row  <= 13'd6143;
+    end else if (pop) begin
+      if (frame_first) begin
+        frame_last_pair <= last_pair;
+        frame_last_row  <= last_row;
+      end
+      if (line_end) begin
+        pair <= '0;
+        row  <= frame_end ? 13'd0 : row + 13'd1;
+      end else begin
+        pair <= pair + 10'd1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Output register
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q      <= 1'b0;
+      user_q       <= 1'b0;
+      last_q       <= 1'b0;
+      frame_last_q <= 1'b0;
+    end else if (pop) begin
+      valid_q      <= 1'b1;
+      user_q       <= frame_first;
+      last_q       <= line_end;
+      frame_last_q <= frame_end;
+    end else if (transfer) begin
+      valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      data_q <= head_data;
+    end
+  end
+
+  assign m_axis_tvalid = valid_q;
+  assign m_axis_tdata  = {6'd0, data_q[19:10], 6'd0, data_q[9:0]};
+  assign m_axis_tuser  = user_q;
+  assign m_axis_tlast  = last_q;
+
+  // --------------------------------------------------------------------------
+  // Frame status
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      returned   <= 1'b0;
+      frame_done <= 1'b0;
+      frames     <= '0;
+    end else begin
+      returned   <= transfer;
+      frame_done <= transfer && frame_last_q;
+      frames     <= frames + {1'b0, frame_start} - {1'b0, frame_done};
+    end
+  end
+
+  assign frame_busy = frames != 2'd0;
+
+endmodule

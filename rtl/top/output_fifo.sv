@@ -1,0 +1,103 @@
+// ============================================================================
+// output_fifo.sv : output pair FIFO and its launch credit
+// ============================================================================
+
+module output_fifo (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+
+  // Write side, from the reorder unit
+  input  logic          push,
+  input  logic [19:0]   push_data,
+
+  // Read side, towards the output register
+  input  logic          pop,
+  output logic          not_empty,
+  output logic [19:0]   head_data,
+
+  // Credit for column beats
+  input  logic          claim,
+  input  logic          returned,
+  output logic          credit_ok
+);
+
+  // Every pair from launch to the output port holds a credit, so the FIFO can
+  // never overflow. A pair's credit returns 10 cycles plus the tile latency
+  // after its launch decision (launch 3, bus 2, reorder 1, FIFO 1, output 1,
+  // return 2), and a new beat is launched every cycle in steady state, so the
+  // depth must cover that loop.
+  localparam int DEPTH = 36;
+
+  logic [5:0]        write_pointer;
+  logic [5:0]        read_pointer;
+  logic [6:0]        count;
+  logic [6:0]        credit;
+  logic [DEPTH - 1:0][19:0] entry_data;
+
+  // --------------------------------------------------------------------------
+  // Pointers
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer == 6'(DEPTH - 1) ? 6'd0 : write_pointer + 6'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer == 6'(DEPTH - 1) ? 6'd0 : read_pointer + 6'd1;
+      end
+      count <= count + {6'd0, push} - {6'd0, pop};
+    end
+  end
+
+  assign not_empty = count != 7'd0;
+
+  // --------------------------------------------------------------------------
+  // Storage, one clock gate an entry
+  // --------------------------------------------------------------------------
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == 6'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [19:0] data;
+
+    always_ff @(posedge entry_clk) begin
+      data <= push_data;
+    end
+
+    assign entry_data[entry] = data;
+  end
+
+  always_comb begin
+    head_data = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (read_pointer == 6'(entry)) begin
+        head_data = entry_data[entry];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Launch credit
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit <= 7'(DEPTH);
+    end else begin
+      credit <= credit - {6'd0, claim} + {6'd0, returned};
+    end
+  end
+
+  assign credit_ok = credit != 7'd0;
+
+endmodule

@@ -1,0 +1,103 @@
+// ============================================================================
+// white_interp.sv : incoming row word and its white samples
+// ============================================================================
+
+module white_interp (
+  input  logic                clk,
+  input  logic                scan_en,
+
+  // Word from the beat queue
+  input  logic                word_load,
+  input  logic                word_first,
+  input  logic                word_last,
+  input  logic [59:0]         head_word,
+  input  logic [9:0]          peek_pixel,
+
+  // Upper row from the line buffers
+  input  logic [9:0][5:0][9:0] upper_raw,
+  input  logic [9:0]          upper_buffer,
+  input  logic                row_first,
+  input  logic                row_parity,
+  input  logic                bypass_load,
+
+  // Bypass channel and write word
+  output logic [5:0][9:0]     bypass_white,
+  output logic [9:0]          bypass_prev,
+  output logic [119:0]        write_word
+);
+
+  logic               word_clk;
+  logic               bypass_clk;
+  logic [5:0][9:0]    pixel;
+  logic [9:0]         left;
+  logic [9:0]         right;
+  logic [5:0][9:0]    bypass_raw;
+  logic [5:0][9:0]    white_next;
+
+  // --------------------------------------------------------------------------
+  // Word register, held from issue to the bypass load
+  // --------------------------------------------------------------------------
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  // Line ends take the inner neighbour for the missing one
+  always_ff @(posedge word_clk) begin
+    pixel <= head_word;
+    left  <= word_first ? head_word[19:10] : pixel[5];
+    right <= word_last ? head_word[49:40] : peek_pixel;
+  end
+
+  // --------------------------------------------------------------------------
+  // Interpolation at color sites
+  // --------------------------------------------------------------------------
+  // The upper raw sample comes straight from the SRAM output of the previous
+  // row, so the white word is ready at the same edge as the read registers.
+  always_comb begin
+    logic [9:0]  upper;
+    logic [9:0]  left_sample;
+    logic [9:0]  right_sample;
+    logic [10:0] pair_sum;
+    logic [11:0] sum;
+    for (int i = 0; i < 6; i++) begin
+      upper = '0;
+      for (int k = 0; k < 10; k++) begin
+        upper = upper | ({10{upper_buffer[k]}} & upper_raw[k][i]);
+      end
+      left_sample  = i == 0 ? left : pixel[i - 1];
+      right_sample = i == 5 ? right : pixel[i + 1];
+      pair_sum = 11'(left_sample) + 11'(right_sample) + 11'd1;
+      sum      = 12'(left_sample) + 12'(right_sample) + {1'b0, upper, 1'b0} + 12'd2;
+      white_next[i] = row_first ? 10'(pair_sum >> 1) : 10'(sum >> 2);
+      if ((1'(i) ^ row_parity) == 1'b0) begin
+        white_next[i] = pixel[i];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Bypass registers
+  // --------------------------------------------------------------------------
+  clock_gate u_bypass_gate (
+    .clk         (clk),
+    .enable      (bypass_load),
+    .test_enable (scan_en),
+    .gated_clk   (bypass_clk)
+  );
+
+  always_ff @(posedge bypass_clk) begin
+    bypass_raw   <= pixel;
+    bypass_white <= white_next;
+    bypass_prev  <= bypass_white[5];
+  end
+
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      write_word[20 * i +: 20] = {bypass_white[i], bypass_raw[i]};
+    end
+  end
+
+endmodule
