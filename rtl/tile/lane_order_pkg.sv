@@ -43,9 +43,7 @@ package lane_order_pkg;
   localparam int ROWS       = 9;
   localparam int SLOTS      = 24;
 
-  typedef logic [COLUMNS-1:0][WHITE_ROWS-1:0][9:0] white_window_t;
-  typedef logic [COLUMNS-1:0][RAW_ROWS-1:0][9:0]   raw_window_t;
-  typedef logic [ROWS-1:0][1:0]                     row_residue_t;
+  typedef logic [ROWS-1:0][1:0] row_residue_t;
 
   // ==========================================================================
   // Slot encoding
@@ -235,6 +233,72 @@ package lane_order_pkg;
       keep[column] = keep[column] | keep[column - 2];
     end
     return keep;
+  endfunction
+
+  // ==========================================================================
+  // Stored samples and their place on the window bus
+  // ==========================================================================
+  // The window bus carries the samples that are read, row by row and oldest
+  // position first, 10 bits each.
+  typedef logic [WHITE_ROWS-1:0][COLUMNS-1:0] white_mask_t;
+  typedef logic [RAW_ROWS-1:0][COLUMNS-1:0]   raw_mask_t;
+
+  function automatic white_mask_t white_bus(int lanes);
+    white_mask_t mask;
+    for (int row = 0; row < WHITE_ROWS; row++) begin
+      mask[row] = white_reads(lanes, row);
+    end
+    return mask;
+  endfunction
+
+  function automatic raw_mask_t raw_bus(int lanes);
+    raw_mask_t mask;
+    for (int row = 0; row < RAW_ROWS; row++) begin
+      mask[row] = raw_reads(lanes, row);
+    end
+    return mask;
+  endfunction
+
+  function automatic white_mask_t white_kept(int lanes);
+    white_mask_t mask;
+    for (int row = 0; row < WHITE_ROWS; row++) begin
+      mask[row] = stored_positions(white_reads(lanes, row));
+    end
+    return mask;
+  endfunction
+
+  function automatic raw_mask_t raw_kept(int lanes);
+    raw_mask_t mask;
+    for (int row = 0; row < RAW_ROWS; row++) begin
+      mask[row] = stored_positions(raw_reads(lanes, row));
+    end
+    return mask;
+  endfunction
+
+  function automatic int white_index(white_mask_t bus, int row, int position);
+    int index;
+    index = 0;
+    for (int earlier = 0; earlier < row * COLUMNS + position; earlier++) begin
+      index += int'(bus[earlier / COLUMNS][earlier % COLUMNS]);
+    end
+    return index;
+  endfunction
+
+  function automatic int raw_index(raw_mask_t bus, int row, int position);
+    int index;
+    index = 0;
+    for (int earlier = 0; earlier < row * COLUMNS + position; earlier++) begin
+      index += int'(bus[earlier / COLUMNS][earlier % COLUMNS]);
+    end
+    return index;
+  endfunction
+
+  function automatic int white_samples(int lanes);
+    return white_index(white_bus(lanes), WHITE_ROWS, 0);
+  endfunction
+
+  function automatic int raw_samples(int lanes);
+    return raw_index(raw_bus(lanes), RAW_ROWS, 0);
   endfunction
 
 endpackage

@@ -5,26 +5,31 @@
 module lane_select
   import lane_order_pkg::*;
 #(
-  parameter  int LANES      = 6,
-  localparam int GROUPS     = SLOTS / LANES,
-  localparam int GROUP_BITS = $clog2(GROUPS)
+  parameter  int LANES         = 6,
+  localparam int GROUPS        = SLOTS / LANES,
+  localparam int GROUP_BITS    = $clog2(GROUPS),
+  localparam int WHITE_SAMPLES = white_samples(LANES),
+  localparam int RAW_SAMPLES   = raw_samples(LANES)
 ) (
-  input  logic                  clk,
-  input  logic                  scan_en,
-  input  logic                  decode_valid,
-  input  logic [GROUP_BITS-1:0] decode_group,
-  input  logic [1:0]            decode_beats,
-  input  logic [8:0]            row_present,
-  input  row_residue_t          row_residue,
-  input  logic [8:0]            pixel_present,
-  input  row_residue_t          pixel_residue,
-  input  logic                  select_valid,
-  input  white_window_t         window_white,
-  input  raw_window_t           window_raw,
-  output logic [LANES*90-1:0]   cand_white,
-  output logic [LANES*10-1:0]   cand_raw,
-  output logic [LANES-1:0]      slot_used
+  input  logic                        clk,
+  input  logic                        scan_en,
+  input  logic                        decode_valid,
+  input  logic [GROUP_BITS-1:0]       decode_group,
+  input  logic [1:0]                  decode_beats,
+  input  logic [8:0]                  row_present,
+  input  row_residue_t                row_residue,
+  input  logic [8:0]                  pixel_present,
+  input  row_residue_t                pixel_residue,
+  input  logic                        select_valid,
+  input  logic [WHITE_SAMPLES*10-1:0] window_white,
+  input  logic [RAW_SAMPLES*10-1:0]   window_raw,
+  output logic [LANES*90-1:0]         cand_white,
+  output logic [LANES*10-1:0]         cand_raw,
+  output logic [LANES-1:0]            slot_used
 );
+
+  localparam white_mask_t WHITE_BUS = white_bus(LANES);
+  localparam raw_mask_t   RAW_BUS   = raw_bus(LANES);
 
   // ==========================================================================
   // Lane register clock
@@ -114,11 +119,15 @@ module lane_select
 
       for (genvar j = 0; j < 3; j++) begin : patch_rows
         for (genvar i = 0; i < 3; i++) begin : patch_columns
-          assign patches[position][(j*3 + i)*10 +: 10] = window_white[COLUMN + i][ROW + j];
+          localparam int INDEX = white_index(WHITE_BUS, ROW + j, COLUMN + i);
+
+          assign patches[position][(j*3 + i)*10 +: 10] = window_white[INDEX*10 +: 10];
         end
       end
 
-      assign raws[position] = window_raw[COLUMN + 1][ROW];
+      localparam int INDEX = raw_index(RAW_BUS, ROW, COLUMN + 1);
+
+      assign raws[position] = window_raw[INDEX*10 +: 10];
     end
 
     always_comb begin

@@ -31,8 +31,12 @@ module remosaic_tile
   output logic [1:0]   scan_out
 );
 
-  localparam int GROUPS     = SLOTS / LANES;
-  localparam int GROUP_BITS = $clog2(GROUPS);
+  localparam int          GROUPS        = SLOTS / LANES;
+  localparam int          GROUP_BITS    = $clog2(GROUPS);
+  localparam int          WHITE_SAMPLES = white_samples(LANES);
+  localparam int          RAW_SAMPLES   = raw_samples(LANES);
+  localparam white_mask_t WHITE_BUS     = white_bus(LANES);
+  localparam raw_mask_t   RAW_BUS       = raw_bus(LANES);
 
   // ==========================================================================
   // North edge input registers
@@ -60,13 +64,28 @@ module remosaic_tile
   end
 
   always_ff @(posedge clk) begin
+    config_address <= cfg_addr;
+    config_data    <= cfg_data;
+    tile_number    <= tile_index;
+  end
+
+  // The beat registers are clocked on valid beats only. Their gate takes
+  // its enable straight from col_valid, so the port's input delay and the
+  // gate's setup share that path.
+  logic beat_clk;
+
+  clock_gate beat_gate (
+    .clk         (clk),
+    .enable      (col_valid),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     beat_first     <= col_first;
     beat_row_phase <= col_row_phase;
     beat_white     <= col_white;
     beat_raw       <= col_raw;
-    config_address <= cfg_addr;
-    config_data    <= cfg_data;
-    tile_number    <= tile_index;
   end
 
   assign scan_out = 2'b00;
@@ -98,8 +117,8 @@ module remosaic_tile
   // ==========================================================================
   // Window
   // ==========================================================================
-  white_window_t window_white;
-  raw_window_t   window_raw;
+  logic [WHITE_SAMPLES*10-1:0] window_white;
+  logic [RAW_SAMPLES*10-1:0]   window_raw;
 
   tile_window #(
     .LANES (LANES)
@@ -190,10 +209,14 @@ module remosaic_tile
 
   for (genvar column = 0; column < 3; column++) begin : center
     for (genvar row = 0; row < 3; row++) begin : white_rows
-      assign center_white[column][row] = window_white[10 + column][4 + row];
+      localparam int INDEX = white_index(WHITE_BUS, 4 + row, 10 + column);
+
+      assign center_white[column][row] = window_white[INDEX*10 +: 10];
     end
     for (genvar row = 0; row < 4; row++) begin : raw_rows
-      assign center_raw[column][row] = window_raw[10 + column][2 + row];
+      localparam int INDEX = raw_index(RAW_BUS, 2 + row, 10 + column);
+
+      assign center_raw[column][row] = window_raw[INDEX*10 +: 10];
     end
   end
 

@@ -5,17 +5,24 @@
 module tile_window
   import lane_order_pkg::*;
 #(
-  parameter int LANES = 6
+  parameter  int LANES         = 6,
+  localparam int WHITE_SAMPLES = white_samples(LANES),
+  localparam int RAW_SAMPLES   = raw_samples(LANES)
 ) (
-  input  logic          clk,
-  input  logic          scan_en,
-  input  logic          shift,
-  input  logic          even_tile,
-  input  logic [219:0]  col_white,
-  input  logic [179:0]  col_raw,
-  output white_window_t window_white,
-  output raw_window_t   window_raw
+  input  logic                       clk,
+  input  logic                       scan_en,
+  input  logic                       shift,
+  input  logic                       even_tile,
+  input  logic [219:0]               col_white,
+  input  logic [179:0]               col_raw,
+  output logic [WHITE_SAMPLES*10-1:0] window_white,
+  output logic [RAW_SAMPLES*10-1:0]   window_raw
 );
+
+  localparam white_mask_t WHITE_KEEP = white_kept(LANES);
+  localparam raw_mask_t   RAW_KEEP   = raw_kept(LANES);
+  localparam white_mask_t WHITE_BUS  = white_bus(LANES);
+  localparam raw_mask_t   RAW_BUS    = raw_bus(LANES);
 
   // ==========================================================================
   // Clock gates
@@ -41,11 +48,10 @@ module tile_window
   // White rows
   // ==========================================================================
   // Even tiles see their pixel's column x + 5 as the older column of a beat,
-  // so the newer column waits one beat in the skew register. Samples that
-  // no lane, target or fallback reads get no flip-flop and read as zero.
+  // so the newer column waits one beat in the skew register. Only samples
+  // that a lane, the target patch or the fallback reads are stored, with
+  // the positions they pass on the way down, and only those read go out.
   for (genvar row = 0; row < WHITE_ROWS; row++) begin : white_rows
-    localparam logic [COLUMNS-1:0] KEEP = stored_positions(white_reads(LANES, row));
-
     logic [9:0] skew;
     logic [9:0] older;
     logic [9:0] newer;
@@ -58,9 +64,7 @@ module tile_window
     assign newer = even_tile ? col_white[row*10 +: 10] : col_white[(WHITE_ROWS + row)*10 +: 10];
 
     for (genvar position = 0; position < COLUMNS; position++) begin : positions
-      if (!KEEP[position]) begin : empty
-        assign window_white[position][row] = '0;
-      end else begin : kept
+      if (WHITE_KEEP[row][position]) begin : kept
         logic [9:0] sample;
 
         if (position == COLUMNS - 1) begin : newest
@@ -73,11 +77,15 @@ module tile_window
           end
         end else begin : shifted
           always_ff @(posedge window_clk) begin
-            sample <= window_white[position + 2][row];
+            sample <= positions[position + 2].kept.sample;
           end
         end
 
-        assign window_white[position][row] = sample;
+        if (WHITE_BUS[row][position]) begin : read
+          localparam int INDEX = white_index(WHITE_BUS, row, position);
+
+          assign window_white[INDEX*10 +: 10] = sample;
+        end
       end
     end
   end
@@ -86,8 +94,6 @@ module tile_window
   // Raw rows
   // ==========================================================================
   for (genvar row = 0; row < RAW_ROWS; row++) begin : raw_rows
-    localparam logic [COLUMNS-1:0] KEEP = stored_positions(raw_reads(LANES, row));
-
     logic [9:0] skew;
     logic [9:0] older;
     logic [9:0] newer;
@@ -100,9 +106,7 @@ module tile_window
     assign newer = even_tile ? col_raw[row*10 +: 10] : col_raw[(RAW_ROWS + row)*10 +: 10];
 
     for (genvar position = 0; position < COLUMNS; position++) begin : positions
-      if (!KEEP[position]) begin : empty
-        assign window_raw[position][row] = '0;
-      end else begin : kept
+      if (RAW_KEEP[row][position]) begin : kept
         logic [9:0] sample;
 
         if (position == COLUMNS - 1) begin : newest
@@ -115,11 +119,15 @@ module tile_window
           end
         end else begin : shifted
           always_ff @(posedge window_clk) begin
-            sample <= window_raw[position + 2][row];
+            sample <= positions[position + 2].kept.sample;
           end
         end
 
-        assign window_raw[position][row] = sample;
+        if (RAW_BUS[row][position]) begin : read
+          localparam int INDEX = raw_index(RAW_BUS, row, position);
+
+          assign window_raw[INDEX*10 +: 10] = sample;
+        end
       end
     end
   end
