@@ -424,9 +424,16 @@ reset curve.
 ----------
 
 ``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk``
-domain. Both are active low and asynchronous to the clocks. Each is
-synchronized in its own domain. The tiles get the core reset as a
-pipelined synchronous reset.
+domain. Both are active low and asynchronous to the clocks, and each must
+stay low for at least four cycles of its own clock. Each is synchronized
+in its own domain by two flip-flops, so it acts from the third edge of its
+clock after it falls and ends two edges after it rises. The tiles get the
+core reset as a pipelined synchronous reset.
+
+From the fourth ``clk`` edge after ``rst_n`` falls, ``s_axis_tready`` and
+``m_axis_tvalid`` are low. From the fourth ``reg_clk`` edge after
+``rst_n`` or ``reg_rst_n`` falls, ``reg_ack`` is low. Both hold until the
+reset ends.
 
 =========================  ==================================================  ==================================================
 event                      stream                                              register port
