@@ -25,7 +25,6 @@ module reg_file (
   output logic         commit_pending,
 
   // Replay
-  input  logic         frame_start,
   input  logic         replay_busy,
   input  logic         replay_done,
 
@@ -69,6 +68,7 @@ module reg_file (
   logic        request_sync;
   logic        capture;
   logic        captured;
+  logic        decoded;
   logic        withdrawn;
   logic        held_off;
   logic        perform;
@@ -79,13 +79,23 @@ module reg_file (
   logic        read_clk;
   logic        curve_clk;
 
-  logic        curve_access;
+  logic        select_control;
+  logic        select_width;
+  logic        select_height;
+  logic        select_phase;
+  logic        select_shift;
+  logic        select_commit;
+  logic        select_status;
+  logic        select_curve;
+  logic        select_held;
   logic        write_strobe;
   logic        curve_write;
   logic        curve_enable;
   logic        status_clear;
   logic [6:0]  width_value;
   logic [12:0] height_value;
+  logic        frame_done_event;
+  logic [2:0]  error_events;
   logic [2:0]  status_errors;
   logic [15:0] frame_count;
   logic [31:0] read_value;
@@ -99,21 +109,23 @@ module reg_file (
     .q   (request_sync)
   );
 
-  assign capture      = request_sync & ~captured & ~acknowledge;
-  assign curve_access = (access_addr == ADDR_SHIFT) | (access_addr == ADDR_COMMIT) | (access_addr[7:4] == 4'h1);
-  assign held_off     = access_we & curve_access & (replay_busy | frame_start);
-  assign perform      = captured & ~held_off;
+  // Capture, decode, then perform unless held off by a replay
+  assign capture  = request_sync & ~captured & ~decoded & ~acknowledge;
+  assign held_off = access_we & select_held & replay_busy;
+  assign perform  = decoded & ~held_off;
 
   // A request withdrawn by a register port reset while held off is still
   // performed, because the core has taken it, but it gets no acknowledge.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       captured    <= 1'b0;
+      decoded     <= 1'b0;
       withdrawn   <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      captured    <= capture | (captured & held_off);
-      withdrawn   <= captured & held_off & (withdrawn | ~request_sync);
+      captured    <= capture;
+      decoded     <= captured | (decoded & held_off);
+      withdrawn   <= decoded & held_off & (withdrawn | ~request_sync);
       acknowledge <= (perform & request_sync & ~withdrawn) | (acknowledge & request_sync);
     end
   end
@@ -132,12 +144,25 @@ module reg_file (
     access_wdata <= request_wdata;
   end
 
+  // Address decode, one cycle ahead of the write
+  always_ff @(posedge clk) begin
+    select_control <= (access_addr == ADDR_CONTROL);
+    select_width   <= (access_addr == ADDR_WIDTH);
+    select_height  <= (access_addr == ADDR_HEIGHT);
+    select_phase   <= (access_addr == ADDR_PHASE);
+    select_shift   <= (access_addr == ADDR_SHIFT);
+    select_commit  <= (access_addr == ADDR_COMMIT);
+    select_status  <= (access_addr == ADDR_STATUS);
+    select_curve   <= (access_addr[7:4] == 4'h1);
+    select_held    <= (access_addr == ADDR_SHIFT) | (access_addr == ADDR_COMMIT) | (access_addr[7:4] == 4'h1);
+  end
+
   // --------------------------------------------------------------------------
   // Write decode
   // --------------------------------------------------------------------------
   assign write_strobe = perform & access_we;
-  assign curve_write  = write_strobe & (access_addr[7:4] == 4'h1);
-  assign status_clear = write_strobe & (access_addr == ADDR_STATUS);
+  assign curve_write  = write_strobe & select_curve;
+  assign status_clear = write_strobe & select_status;
 
   // Limits 2 to 64 and 16 to 8,191
   always_comb begin
@@ -169,21 +194,33 @@ module reg_file (
       ctrl_phase        <= 6'd0;
       curve_shift       <= SHIFT_RESET;
     end else if (write_strobe) begin
-      if (access_addr == ADDR_CONTROL) begin
+      if (select_control) begin
         ctrl_enable <= access_wdata[0];
       end
-      if (access_addr == ADDR_WIDTH) begin
+      if (select_width) begin
         ctrl_width_groups <= width_value;
       end
-      if (access_addr == ADDR_HEIGHT) begin
+      if (select_height) begin
         ctrl_height <= height_value;
       end
-      if (access_addr == ADDR_PHASE) begin
+      if (select_phase) begin
         ctrl_phase <= access_wdata[5:0];
       end
-      if (access_addr == ADDR_SHIFT) begin
+      if (select_shift) begin
         curve_shift <= access_wdata[3:0];
       end
+    end
+  end
+
+  // Stream events are registered first, because the datapath may form them
+  // from port inputs late in the cycle
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      frame_done_event <= 1'b0;
+      error_events     <= 3'd0;
+    end else begin
+      frame_done_event <= frame_done;
+      error_events     <= {err_sof, err_tuser, err_tlast};
     end
   end
 
@@ -192,11 +229,17 @@ module reg_file (
     if (!core_rst_n) begin
       commit_pending <= 1'b1;
       status_errors  <= 3'd0;
-      frame_count    <= 16'd0;
     end else begin
-      commit_pending <= (write_strobe & (access_addr == ADDR_COMMIT) & access_wdata[0]) | (commit_pending & ~replay_done);
-      status_errors  <= {err_sof, err_tuser, err_tlast} | (status_errors & ~({3{status_clear}} & access_wdata[10:8]));
-      frame_count    <= frame_count + {15'd0, frame_done};
+      commit_pending <= (write_strobe & select_commit & access_wdata[0]) | (commit_pending & ~replay_done);
+      status_errors  <= error_events | (status_errors & ~({3{status_clear}} & access_wdata[10:8]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      frame_count <= 16'd0;
+    end else if (frame_done_event) begin
+      frame_count <= frame_count + 16'd1;
     end
   end
 

@@ -136,7 +136,6 @@ module remosaic_control (
     .curve_shift       (curve_shift),
     .curve             (curve),
     .commit_pending    (commit_pending),
-    .frame_start       (frame_start),
     .replay_busy       (replay_busy),
     .replay_done       (replay_done),
     .frame_done        (frame_done),
