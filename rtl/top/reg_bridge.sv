@@ -25,9 +25,9 @@ module reg_bridge (
 );
 
   logic       acknowledge_sync;
-  logic [1:0] launch_delay;
   logic       launch;
-  logic       complete;
+  logic       arrive;
+  logic       acknowledged;
   logic       request_clk;
   logic       read_clk;
 
@@ -39,27 +39,26 @@ module reg_bridge (
   );
 
   // Handshake control
-  // A register port reset can withdraw a request that the clk side performs
-  // in the same moment, and its acknowledge may arrive just after the next
-  // launch. The acknowledge is ignored in the first two cycles after a
-  // launch, because a real one needs at least three. This holds while clk
-  // runs more than twice as fast as reg_clk.
-  assign launch   = reg_req & ~request & ~reg_ack & ~acknowledge_sync;
-  assign complete = request & acknowledge_sync & ~|launch_delay;
+  // After a reset or an early drop of reg_req, the clk side can still
+  // perform the withdrawn request, but its acknowledge falls within four clk
+  // cycles, before the next reg_clk edge. It is therefore never taken for the
+  // next request while clk runs more than four times as fast as reg_clk.
+  assign launch = reg_req & ~request & ~acknowledge_sync;
+  assign arrive = request & reg_req & acknowledge_sync;
 
-  // A request that the host drops early, as it enters reset, completes
-  // without reg_ack
   always_ff @(posedge reg_clk) begin
     if (!port_rst_n) begin
-      launch_delay <= 2'd0;
       request      <= 1'b0;
-      reg_ack      <= 1'b0;
+      acknowledged <= 1'b0;
     end else begin
-      launch_delay <= {launch_delay[0], launch};
-      request      <= launch | (request & ~complete);
-      reg_ack      <= reg_req & (complete | reg_ack);
+      request      <= launch | (request & reg_req);
+      acknowledged <= arrive;
     end
   end
+
+  // reg_ack follows the synchronizer directly, so it falls within the
+  // synchronizer latency when the core enters reset
+  assign reg_ack = acknowledged & acknowledge_sync;
 
   // Request fields, held while the request is pending
   clock_gate u_request_gate (
@@ -78,7 +77,7 @@ module reg_bridge (
   // Read data, taken as the acknowledge arrives
   clock_gate u_read_gate (
     .clk         (reg_clk),
-    .enable      (complete),
+    .enable      (arrive & ~acknowledged),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
