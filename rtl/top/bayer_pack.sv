@@ -10,7 +10,6 @@ module bayer_pack (
   input  logic          not_empty,
   input  logic [19:0]   head_data,
   output logic          pop,
-  output logic          returned,
 
   // Geometry of the newest frame
   input  logic [9:0]    last_pair,
@@ -44,7 +43,7 @@ module bayer_pack (
   logic         frame_end;
   logic [1:0]   frames;
 
-  assign transfer = valid_q && m_axis_tready;
+  assign transfer = m_axis_tvalid && m_axis_tready;
   assign pop      = not_empty && (!valid_q || m_axis_tready);
 
   // --------------------------------------------------------------------------
@@ -101,7 +100,8 @@ module bayer_pack (
     end
   end
 
-  assign m_axis_tvalid = valid_q;
+  // Valid falls with the reset itself rather than at the edge that clears the flop
+  assign m_axis_tvalid = valid_q && rst_n;
   assign m_axis_tdata  = {6'd0, data_q[19:10], 6'd0, data_q[9:0]};
   assign m_axis_tuser  = user_q;
   assign m_axis_tlast  = last_q;
@@ -111,11 +111,9 @@ module bayer_pack (
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      returned   <= 1'b0;
       frame_done <= 1'b0;
       frames     <= '0;
     end else begin
-      returned   <= transfer;
       frame_done <= transfer && frame_last_q;
       frames     <= frames + {1'b0, frame_start} - {1'b0, frame_done};
     end

@@ -18,21 +18,22 @@ module output_fifo (
 
   // Credit for column beats
   input  logic          claim,
-  input  logic          returned,
   output logic          credit_ok
 );
 
-  // Every pair from launch to the output port holds a credit, so the FIFO can
-  // never overflow. A pair's credit returns 10 cycles plus the tile latency
-  // after its launch decision (launch 3, bus 2, reorder 1, FIFO 1, output 1,
-  // return 2), and a new beat is launched every cycle in steady state, so the
-  // depth must cover that loop.
+  // A pair holds a credit from its launch decision until it leaves for the
+  // output register, so the FIFO never overflows. The credit comes back 9
+  // cycles plus the tile latency later: 5 to the tile input, then reorder,
+  // FIFO, read and return, 1 each. At a tile latency of 27 that is 36 pairs,
+  // 72 pixels, and with one beat launched every cycle the depth must cover
+  // the whole loop or the line takes longer than 773 cycles.
   localparam int DEPTH = 36;
 
   logic [5:0]        write_pointer;
   logic [5:0]        read_pointer;
   logic [6:0]        count;
   logic [6:0]        credit;
+  logic              popped;
   logic [DEPTH - 1:0][19:0] entry_data;
 
   // --------------------------------------------------------------------------
@@ -92,9 +93,11 @@ module output_fifo (
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      popped <= 1'b0;
       credit <= 7'(DEPTH);
     end else begin
-      credit <= credit - {6'd0, claim} + {6'd0, returned};
+      popped <= pop;
+      credit <= credit - {6'd0, claim} + {6'd0, popped};
     end
   end
 

@@ -151,7 +151,6 @@ module remosaic_top (
   logic                fifo_pop;
   logic                fifo_not_empty;
   logic [19:0]         fifo_head;
-  logic                credit_returned;
 
   // ==========================================================================
   // Control unit
@@ -444,7 +443,6 @@ module remosaic_top (
     .not_empty         (fifo_not_empty),
     .head_data         (fifo_head),
     .claim             (claim),
-    .returned          (credit_returned),
     .credit_ok         (credit_ok)
   );
 
@@ -454,7 +452,6 @@ module remosaic_top (
     .not_empty         (fifo_not_empty),
     .head_data         (fifo_head),
     .pop               (fifo_pop),
-    .returned          (credit_returned),
     .last_pair         (last_pair),
     .last_row          (last_row),
     .m_axis_tdata      (m_axis_tdata),

@@ -77,8 +77,9 @@ module stream_input (
   // --------------------------------------------------------------------------
   // Port acceptance and framing counters
   // --------------------------------------------------------------------------
-  assign s_axis_tready = ready_q;
-  assign accept        = s_axis_tvalid & ready_q;
+  // Ready falls with the reset itself rather than at the edge that clears the flop
+  assign s_axis_tready = ready_q && rst_n;
+  assign accept        = s_axis_tvalid && s_axis_tready;
   assign at_line_end   = beat_count == last_pair;
   assign at_last_row   = row_count == last_row;
   assign frame_end     = in_frame & at_line_end & at_last_row;
