@@ -100,6 +100,8 @@ module lane_select
       assign select_next[position] = decode_valid && used && row == PLACE[7:4] && column == 5'(PLACE[3:0]);
     end
 
+    // The select is decoded a cycle ahead, so only the multiplexer lies
+    // between the window and the lane registers.
     always_ff @(posedge clk) begin
       select <= select_next;
     end
