@@ -344,7 +344,8 @@ white row ``y - 5 + r`` of output row ``y``, and ``col_raw`` bits
 ----------
 
 The window is a shift register of 17 columns of 11 white and 9 raw
-samples, which advances by two columns on each valid beat. Tiles with an
+samples, which advances by two columns on each valid beat. Only the
+positions that a lane or the target capture reads are stored. Tiles with an
 even ``tile_index`` put a one-column skew register ahead of the window,
 so that in every tile column ``x + 5`` is the newest column when pixel
 ``x`` starts. A pixel starts on the beat that completes its window and
@@ -360,8 +361,10 @@ The wanted color is constant within a tile and a row, so the slots change
 only per row. In each candidate row ``dy`` the wanted color, where it
 occurs, lies at columns ``d0`` and ``d0 + 4`` with ``d0`` from -4 to -1,
 and also at column +4 when ``d0 = -4``. Slots 0 to 17 are the row slots,
-two for each of the nine rows. Slots 18 to 23 hold the column +4
-candidates in the order of their rows. At most three of those are used.
+a left slot at ``d0`` and a right slot at ``d0 + 4`` for each of the nine
+rows. Slots 18 to 23 are far slots for the column +4 candidates. Each far
+slot serves a fixed set of rows and takes the one whose ``d0`` is -4. At
+most three far slots are used in a pixel.
 
 With ``LANES`` lanes, the 24 slots run as ``24 / LANES`` groups of
 ``LANES`` slots. The slot-to-group order is the tile's own choice. Each
