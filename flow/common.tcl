@@ -1,0 +1,168 @@
+# ==============================================================================
+# common.tcl : libraries, constraints and checks of every stage
+# ==============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner   SS
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+# Three Vt flavours are read. LVT is the primary one and gives the taps.
+set vt_flavors {L R SL}
+
+proc read_libraries {macro_lefs macro_libs} {
+  global platform corner vt_flavors
+  source $platform/liberty_suppressions.tcl
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_flavors {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+
+  foreach vt $vt_flavors {
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${corner}_nldm_2*.lib*]] {
+      read_liberty $lib
+    }
+  }
+  foreach lib $macro_libs {
+    read_liberty $lib
+  }
+}
+
+proc read_stage {odb} {
+  global macro_lefs macro_libs constraints
+  read_libraries {} $macro_libs
+  read_db $odb
+  read_constraints $constraints
+  source $::platform/setRC.tcl
+}
+
+# ------------------------------------------------------------------------------
+# Queries
+# ------------------------------------------------------------------------------
+# Instances of a master, in the order of the index in their names
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set ordered {}
+  foreach item [lsort -dictionary -index 0 $found] {
+    lappend ordered [lindex $item 1]
+  }
+  return $ordered
+}
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+# OpenSTA only warns when a name in the SDC matches nothing. Every pattern is
+# looked up on its own while the file is read, and an empty one stops the
+# stage, so that a renamed port or cell cannot silently drop a constraint.
+namespace eval strict {
+  variable finders {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+}
+
+proc strict::find {command args} {
+  set patterns [lindex $args end]
+  set options  [lrange $args 0 end-1]
+  if {[llength $args] && ![string match -* [lindex $patterns 0]] && "-of_objects" ni $options} {
+    foreach pattern $patterns {
+      if {![llength [::strict::$command -quiet {*}$options $pattern]]} {
+        error "$command $pattern matches nothing"
+      }
+    }
+  }
+  return [::strict::$command {*}$args]
+}
+
+proc read_constraints {file} {
+  foreach command $strict::finders {
+    rename ::$command ::strict::$command
+    interp alias {} ::$command {} ::strict::find $command
+  }
+  set failed [catch {read_sdc $file} message]
+  foreach command $strict::finders {
+    interp alias {} ::$command {}
+    rename ::strict::$command ::$command
+  }
+  if {$failed} {
+    error "$file: $message"
+  }
+}
+
+proc check_constraints {} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+  set report [string trim [sta::redirect_string_end]]
+  if {$report ne ""} {
+    puts $report
+    error "check_setup found unconstrained or unclocked logic"
+  }
+  puts "check_setup: clean"
+}
+
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+# Every supply pin of every instance must be on its net
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        puts "unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]"
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    error "$open supply pins are not on a supply net"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+proc core_utilization {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy]}]
+  set used 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set used [expr {$used + [$box getDX] * [$box getDY]}]
+  }
+  return [expr {100.0 * $used / $core_area}]
+}
+
+proc report_stage {name} {
+  puts "==== $name"
+  puts [format "utilization  %.1f %%" [core_utilization]]
+  puts [format "instances    %d" [llength [[ord::get_db_block] getInsts]]]
+  report_design_area
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+}
+
+proc write_stage {odb} {
+  file mkdir [file dirname $odb]
+  write_db $odb
+}

@@ -1,0 +1,42 @@
+# ==============================================================================
+# globalplace.tcl : port buffers, global placement and scan stitching
+# ==============================================================================
+
+source flow/common.tcl
+source flow/scan.tcl
+source flow/$::env(LEVEL)/settings.tcl
+source flow/$::env(LEVEL)/pins.tcl
+
+read_stage $work/3_pdn.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFASR*}
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+# The test inputs are constant under the functional case analysis, which
+# buffer_ports skips. The analysis is lifted while the ports are buffered.
+set test_ports [get_ports $case_ports]
+unset_case_analysis $test_ports
+remove_buffers
+buffer_ports
+set_case_analysis 0 $test_ports
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+# A first pass without pins, then pins placed against it, then the full pass
+global_placement -skip_io -density $place_density
+place_level_pins
+global_placement -timing_driven -routability_driven -density $place_density
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+stitch_level_chains
+estimate_parasitics -placement
+
+connect_supplies
+check_constraints
+write_stage $work/4_1_global.odb
+report_stage globalplace

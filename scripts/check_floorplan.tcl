@@ -1,0 +1,365 @@
+# ==============================================================================
+# check_floorplan.tcl : hold a placed level to its floorplan and scan targets
+# ==============================================================================
+# Usage: LEVEL=tile|top CHECK_DB=DATABASE openroad -exit scripts/check_floorplan.tcl
+
+source flow/common.tcl
+source flow/scan.tcl
+source flow/$::env(LEVEL)/settings.tcl
+
+set database $::env(CHECK_DB)
+read_libraries $macro_lefs $macro_libs
+read_db $database
+read_constraints $constraints
+
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set failures 0
+
+proc um {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc verdict {ok message} {
+  if {$ok} {
+    puts "pass  $message"
+  } else {
+    puts "FAIL  $message"
+    incr ::failures
+  }
+}
+
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+# Limits of the locked routing layers are read from the level's limits file
+set limits [open signoff/$level.limits.toml]
+regexp {top_layer\s*=\s*"(M\d)"} [read $limits] -> top_layer
+close $limits
+
+if {$level eq "remosaic_tile"} {
+  set utilization_range {55 78}
+  set aspect_range      {1.9 2.1}
+  set chain_count       2
+  set chain_limit       3200
+} else {
+  set utilization_range {0 70}
+  set aspect_range      {5.0 5.8}
+  set chain_count       16
+  set chain_limit       3200
+}
+
+# ------------------------------------------------------------------------------
+# Outline and utilization
+# ------------------------------------------------------------------------------
+set aspect [expr {double([$die dy]) / [$die dx]}]
+if {$level eq "remosaic_top"} {
+  set aspect [expr {1.0 / $aspect}]
+}
+lassign $aspect_range low high
+verdict [expr {$aspect >= $low && $aspect <= $high}] \
+  [format "outline %.2f x %.2f um, aspect %.2f within %s" [um [$die dx]] [um [$die dy]] $aspect $aspect_range]
+
+# Standard cells and taps over the rows' area
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set cell_area [expr {$cell_area + double([$box getDX]) * [$box getDY]}]
+}
+set utilization [expr {100.0 * $cell_area / $row_area}]
+lassign $utilization_range low high
+verdict [expr {$utilization >= $low && $utilization <= $high}] \
+  [format "standard-cell utilization %.1f %% within %s" $utilization $utilization_range]
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+regexp {M\d-(M\d)} $signal_layers -> flow_top
+verdict [expr {$flow_top eq $top_layer}] "flow routes signals up to $flow_top, limit $top_layer"
+
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set high_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        incr high_pins
+      }
+    }
+  }
+}
+verdict [expr {$high_pins == 0}] "$high_pins signal pins above $top_layer"
+
+# ------------------------------------------------------------------------------
+# Pin sides
+# ------------------------------------------------------------------------------
+proc pin_side {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set die $::die
+  if {[$box yMax] == [$die yMax]} { return north }
+  if {[$box yMin] == [$die yMin]} { return south }
+  if {[$box xMin] == [$die xMin]} { return west }
+  if {[$box xMax] == [$die xMax]} { return east }
+  return inside
+}
+
+proc check_pin_sides {pattern side {span {}}} {
+  set wrong {}
+  set count 0
+  foreach bterm [$::block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} continue
+    incr count
+    if {![llength [$bterm getBPins]]} {
+      lappend wrong "[$bterm getName] (no pin)"
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set position [$box xCenter]
+    if {[pin_side $bterm] ne $side} {
+      lappend wrong "[$bterm getName] ([pin_side $bterm])"
+    } elseif {[llength $span] && ($position < [lindex $span 0] || $position > [lindex $span 1])} {
+      lappend wrong "[$bterm getName] (outside [um [lindex $span 0]]-[um [lindex $span 1]] um)"
+    }
+  }
+  verdict [expr {$count > 0 && ![llength $wrong]}] \
+    "$count pins $pattern on the $side edge[expr {[llength $wrong] ? ": [lrange $wrong 0 4]" : ""}]"
+}
+
+if {$level eq "remosaic_tile"} {
+  foreach pattern {clk rst_n col_* cfg_* tile_index* pix_* scan_* test_mode} {
+    check_pin_sides $pattern north
+  }
+  set layers {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        dict incr layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+  verdict [expr {[lsort [dict keys $layers]] eq [lsort $pin_layers]}] "signal pins on [dict keys $layers], target $pin_layers"
+} else {
+  set tiles [instances_of remosaic_tile]
+  set centre_west [[[lindex $tiles 3] getBBox] xMax]
+  set centre_east [[[lindex $tiles 4] getBBox] xMin]
+  foreach pattern {clk rst_n s_axis_*} {
+    check_pin_sides $pattern north [list $centre_west $centre_east]
+  }
+  check_pin_sides m_axis_* south [list $centre_west $centre_east]
+  foreach pattern {reg_* scan_* test_mode bist_*} {
+    check_pin_sides $pattern west
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+proc check_macro {inst} {
+  set box [$inst getBBox]
+  set inside [expr {[$box xMin] >= [$::die xMin] && [$box yMin] >= [$::die yMin] &&
+                    [$box xMax] <= [$::die xMax] && [$box yMax] <= [$::die yMax]}]
+  set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+  lassign [$inst getOrigin] x y
+  set grid [expr {$x % 1 == 0 && $y % 1 == 0}]
+  return [expr {$inside && $fixed && $grid}]
+}
+
+proc overlaps {a b} {
+  set p [$a getBBox]
+  set q [$b getBBox]
+  return [expr {[$p xMin] < [$q xMax] && [$q xMin] < [$p xMax] && [$p yMin] < [$q yMax] && [$q yMin] < [$p yMax]}]
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set illegal {}
+foreach inst $macros {
+  if {![check_macro $inst]} {
+    lappend illegal [$inst getName]
+  }
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+    if {[overlaps [lindex $macros $i] [lindex $macros $j]]} {
+      lappend illegal "[[lindex $macros $i] getName] over [[lindex $macros $j] getName]"
+    }
+  }
+}
+verdict [expr {![llength $illegal]}] "[llength $macros] macros inside the die, fixed, apart[expr {[llength $illegal] ? ": $illegal" : ""}]"
+
+if {$level eq "remosaic_top"} {
+  # Tiles: one row, R0, channels of at most 12 um
+  set row_y [[lindex $tiles 0] getBBox]
+  set wrong {}
+  for {set index 0} {$index < [llength $tiles]} {incr index} {
+    set tile [lindex $tiles $index]
+    if {[$tile getOrient] ne "R0" || [[$tile getBBox] yMin] != [$row_y yMin]} {
+      lappend wrong "[$tile getName] [$tile getOrient]"
+    }
+    if {$index % 4} {
+      set gap [um [expr {[[$tile getBBox] xMin] - [[[lindex $tiles [expr {$index - 1}]] getBBox] xMax]}]]
+      if {$gap > 12.0 || $gap < 0} {
+        lappend wrong "channel of $gap um before [$tile getName]"
+      }
+    }
+  }
+  verdict [expr {[llength $tiles] == 8 && ![llength $wrong]}] "[llength $tiles] tiles in one row, R0, channels up to 12 um[expr {[llength $wrong] ? ": $wrong" : ""}]"
+
+  # Line buffers: five mirrored pairs facing a 14 um channel, in one row
+  set buffers [instances_of fakeram_256x128]
+  set wrong {}
+  for {set pair 0} {$pair < [llength $buffers] / 2} {incr pair} {
+    set west [lindex $buffers [expr {2 * $pair}]]
+    set east [lindex $buffers [expr {2 * $pair + 1}]]
+    set channel [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+    if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0" || abs($channel - $pair_channel) > 0.6
+        || [[$west getBBox] yMin] != [[$east getBBox] yMin]} {
+      lappend wrong "pair $pair: [$west getOrient]/[$east getOrient], channel $channel um"
+    }
+    if {[[$west getBBox] xMin] < $centre_west || [[$east getBBox] xMax] > $centre_east} {
+      lappend wrong "pair $pair outside the centre section"
+    }
+  }
+  verdict [expr {[llength $buffers] == 10 && ![llength $wrong]}] "[llength $buffers] line buffers in mirrored pairs facing a $pair_channel um channel[expr {[llength $wrong] ? ": $wrong" : ""}]"
+}
+
+# ------------------------------------------------------------------------------
+# Keep-outs
+# ------------------------------------------------------------------------------
+# No standard cell within a macro's halo, nor in the channels between tiles
+set halo [expr {[info exists macro_halo] ? [ord::microns_to_dbu $macro_halo] : 0}]
+set intruders {}
+if {[llength $macros]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    foreach macro $macros {
+      set keep [$macro getBBox]
+      if {[$box xMin] < [$keep xMax] + $halo && [$keep xMin] - $halo < [$box xMax] &&
+          [$box yMin] < [$keep yMax] + $halo && [$keep yMin] - $halo < [$box yMax]} {
+        lappend intruders [$inst getName]
+        break
+      }
+    }
+  }
+}
+verdict [expr {![llength $intruders]}] "[llength $intruders] cells inside macro halos[expr {[llength $intruders] ? ": [lrange $intruders 0 4]" : ""}]"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+# Every flop but the excluded synchronizer stages is a scan flop
+set plain {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential]} continue
+  set name [$master getName]
+  if {[string match SDFH* $name] || [string match ICG* $name] || [string match DLL* $name]} continue
+  if {![scan_excluded [$inst getName]]} {
+    lappend plain "[$inst getName] ($name)"
+  }
+}
+verdict [expr {![llength $plain]}] "[llength $plain] flops outside the chains[expr {[llength $plain] ? ": [lrange $plain 0 4]" : ""}]"
+
+# Chains are traced from each scan_in bit through buffers, inverters and
+# lockup latches to the next SI pin, and end at a scan_out bit or, at the
+# top, at a tile's scan_in pin.
+proc next_links {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* $master] && $pin eq "SI"} {
+      lappend found [list flop $inst]
+    } elseif {[string match DLL* $master] && $pin eq "D"} {
+      lappend found [list latch $inst]
+    } elseif {$master eq "remosaic_tile" && [string match scan_in* $pin]} {
+      lappend found [list tile $iterm]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[next_links [$output getNet]]
+        }
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend found [list port $bterm]
+    }
+  }
+  return $found
+}
+
+proc trace_chain {index} {
+  set net [[$::block findBTerm "scan_in\[$index\]"] getNet]
+  set flops 0
+  set clocks {}
+  set lockups 0
+  while 1 {
+    set links [next_links $net]
+    if {[llength $links] != 1} {
+      return [list $flops "branches into [llength $links] after $flops flops" $lockups]
+    }
+    lassign [lindex $links 0] kind object
+    switch $kind {
+      flop {
+        incr flops
+        set net [[$object findITerm QN] getNet]
+      }
+      latch {
+        incr lockups
+        set net [[$object findITerm Q] getNet]
+      }
+      tile {
+        return [list $flops "tile [[$object getInst] getName]/[[$object getMTerm] getName]" $lockups]
+      }
+      port {
+        return [list $flops [$object getName] $lockups]
+      }
+    }
+    if {$net eq "NULL"} {
+      return [list $flops "open after $flops flops" $lockups]
+    }
+  }
+}
+
+set chained 0
+for {set index 0} {$index < $chain_count} {incr index} {
+  lassign [trace_chain $index] flops end lockups
+  incr chained $flops
+  if {$level eq "remosaic_tile"} {
+    set ok [expr {$end eq "scan_out\[$index\]" && $flops <= $chain_limit && $flops > 0}]
+  } else {
+    set tile [lindex $tiles [expr {$index / 2}]]
+    set ok [expr {$end eq "tile [$tile getName]/scan_in\[[expr {$index % 2}]\]"}]
+  }
+  verdict $ok "chain $index: $flops flops, $lockups lockup latches, ends at $end"
+}
+verdict [expr {$chained == [llength [scan_flops]]}] "$chained of [llength [scan_flops]] scan flops on the chains"
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+if {$failures} {
+  puts "check_floorplan: $failures failures in $database"
+  exit 1
+}
+puts "check_floorplan: $database meets its targets"
