@@ -74,7 +74,8 @@
       "+test=flush",
       "+test=window"
     ],
-    "instance": "dut.u_tile[0].u_tile"
+    "instance": "dut.u_tile[0].u_tile",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/remosaic_model.py",

@@ -85,7 +85,8 @@
       "+test=bist",
       "+test=flush",
       "+test=window"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/remosaic_model.py",

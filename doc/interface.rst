@@ -90,7 +90,8 @@ address    name             access  reset         fields
 =========  ===============  ======  ============  ================================================================
 
 WIDTH writes are limited to 2 to 64 (48 to 1,536 pixels), and HEIGHT
-writes to 16 to 8,191. A write outside the range stores the nearest limit.
+writes to 16 to 8,191. A write outside the range stores the nearest limit,
+judged on the whole 32-bit value (a WIDTH write of 0x100 stores 64).
 Writing 0 to COMMIT.PENDING has no effect.
 
 The STATUS fields are listed in the following table. Writing 1 to a sticky
@@ -102,7 +103,7 @@ bit     name            access   meaning
 0       BUSY            RO       a frame is in progress (start of frame to last output beat)
 1       BIST_DONE       RO       same as ``bist_done``
 2       BIST_FAIL       RO       same as ``bist_fail``
-3       STOPPED         RO       the stream is stopped after BIST until a core reset
+3       STOPPED         RO       the stream is stopped for BIST, from its start until a core reset
 8       ERR_TLAST       W1C      TLAST did not match the line length
 9       ERR_TUSER       W1C      TUSER inside a frame
 10      ERR_SOF         W1C      beats dropped while waiting for a start of frame
@@ -127,13 +128,17 @@ case                                            outcome
 ==============================================  ==================================================================
 write to WIDTH, HEIGHT or PHASE in the cycle    the frame starting then uses the old value, the next frame the new
 of a start of frame
-write to CURVEi, SHIFT or COMMIT during a       ``reg_ack`` held low until the replay ends, then the write completes
-replay
+write to CURVEi, SHIFT or COMMIT from a start  ``reg_ack`` held low until the replay ends, then the write completes.
+of frame until its replay ends                  This includes the wait for the tiles and replays of PHASE alone
+write to CURVEi, SHIFT or COMMIT that takes     the write is part of that frame's replay
+effect in the cycle of a start of frame
 COMMIT written twice before a start of frame    one replay, with the curve as it is at that start of frame
 W1C write to STATUS in the cycle that sets      the bit stays set
 the same bit
 read of STATUS or FRAME_COUNT                   the value at the cycle the core takes the request
 read of CURVEi or SHIFT                         the written value, whether or not it is committed yet
+request held by the host across a core reset    performed after the reset ends, on the reset register values, even
+                                                if it was performed before the reset
 ==============================================  ==================================================================
 
 3 Tile ports
