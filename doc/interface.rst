@@ -121,25 +121,30 @@ value  255  180  128  90   64   45   32   23   16   11   8    6    4    3    2  
 ----------------------
 
 The outcome is defined wherever a register access meets the stream on one
-register.
+register, as listed in the following table.
 
-==============================================  ==================================================================
-case                                            outcome
-==============================================  ==================================================================
-write to WIDTH, HEIGHT or PHASE in the cycle    the frame starting then uses the old value, the next frame the new
-of a start of frame
-write to CURVEi, SHIFT or COMMIT from a start  ``reg_ack`` held low until the replay ends, then the write completes.
-of frame until its replay ends                  This includes the wait for the tiles and replays of PHASE alone
-write to CURVEi, SHIFT or COMMIT that takes     the write is part of that frame's replay
-effect in the cycle of a start of frame
-COMMIT written twice before a start of frame    one replay, with the curve as it is at that start of frame
-W1C write to STATUS in the cycle that sets      the bit stays set
-the same bit
-read of STATUS or FRAME_COUNT                   the value at the cycle the core takes the request
-read of CURVEi or SHIFT                         the written value, whether or not it is committed yet
-request held by the host across a core reset    performed after the reset ends, on the reset register values, even
-                                                if it was performed before the reset
-==============================================  ==================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - case
+     - outcome
+   * - A write to WIDTH, HEIGHT or PHASE in the cycle of a start of frame.
+     - The frame starting then uses the old value, the next frame the new.
+   * - A write to CURVEi, SHIFT or COMMIT from a start of frame until its replay ends, including the wait for the tiles and replays of PHASE alone.
+     - ``reg_ack`` is held low until the replay ends, and the write then completes.
+   * - A write to CURVEi, SHIFT or COMMIT that takes effect in the cycle of a start of frame.
+     - The write is part of that frame's replay.
+   * - COMMIT written twice before a start of frame.
+     - One replay, with the curve as it is at that start of frame.
+   * - A W1C write to STATUS in the cycle that sets the same bit.
+     - The bit stays set.
+   * - A read of STATUS or FRAME_COUNT.
+     - The value in the cycle in which the core takes the request.
+   * - A read of CURVEi or SHIFT.
+     - The written value, whether or not it is committed yet.
+   * - A request held by the host across a core reset.
+     - It is performed after the reset ends, on the reset register values, even if it was performed before the reset.
 
 3 Tile ports
 ============
