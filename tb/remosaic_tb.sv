@@ -35,6 +35,18 @@ module remosaic_tb;
   localparam int RESET_CURVE [16] = '{255, 180, 128, 90, 64, 45, 32, 23, 16, 11, 8, 6, 4, 3, 2, 0};
   localparam int RESET_SHIFT      = 6;
 
+  // Flag word of a case frame
+  localparam int MEASURE       = 1 << 0;
+  localparam int INPUT_GAPS    = 1 << 1;
+  localparam int OUTPUT_STALLS = 1 << 2;
+  localparam int FLUSH_HOLD    = 1 << 3;
+  localparam int REGISTERS     = 1 << 4;
+  localparam int RESETS        = 1 << 5;
+  localparam int BIST_FIRST    = 1 << 6;
+  localparam int INJECT_TLAST  = 1 << 8;
+  localparam int INJECT_TUSER  = 1 << 9;
+  localparam int INJECT_SOF    = 1 << 10;
+
   localparam int INJECT_NONE       = 0;
   localparam int INJECT_FLIP_TLAST = 1;
   localparam int INJECT_SET_TUSER  = 2;
@@ -185,6 +197,7 @@ module remosaic_tb;
   int used_shift   [FRAMES];
   int used_curve   [FRAMES][16];
   int samples_total = 0;
+  int case_flags    = 0;
 
   function automatic int word(int frame, int index);
     return int'(config_words[1 + 24 * frame + index]);
@@ -231,6 +244,7 @@ module remosaic_tb;
         shift = frame_shift[frame];
         curve = frame_curve[frame];
       end
+      case_flags |= frame_flags[frame];
       used_shift[frame] = shift;
       used_curve[frame] = curve;
       samples_total += frame_width[frame] * frame_height[frame];
@@ -283,7 +297,8 @@ module remosaic_tb;
     cycle++;
     core_reset_edges = (rst_n === 1'b0) ? core_reset_edges + 1 : 0;
 
-    if (core_reset_edges > 2) begin
+    // Two synchronizer flops and the output register
+    if (core_reset_edges > 3) begin
       if (s_axis_tready !== 1'b0)
         report("s_axis_tready is not low in core reset");
       if (m_axis_tvalid !== 1'b0)
@@ -329,8 +344,15 @@ module remosaic_tb;
   // ---------------------------------------------------------------------------
   // Common steps
   // ---------------------------------------------------------------------------
+  // Waits end a fraction of a cycle after the edge, so that flags set next
+  // are seen by the monitors from the following edge on.
+  task automatic settle();
+    #(0.2 * clk_period_ns);
+  endtask
+
   task automatic cycles(input int count);
     repeat (count) @(posedge clk);
+    settle();
   endtask
 
   // Resets are released a fraction of a cycle after an edge, never on one
@@ -351,16 +373,19 @@ module remosaic_tb;
   task automatic wait_output_row(input int frame, input int row);
     while (!(sink.frames_done > frame || (sink.frames_done == frame && sink.rows_done >= row)))
       @(posedge clk);
+    settle();
   endtask
 
   task automatic wait_frames_out(input int count);
     while (sink.frames_done < count)
       @(posedge clk);
+    settle();
   endtask
 
   task automatic wait_beats_in(input longint count);
     while (source.beats_accepted < count)
       @(posedge clk);
+    settle();
   endtask
 
   task automatic write_curve(input int shift, input int curve [16], input bit bounded);
@@ -439,7 +464,7 @@ module remosaic_tb;
     rst_n         = 1'b0;
     source.abort  = 1'b1;
     output_closed = 1'b0;
-    sink.stop(2);
+    sink.stop(3);
     cycles(low_cycles);
     source.abort = 1'b0;
     @(posedge clk);
@@ -465,7 +490,7 @@ module remosaic_tb;
       host.expect_read(ADDR_STATUS, 32'h0, "STATUS at the end");
     end
 
-    if (test_name == "workload") begin
+    if ((case_flags & MEASURE) != 0) begin
       if (!sink.steady_complete[0]) begin
         report("steady-state rows of the workload were stalled or not measured");
       end
@@ -497,30 +522,24 @@ module remosaic_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Runs on free streams: workload, natural, geometry, zeroweight, window
+  // Frames in a row, free or with gaps and back-pressure
   // ---------------------------------------------------------------------------
   task automatic run_plain();
+    if ((case_flags & INPUT_GAPS) != 0) begin
+      source.gap_percent   = 35;
+      source.gap_longest   = 6;
+      source.pause_percent = 3;
+      source.pause_longest = 90;
+    end
+    if ((case_flags & OUTPUT_STALLS) != 0) begin
+      sink.ready_mode    = 1;
+      sink.ready_percent = 55;
+      sink.stall_percent = 6;
+      sink.stall_longest = 120;
+    end
+    sink.line_check = (case_flags & (INPUT_GAPS | OUTPUT_STALLS)) == 0;
     configure_frame(0);
     enable_input();
-    sink.line_check = 1'b1;
-    stream_frames(frames);
-    finish_run(frames, 1'b1);
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // Random gaps on the input, random back-pressure on the output
-  // ---------------------------------------------------------------------------
-  task automatic run_stalls();
-    configure_frame(0);
-    enable_input();
-    source.gap_percent   = 35;
-    source.gap_longest   = 6;
-    source.pause_percent = 3;
-    source.pause_longest = 90;
-    sink.ready_mode      = 1;
-    sink.ready_percent   = 55;
-    sink.stall_percent   = 6;
-    sink.stall_longest   = 120;
     stream_frames(frames);
     finish_run(frames, 1'b1);
   endtask
@@ -559,15 +578,16 @@ module remosaic_tb;
   // ---------------------------------------------------------------------------
   // Register map, clamping, shadowing and the curve commit
   // ---------------------------------------------------------------------------
+  function automatic bit mapped(int address);
+    return address <= 9 || (address >= 16 && address <= 31);
+  endfunction
+
   task automatic rw_check(input logic [7:0] addr, input logic [31:0] data, input logic [31:0] expected);
     host.write(addr, data);
     host.expect_read(addr, expected, $sformatf("write 0x%08h", data));
   endtask
 
   task automatic run_registers();
-    logic [7:0]  unmapped [] = '{8'h0a, 8'h0b, 8'h0c, 8'h0d, 8'h0e, 8'h0f, 8'h20, 8'h21, 8'h22, 8'h26, 8'h29,
-                                 8'h30, 8'h3f, 8'h40, 8'h41, 8'h44, 8'h50, 8'h5f, 8'h80, 8'h81, 8'h82, 8'h83,
-                                 8'h84, 8'h85, 8'h86, 8'h87, 8'h88, 8'h89, 8'h90, 8'h9f, 8'ha5, 8'hc4, 8'hff};
     int          curve_test [16];
     int          poison [16];
     int          poison_shift;
@@ -624,14 +644,16 @@ module remosaic_tb;
     rw_check(ADDR_BIST_MAP, 32'hffff_ffff, 32'h0);
     rw_check(ADDR_STATUS, 32'hffff_ffff, 32'h0);
 
-    // Unmapped addresses, including aliases of mapped ones
+    // Every unmapped address, aliases of mapped ones included
     host.write(ADDR_WIDTH, 5);
     host.write(ADDR_HEIGHT, 300);
     host.write(ADDR_PHASE, 32'h21);
-    for (int index = 0; index < unmapped.size(); index++) begin
-      host.write(unmapped[index], 32'hffff_ffff);
-      host.expect_read(unmapped[index], 32'h0, "unmapped address");
-    end
+    for (int address = 0; address < 256; address++)
+      if (!mapped(address))
+        host.write(address, 32'hffff_ffff);
+    for (int address = 0; address < 256; address++)
+      if (!mapped(address))
+        host.expect_read(address, 32'h0, "unmapped address");
     host.expect_read(ADDR_ID, ID_VALUE, "after unmapped writes");
     host.expect_read(ADDR_CONTROL, 32'h0, "after unmapped writes");
     host.expect_read(ADDR_WIDTH, 5, "after unmapped writes");
@@ -834,45 +856,68 @@ module remosaic_tb;
   // ---------------------------------------------------------------------------
   // Protocol errors on the input
   // ---------------------------------------------------------------------------
-  task automatic run_errors();
-    int          line;
-    int          ends [7];
-    int          kinds [7];
-    logic [31:0] flagged [7];
-    int          first;
-    bit          complete;
+  task automatic send_until(input int last, input int inject);
+    bit complete;
 
+    source.send_range(frame_base[0], frame_width[0], frame_height[0], sent_beats, last, inject, complete);
+    if (!complete)
+      report($sformatf("input stopped before beat %0d", last));
+    sent_beats = last + 1;
+    cycles(100);
+  endtask
+
+  int sent_beats = 0;
+
+  // The first four errors sit where the case's flags put them; the others are
+  // added by the bench and change framing bits only.
+  task automatic run_errors();
+    int line;
+    bit complete;
+
+    if ((case_flags & 32'h700) != 32'h700)
+      report($sformatf("the error run needs flags 0x700, the case has 0x%03h", case_flags));
+    line = frame_width[0] / 2;
     configure_frame(0);
     enable_input();
 
-    // Beats before the start of frame are dropped
-    source.send_stray(7, complete);
+    // Three beats before the start of frame are dropped
+    source.send_stray(3, complete);
     if (!complete)
       report("beats before the start of frame were not taken");
     cycles(60);
     host.expect_read(ADDR_STATUS, ERR_SOF, "STATUS after beats before the start of frame");
-    host.write(ADDR_STATUS, ERR_SOF);
-    host.expect_read(ADDR_STATUS, 32'h0, "STATUS after clearing ERR_SOF");
 
-    // Each segment ends with one broken beat, then STATUS is read and cleared
-    line  = frame_width[0] / 2;
-    ends  = '{2 * line + 5, 5 * line - 1, 5 * line, 7 * line, 11 * line - 1, 12 * line, frame_beats[0] - 1};
-    kinds = '{INJECT_FLIP_TLAST, INJECT_FLIP_TLAST, INJECT_FLIP_TLAST, INJECT_SET_TUSER, INJECT_SET_TUSER,
-              INJECT_BOTH, INJECT_NONE};
-    flagged = '{ERR_TLAST, ERR_TLAST, ERR_TLAST, ERR_TUSER, ERR_TUSER, ERR_TLAST | ERR_TUSER, 32'h0};
-    first = 0;
-    for (int segment = 0; segment < 7; segment++) begin
-      source.send_range(frame_base[0], frame_width[0], frame_height[0], first, ends[segment], kinds[segment],
-                        complete);
-      first = ends[segment] + 1;
-      if (segment < 6) begin
-        cycles(100);
-        host.expect_bits(ADDR_STATUS, STATUS_BITS, BUSY | flagged[segment],
-                         $sformatf("STATUS after the broken beat %0d", ends[segment]));
-        host.write(ADDR_STATUS, 32'hffff_ffff);
-        host.expect_bits(ADDR_STATUS, STATUS_BITS, BUSY, "STATUS after the clear");
-      end
-    end
+    // Sticky bits add up
+    sent_beats = 0;
+    send_until(2 * line + 3, INJECT_FLIP_TLAST);
+    host.expect_read(ADDR_STATUS, BUSY | ERR_SOF | ERR_TLAST, "STATUS after TLAST on line 2 beat 3");
+    send_until(4 * line + 7, INJECT_SET_TUSER);
+    host.expect_read(ADDR_STATUS, BUSY | ERR_SOF | ERR_TLAST | ERR_TUSER, "STATUS after TUSER on line 4 beat 7");
+    host.write(ADDR_STATUS, 32'hffff_ffff);
+    host.expect_read(ADDR_STATUS, BUSY, "STATUS after clearing all");
+
+    // Missing TLAST at the end of line 5, late on the next beat with TUSER
+    send_until(6 * line - 1, INJECT_FLIP_TLAST);
+    host.expect_read(ADDR_STATUS, BUSY | ERR_TLAST, "STATUS after no TLAST on line 5");
+    host.write(ADDR_STATUS, ERR_TUSER | ERR_SOF);
+    host.expect_read(ADDR_STATUS, BUSY | ERR_TLAST, "STATUS after clearing other bits");
+    host.write(ADDR_STATUS, ERR_TLAST);
+    host.expect_read(ADDR_STATUS, BUSY, "STATUS after clearing ERR_TLAST");
+    send_until(6 * line, INJECT_BOTH);
+    host.expect_read(ADDR_STATUS, BUSY | ERR_TLAST | ERR_TUSER, "STATUS after TLAST and TUSER on line 6 beat 0");
+    host.write(ADDR_STATUS, ERR_TLAST);
+    host.expect_read(ADDR_STATUS, BUSY | ERR_TUSER, "STATUS after clearing ERR_TLAST alone");
+    host.write(ADDR_STATUS, ERR_TUSER);
+
+    // TUSER on a line end, TLAST on a line start
+    send_until(12 * line - 1, INJECT_SET_TUSER);
+    host.expect_read(ADDR_STATUS, BUSY | ERR_TUSER, "STATUS after TUSER on the last beat of line 11");
+    host.write(ADDR_STATUS, ERR_TUSER);
+    send_until(13 * line, INJECT_FLIP_TLAST);
+    host.expect_read(ADDR_STATUS, BUSY | ERR_TLAST, "STATUS after TLAST on line 13 beat 0");
+    host.write(ADDR_STATUS, ERR_TLAST);
+
+    send_until(frame_beats[0] - 1, INJECT_NONE);
     finish_run(1, 1'b1);
   endtask
 
@@ -890,7 +935,7 @@ module remosaic_tb;
     join_none
     wait_output_row(0, 3);
 
-    // bist_mode is asynchronous; two synchronizer flops and a stage are allowed
+    // bist_mode is asynchronous; two synchronizer flops and two stages are allowed
     @(posedge clk);
     #(0.37 * clk_period_ns);
     bist_mode    = 1'b1;
@@ -969,8 +1014,6 @@ module remosaic_tb;
     load_case();
 
     limit_cycles = 200000;
-    if (test_name == "stalls")
-      limit_cycles = 400000;
     fork
       begin : watchdog
         cycles(limit_cycles);
@@ -988,26 +1031,18 @@ module remosaic_tb;
       finish_run(0, 1'b0);
     end
 
-    case (test_name)
-      "workload", "natural", "geometry", "zeroweight", "window":
-        run_plain();
-      "stalls":
-        run_stalls();
-      "flush":
-        run_flush();
-      "registers":
-        run_registers();
-      "resets":
-        run_resets();
-      "errors":
-        run_errors();
-      "bist":
-        run_bist();
-      default: begin
-        report($sformatf("unknown test '%s'", test_name));
-        finish_run(0, 1'b0);
-      end
-    endcase
+    if ((case_flags & REGISTERS) != 0)
+      run_registers();
+    else if ((case_flags & RESETS) != 0)
+      run_resets();
+    else if ((case_flags & BIST_FIRST) != 0)
+      run_bist();
+    else if ((case_flags & (INJECT_TLAST | INJECT_TUSER | INJECT_SOF)) != 0)
+      run_errors();
+    else if ((case_flags & FLUSH_HOLD) != 0)
+      run_flush();
+    else
+      run_plain();
   end
 
 endmodule
