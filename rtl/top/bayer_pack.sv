@@ -34,43 +34,65 @@ module bayer_pack (
   logic         frame_last_q;
   logic [19:0]  data_q;
   logic         transfer;
-  logic         frame_first;
+  logic         popped;
   logic [9:0]   pair;
   logic [12:0]  row;
   logic [9:0]   frame_last_pair;
   logic [12:0]  frame_last_row;
+  logic         count_line_end;
+  logic         count_last_row;
+  logic         count_frame_end;
+  logic         frame_first;
   logic         line_end;
   logic         frame_end;
   logic [1:0]   frames;
 
-  assign transfer = m_axis_tvalid && m_axis_tready;
+  assign transfer = valid_q && m_axis_tready;
   assign pop      = not_empty && (!valid_q || m_axis_tready);
 
   // --------------------------------------------------------------------------
   // Beat position in the output frame
   // --------------------------------------------------------------------------
-  // A frame's geometry is taken with its first output beat, because the
-  // next frame may start while this one still drains.
-  assign frame_first = pair == 10'd0 && row == 13'd0;
-  assign line_end    = pair == frame_last_pair;
-  assign frame_end   = line_end && row == frame_last_row;
+  // The counters follow the pops a cycle late, so no adder sits behind
+  // m_axis_tready. A beat read now is one past the count when the previous
+  // cycle popped. A frame's geometry is taken with its first output beat,
+  // because the next frame may start while this one still drains.
+  assign count_line_end  = pair == frame_last_pair;
+  assign count_last_row  = row == frame_last_row;
+  assign count_frame_end = count_line_end && count_last_row;
+
+  always_comb begin
+    if (popped) begin
+      frame_first = count_frame_end;
+      line_end    = !count_line_end && pair + 10'd1 == frame_last_pair;
+      frame_end   = line_end && count_last_row;
+    end else begin
+      frame_first = pair == 10'd0 && row == 13'd0;
+      line_end    = count_line_end;
+      frame_end   = count_frame_end;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      popped          <= 1'b0;
       pair            <= '0;
       row             <= '0;
       frame_last_pair <= 10'd767;
       frame_last_row  <= 13'd6143;
-    end else if (pop) begin
-      if (frame_first) begin
+    end else begin
+      popped <= pop;
+      if (pop && frame_first) begin
         frame_last_pair <= last_pair;
         frame_last_row  <= last_row;
       end
-      if (line_end) begin
-        pair <= '0;
-        row  <= frame_end ? 13'd0 : row + 13'd1;
-      end else begin
-        pair <= pair + 10'd1;
+      if (popped) begin
+        if (count_line_end) begin
+          pair <= '0;
+          row  <= count_last_row ? 13'd0 : row + 13'd1;
+        end else begin
+          pair <= pair + 10'd1;
+        end
       end
     end
   end

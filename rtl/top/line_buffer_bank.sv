@@ -11,6 +11,7 @@ module line_buffer_bank (
   input  logic [9:0]          ram_ce,
   input  logic [9:0]          ram_we,
   input  logic [7:0]          ram_addr,
+  input  logic                ram_read,
   input  logic [119:0]        ram_wdata,
 
   // BIST port
@@ -53,12 +54,13 @@ module line_buffer_bank (
       .rdata (ram_rdata[b])
     );
 
-    // A write also drives the old word out, so only reads load the register
+    // Only the slot's common read loads the register. A write also drives
+    // the old word out, and the extra read belongs to the interpolation.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         read_done <= 1'b0;
       end else begin
-        read_done <= pin_ce && !pin_we;
+        read_done <= bist_owns_ram ? bist_ce && !bist_we : ram_read;
       end
     end
 

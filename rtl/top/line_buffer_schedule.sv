@@ -28,13 +28,15 @@ module line_buffer_schedule (
   output logic                word_last,
   output logic                row_first,
   output logic                row_parity,
-  output logic [9:0]          upper_buffer,
   output logic                bypass_load,
+  output logic [9:0]          upper_select,
+  output logic                upper_load,
 
   // SRAM pins
   output logic [9:0]          ram_ce,
   output logic [9:0]          ram_we,
   output logic [7:0]          ram_addr,
+  output logic                ram_read,
 
   // Launch stage
   output logic                beat_valid,
@@ -75,12 +77,17 @@ module line_buffer_schedule (
   logic         s0_launch;
   logic         s0_line_start;
   logic         s0_write;
+  logic         s0_last_word;
+  logic [7:0]   s0_word;
   kind_t        s0_kind;
   logic         s1_valid;
   logic         s1_launch;
   logic         s1_line_start;
   logic         s1_write;
+  logic         s1_last_word;
+  logic [7:0]   s1_word;
   kind_t        s1_kind;
+  logic [9:0]   upper_buffer;
 
   logic         select_clk;
   logic         select_load;
@@ -207,10 +214,14 @@ module line_buffer_schedule (
     s0_launch     <= launch_line;
     s0_line_start <= kind == KIND_L0;
     s0_write      <= word_start && input_line;
+    s0_last_word  <= word == last_word;
+    s0_word       <= word;
     s0_kind       <= kind;
     s1_launch     <= s0_launch;
     s1_line_start <= s0_line_start;
     s1_write      <= s0_write;
+    s1_last_word  <= s0_last_word;
+    s1_word       <= s0_word;
     s1_kind       <= s0_kind;
     beat_first    <= s1_kind == KIND_L0;
     beat_last     <= s1_kind == KIND_R2;
@@ -234,29 +245,61 @@ module line_buffer_schedule (
   // --------------------------------------------------------------------------
   // SRAM slots
   // --------------------------------------------------------------------------
-  // All ten buffers are read at the word start, and the buffer of the
-  // incoming row is written two edges later at the same address.
+  // A slot drives the pins on three consecutive edges: all ten buffers are
+  // read at the word, the upper row's buffer is read once more one word
+  // ahead, and the incoming row's buffer is written at the word. The extra
+  // read gives the white interpolation its upper samples a slot early, so
+  // its adder starts from a register and not from the SRAM output. The
+  // last word of a line reads word 0 of the row just written, the upper
+  // row of the next line.
   assign bypass_load = s1_valid && s1_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ram_ce <= '0;
-      ram_we <= '0;
+      ram_ce   <= '0;
+      ram_we   <= '0;
+      ram_read <= 1'b0;
     end else if (issue && word_start) begin
-      ram_ce <= '1;
-      ram_we <= '0;
+      ram_ce   <= '1;
+      ram_we   <= '0;
+      ram_read <= 1'b1;
+    end else if (s0_valid && s0_write) begin
+      ram_ce   <= s0_last_word ? row_buffer : upper_buffer;
+      ram_we   <= '0;
+      ram_read <= 1'b0;
     end else if (bypass_load) begin
-      ram_ce <= row_buffer;
-      ram_we <= row_buffer;
+      ram_ce   <= row_buffer;
+      ram_we   <= row_buffer;
+      ram_read <= 1'b0;
     end else begin
-      ram_ce <= '0;
-      ram_we <= '0;
+      ram_ce   <= '0;
+      ram_we   <= '0;
+      ram_read <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue && word_start) begin
       ram_addr <= word;
+    end else if (s0_valid && s0_write) begin
+      ram_addr <= s0_last_word ? 8'd0 : s0_word + 8'd1;
+    end else if (bypass_load) begin
+      ram_addr <= s1_word;
+    end
+  end
+
+  // The extra read's word arrives one edge after the bypass load
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upper_load <= 1'b0;
+    end else begin
+      upper_load <= bypass_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bypass_load) begin
+      upper_select <= s1_last_word ? row_buffer : upper_buffer;
     end
   end
 

@@ -39,6 +39,9 @@ module output_fifo (
   // --------------------------------------------------------------------------
   // Pointers
   // --------------------------------------------------------------------------
+  // The count takes pops a cycle late, so that pop, which follows
+  // m_axis_tready, drives no adder. The pair popped last cycle is taken off
+  // again in the empty test.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -51,11 +54,11 @@ module output_fifo (
       if (pop) begin
         read_pointer <= read_pointer == 6'(DEPTH - 1) ? 6'd0 : read_pointer + 6'd1;
       end
-      count <= count + {6'd0, push} - {6'd0, pop};
+      count <= count + {6'd0, push} - {6'd0, popped};
     end
   end
 
-  assign not_empty = count != 7'd0;
+  assign not_empty = popped ? count > 7'd1 : count != 7'd0;
 
   // --------------------------------------------------------------------------
   // Storage, one clock gate an entry

@@ -93,19 +93,21 @@ module remosaic_top (
   logic                word_last;
   logic                row_first;
   logic                row_parity;
-  logic [9:0]          upper_buffer;
   logic                bypass_load;
+  logic [9:0]          upper_select;
+  logic                upper_load;
 
   // Line buffers and gearbox
   logic [9:0]          ram_ce;
   logic [9:0]          ram_we;
   logic [7:0]          ram_addr;
+  logic                ram_read;
   logic [119:0]        write_word;
   logic [9:0][127:0]   ram_rdata;
   logic [9:0][127:0]   read_word;
   logic [9:0][119:0]   read_pixels;
   logic [9:0][19:0]    read_prev;
-  logic [9:0][5:0][9:0] upper_raw;
+  logic [9:0][5:0][9:0] ram_raw;
   logic [5:0][9:0]     bypass_white;
   logic [9:0]          bypass_prev;
   logic                beat_valid;
@@ -251,11 +253,13 @@ module remosaic_top (
     .word_last         (word_last),
     .row_first         (row_first),
     .row_parity        (row_parity),
-    .upper_buffer      (upper_buffer),
     .bypass_load       (bypass_load),
+    .upper_select      (upper_select),
+    .upper_load        (upper_load),
     .ram_ce            (ram_ce),
     .ram_we            (ram_we),
     .ram_addr          (ram_addr),
+    .ram_read          (ram_read),
     .beat_valid        (beat_valid),
     .beat_first        (beat_first),
     .beat_last         (beat_last),
@@ -278,7 +282,7 @@ module remosaic_top (
     for (int b = 0; b < 10; b++) begin
       read_pixels[b] = read_word[b][119:0];
       for (int i = 0; i < 6; i++) begin
-        upper_raw[b][i] = ram_rdata[b][20 * i +: 10];
+        ram_raw[b][i] = ram_rdata[b][20 * i +: 10];
       end
     end
   end
@@ -291,8 +295,9 @@ module remosaic_top (
     .word_last         (word_last),
     .head_word         (head_word),
     .peek_pixel        (peek_pixel),
-    .upper_raw         (upper_raw),
-    .upper_buffer      (upper_buffer),
+    .ram_raw           (ram_raw),
+    .upper_select      (upper_select),
+    .upper_load        (upper_load),
     .row_first         (row_first),
     .row_parity        (row_parity),
     .bypass_load       (bypass_load),
@@ -308,6 +313,7 @@ module remosaic_top (
     .ram_ce            (ram_ce),
     .ram_we            (ram_we),
     .ram_addr          (ram_addr),
+    .ram_read          (ram_read),
     .ram_wdata         (write_word),
     .bist_owns_ram     (bist_owns_ram),
     .bist_ce           (bist_ce),

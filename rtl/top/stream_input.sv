@@ -48,19 +48,22 @@ module stream_input (
   logic         accept;
   logic         in_frame;
   logic         flush_wait;
-  logic [9:0]   beat_count;
-  logic [12:0]  row_count;
-  logic         at_line_end;
-  logic         at_last_row;
   logic         frame_end;
 
   logic         stage_valid;
   logic         stage_keep;
   logic         stage_sof;
-  logic         stage_err_tlast;
-  logic         stage_err_tuser;
-  logic         stage_err_sof;
+  logic         stage_last;
+  logic         stage_user;
   logic [19:0]  stage_data;
+  logic         stage_counted;
+
+  logic [9:0]   beat_count;
+  logic [12:0]  row_count;
+  logic         line_end;
+  logic         last_row_now;
+  logic         end_at_count;
+  logic         end_after_count;
 
   logic [6:0]   width_groups;
   logic [12:0]  height;
@@ -75,41 +78,28 @@ module stream_input (
   logic [BEATS - 1:0][19:0] queue_data;
 
   // --------------------------------------------------------------------------
-  // Port acceptance and framing counters
+  // Port acceptance
   // --------------------------------------------------------------------------
-  // Ready falls with the reset itself rather than at the edge that clears the flop
+  // The beat counters advance from the accepted beat register, so no adder
+  // sits behind the port. A beat taken now is the last of the frame when
+  // the counters, plus the beat still in the register, reach the frame end.
   assign s_axis_tready = ready_q && rst_n;
-  assign accept        = s_axis_tvalid && s_axis_tready;
-  assign at_line_end   = beat_count == last_pair;
-  assign at_last_row   = row_count == last_row;
-  assign frame_end     = in_frame & at_line_end & at_last_row;
+  assign accept        = s_axis_tvalid && ready_q;
+  assign frame_end     = in_frame && (stage_counted ? end_after_count : end_at_count);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_frame   <= 1'b0;
       flush_wait <= 1'b0;
-      beat_count <= '0;
-      row_count  <= '0;
     end else begin
       if (flush_done) begin
         flush_wait <= 1'b0;
       end
-
-      if (accept && in_frame) begin
-        if (at_line_end) begin
-          beat_count <= '0;
-          row_count  <= row_count + 13'd1;
-        end else begin
-          beat_count <= beat_count + 10'd1;
-        end
-        if (frame_end) begin
-          in_frame   <= 1'b0;
-          flush_wait <= 1'b1;
-        end
+      if (accept && frame_end) begin
+        in_frame   <= 1'b0;
+        flush_wait <= 1'b1;
       end else if (accept && s_axis_tuser) begin
-        in_frame   <= 1'b1;
-        beat_count <= 10'd1;
-        row_count  <= '0;
+        in_frame <= 1'b1;
       end
     end
   end
@@ -126,36 +116,56 @@ module stream_input (
   end
 
   // --------------------------------------------------------------------------
-  // Accepted beat register and protocol checks
+  // Accepted beat register
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_valid     <= 1'b0;
-      stage_keep      <= 1'b0;
-      stage_sof       <= 1'b0;
-      stage_err_tlast <= 1'b0;
-      stage_err_tuser <= 1'b0;
-      stage_err_sof   <= 1'b0;
+      stage_valid <= 1'b0;
+      stage_keep  <= 1'b0;
+      stage_sof   <= 1'b0;
     end else begin
-      stage_valid     <= accept;
-      stage_keep      <= in_frame || s_axis_tuser;
-      stage_sof       <= !in_frame && s_axis_tuser;
-      stage_err_tlast <= (in_frame || s_axis_tuser) && (s_axis_tlast != (in_frame && at_line_end));
-      stage_err_tuser <= in_frame && s_axis_tuser;
-      stage_err_sof   <= !in_frame && !s_axis_tuser;
+      stage_valid <= accept;
+      stage_keep  <= in_frame || s_axis_tuser;
+      stage_sof   <= !in_frame && s_axis_tuser;
     end
   end
 
   always_ff @(posedge clk) begin
     if (accept) begin
       stage_data <= s_axis_pixels;
+      stage_last <= s_axis_tlast;
+      stage_user <= s_axis_tuser;
+    end
+  end
+
+  assign stage_counted = stage_valid && stage_keep;
+
+  // --------------------------------------------------------------------------
+  // Beat position of the registered beat and protocol checks
+  // --------------------------------------------------------------------------
+  assign line_end        = beat_count == last_pair;
+  assign last_row_now    = row_count == last_row;
+  assign end_at_count    = line_end && last_row_now;
+  assign end_after_count = beat_count + 10'd1 == last_pair && last_row_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_count <= '0;
+      row_count  <= '0;
+    end else if (stage_counted) begin
+      if (line_end) begin
+        beat_count <= '0;
+        row_count  <= last_row_now ? 13'd0 : row_count + 13'd1;
+      end else begin
+        beat_count <= beat_count + 10'd1;
+      end
     end
   end
 
   assign frame_start = stage_valid && stage_sof;
-  assign err_tlast   = stage_valid && stage_err_tlast;
-  assign err_tuser   = stage_valid && stage_err_tuser;
-  assign err_sof     = stage_valid && stage_err_sof;
+  assign err_tlast   = stage_counted && stage_last != line_end;
+  assign err_tuser   = stage_counted && !stage_sof && stage_user;
+  assign err_sof     = stage_valid && !stage_keep;
 
   // --------------------------------------------------------------------------
   // Active copies, sampled with the start of frame

@@ -13,9 +13,10 @@ module white_interp (
   input  logic [59:0]         head_word,
   input  logic [9:0]          peek_pixel,
 
-  // Upper row from the line buffers
-  input  logic [9:0][5:0][9:0] upper_raw,
-  input  logic [9:0]          upper_buffer,
+  // Upper row, read from the line buffers a slot ahead
+  input  logic [9:0][5:0][9:0] ram_raw,
+  input  logic [9:0]          upper_select,
+  input  logic                upper_load,
   input  logic                row_first,
   input  logic                row_parity,
   input  logic                bypass_load,
@@ -27,7 +28,10 @@ module white_interp (
 );
 
   logic               word_clk;
+  logic               upper_clk;
   logic               bypass_clk;
+  logic [5:0][9:0]    upper_next;
+  logic [5:0][9:0]    upper;
   logic [5:0][9:0]    pixel;
   logic [9:0]         left;
   logic [9:0]         right;
@@ -52,25 +56,39 @@ module white_interp (
   end
 
   // --------------------------------------------------------------------------
+  // Upper row register
+  // --------------------------------------------------------------------------
+  clock_gate u_upper_gate (
+    .clk         (clk),
+    .enable      (upper_load),
+    .test_enable (scan_en),
+    .gated_clk   (upper_clk)
+  );
+
+  always_comb begin
+    upper_next = '0;
+    for (int k = 0; k < 10; k++) begin
+      upper_next = upper_next | ({60{upper_select[k]}} & ram_raw[k]);
+    end
+  end
+
+  always_ff @(posedge upper_clk) begin
+    upper <= upper_next;
+  end
+
+  // --------------------------------------------------------------------------
   // Interpolation at color sites
   // --------------------------------------------------------------------------
-  // The upper raw sample comes straight from the SRAM output of the previous
-  // row, so the white word is ready at the same edge as the read registers.
   always_comb begin
-    logic [9:0]  upper;
     logic [9:0]  left_sample;
     logic [9:0]  right_sample;
     logic [10:0] pair_sum;
     logic [11:0] sum;
     for (int i = 0; i < 6; i++) begin
-      upper = '0;
-      for (int k = 0; k < 10; k++) begin
-        upper = upper | ({10{upper_buffer[k]}} & upper_raw[k][i]);
-      end
       left_sample  = i == 0 ? left : pixel[i - 1];
       right_sample = i == 5 ? right : pixel[i + 1];
       pair_sum = 11'(left_sample) + 11'(right_sample) + 11'd1;
-      sum      = 12'(left_sample) + 12'(right_sample) + {1'b0, upper, 1'b0} + 12'd2;
+      sum      = 12'(left_sample) + 12'(right_sample) + {1'b0, upper[i], 1'b0} + 12'd2;
       white_next[i] = row_first ? 10'(pair_sum >> 1) : 10'(sum >> 2);
       if ((1'(i) ^ row_parity) == 1'b0) begin
         white_next[i] = pixel[i];
