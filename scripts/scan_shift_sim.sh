@@ -16,7 +16,7 @@ esac
 export TMPDIR=/tmp
 platform=$FLOW_HOME/platforms/asap7
 out=build/dft/$level
-odb=${SCAN_ODB:-build/$level/3_place.odb}
+odb=${SCAN_ODB:-build/$level/4_2_place.odb}
 chain_list=${SCAN_CHAINS:-build/$level/scan_chains.txt}
 mkdir -p "$out"
 
@@ -65,18 +65,10 @@ EOF
 netlists=("$out/netlist.v")
 write_netlist "$odb" "$out/netlist.v"
 if [ "$level" = remosaic_top ]; then
-  tile_odb=${SCAN_TILE_ODB:-}
-  if [ -z "$tile_odb" ]; then
-    for stage in 6_final 5_route 4_cts 3_place; do
-      if [ -s build/remosaic_tile/$stage.odb ]; then
-        tile_odb=build/remosaic_tile/$stage.odb
-        break
-      fi
-    done
-  fi
-  [ -n "$tile_odb" ] || { echo "scan_shift: FAIL no tile database" >&2; exit 1; }
+  tile_odb=${SCAN_TILE_ODB:-build/remosaic_tile/4_2_place.odb}
+  [ -s "$tile_odb" ] || { echo "scan_shift: FAIL $tile_odb is missing" >&2; exit 1; }
   write_netlist "$tile_odb" "$out/tile_netlist.v"
-  netlists+=("$out/tile_netlist.v" "$platform/verilog/fakeram_256x128.v")
+  netlists+=("$out/tile_netlist.v" tests/scan/sram_stub.v)
 fi
 
 # ------------------------------------------------------------------------------

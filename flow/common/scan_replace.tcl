@@ -26,8 +26,9 @@ foreach inst [$scan_block getInsts] {
   set name [$inst getName]
   if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> drive vt]} {
     set first_stage 0
+    set plain_name [string map {\\ {}} $name]
     foreach pattern $scan_first_stages {
-      if {[string match $pattern $name]} {
+      if {[string match $pattern $plain_name]} {
         set first_stage 1
       }
     }
