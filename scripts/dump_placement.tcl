@@ -1,0 +1,38 @@
+# ==============================================================================
+# dump_placement.tcl : instance boxes by unit for the layout picture
+# ==============================================================================
+# Usage: DB=x.odb OUT=x.tsv DEPTH=1 openroad -exit scripts/dump_placement.tcl
+
+read_db $env(DB)
+set depth [expr {[info exists env(DEPTH)] ? $env(DEPTH) : 1}]
+set block [ord::get_db_block]
+set out [open $env(OUT) w]
+
+# Die outline
+set die [$block getDieArea]
+puts $out [format "die\t%.3f\t%.3f\t%.3f\t%.3f" \
+  [expr {[$die xMin] / 1000.0}] [expr {[$die yMin] / 1000.0}] \
+  [expr {[$die xMax] / 1000.0}] [expr {[$die yMax] / 1000.0}]]
+
+# Cells grouped by the leading levels of their hierarchical name
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP" || [$master getType] eq "ENDCAP"} {
+    continue
+  }
+  set name  [$inst getName]
+  set parts [split $name "/"]
+  if {[$master isBlock]} {
+    set unit "macro:[$master getName]"
+  } elseif {[llength $parts] > 1} {
+    set levels [expr {min($depth, [llength $parts] - 1)}]
+    set unit [join [lrange $parts 0 [expr {$levels - 1}]] "/"]
+  } else {
+    set unit "glue"
+  }
+  set box [$inst getBBox]
+  puts $out [format "%s\t%.3f\t%.3f\t%.3f\t%.3f" $unit \
+    [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] \
+    [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+}
+close $out
