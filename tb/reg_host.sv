@@ -21,6 +21,8 @@ module reg_host (
   real         reg_period_ns    = 5.0;
   real         worst_latency_ns = 0.0;
   bit          busy             = 1'b0;
+  bit          claimed          = 1'b0;
+  int          core_resets      = 0;
   real         ack_rise_ns      = 0.0;
   real         skew_ns          = 0.5;
   int unsigned scramble         = 32'h6d2b_79f5;
@@ -69,10 +71,17 @@ module reg_host (
     real         latency_ns;
     real         bound_ns;
     int          waited;
+    int          resets_before;
     int unsigned junk;
+
+    // One access at a time, whichever process asks
+    while (claimed)
+      @(posedge reg_clk);
+    claimed = 1'b1;
 
     @(posedge reg_clk);
     #(skew_ns);
+    resets_before = core_resets;
     busy      = 1'b1;
     reg_we    <= write;
     reg_addr  <= addr;
@@ -89,8 +98,9 @@ module reg_host (
     if (reg_ack !== 1'b1) begin
       report($sformatf("no reg_ack for %s of 0x%02h", write ? "write" : "read", addr));
       reg_req <= 1'b0;
-      busy  = 1'b0;
-      rdata = 'x;
+      busy    = 1'b0;
+      claimed = 1'b0;
+      rdata   = 'x;
       return;
     end
 
@@ -99,7 +109,8 @@ module reg_host (
     bound_ns   = 14.0 * clk_period_ns + 4.0 * reg_period_ns;
     if (latency_ns < 0.0)
       report($sformatf("reg_ack was high before the request to 0x%02h", addr));
-    if (bounded) begin
+    // A request held through a core reset waits for the reset to end
+    if (bounded && core_resets == resets_before) begin
       if (latency_ns > bound_ns + 0.001)
         report($sformatf("access to 0x%02h took %0.3f ns, limit %0.3f ns", addr, latency_ns, bound_ns));
       if (latency_ns > worst_latency_ns)
@@ -124,7 +135,8 @@ module reg_host (
 
     if (reg_ack !== 1'b0)
       report($sformatf("reg_ack stayed high after the request to 0x%02h was dropped", addr));
-    busy = 1'b0;
+    busy    = 1'b0;
+    claimed = 1'b0;
     accesses++;
   endtask
 

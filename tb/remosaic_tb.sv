@@ -297,7 +297,7 @@ module remosaic_tb;
     cycle++;
     core_reset_edges = (rst_n === 1'b0) ? core_reset_edges + 1 : 0;
 
-    // Two synchronizer flops and the output register
+    // The reset acts from the third edge, so the ports are low from the fourth
     if (core_reset_edges > 3) begin
       if (s_axis_tready !== 1'b0)
         report("s_axis_tready is not low in core reset");
@@ -333,9 +333,9 @@ module remosaic_tb;
   always @(posedge reg_clk) begin
     reg_core_edges  = (rst_n === 1'b0) ? reg_core_edges + 1 : 0;
     reg_reset_edges = (reg_rst_n === 1'b0) ? reg_reset_edges + 1 : 0;
-    if (reg_core_edges > 2 && reg_ack !== 1'b0)
+    if (reg_core_edges > 3 && reg_ack !== 1'b0)
       report("reg_ack is not low in core reset");
-    if (reg_reset_edges > 2 && reg_ack !== 1'b0)
+    if (reg_reset_edges > 3 && reg_ack !== 1'b0)
       report("reg_ack is not low in register-port reset");
     if (x_check && $isunknown(reg_ack))
       report("reg_ack unknown");
@@ -389,18 +389,25 @@ module remosaic_tb;
   endtask
 
   task automatic write_curve(input int shift, input int curve [16], input bit bounded);
+    int own_pass;
+
+    own_pass = pass;
     host.write(ADDR_SHIFT, shift, bounded);
-    for (int entry = 0; entry < 16; entry++)
+    for (int entry = 0; entry < 16 && pass == own_pass; entry++)
       host.write(ADDR_CURVE + entry, curve[entry], bounded);
   endtask
 
   task automatic configure_frame(input int frame);
+    int own_pass;
+
+    own_pass = pass;
     host.write(ADDR_WIDTH, frame_width[frame] / 24);
     host.write(ADDR_HEIGHT, frame_height[frame]);
     host.write(ADDR_PHASE, frame_phase[frame]);
-    if (frame_commit[frame] != 0) begin
+    if (frame_commit[frame] != 0 && pass == own_pass) begin
       write_curve(frame_shift[frame], frame_curve[frame], 1'b1);
-      host.write(ADDR_COMMIT, 1);
+      if (pass == own_pass)
+        host.write(ADDR_COMMIT, 1);
     end
   endtask
 
@@ -426,10 +433,20 @@ module remosaic_tb;
     end
   endtask
 
+  // A core reset ends the pass, and with it a configuration still under way
+  int pass = 0;
+
   task automatic configure_following(input int count);
+    int own_pass;
+
+    own_pass = pass;
     for (int frame = 1; frame < count; frame++) begin
       wait_output_row(frame - 1, 1);
+      if (pass != own_pass)
+        return;
       configure_frame(frame);
+      if (pass != own_pass)
+        return;
       configured_frames = frame + 1;
     end
   endtask
@@ -462,6 +479,8 @@ module remosaic_tb;
     @(posedge clk);
     #(0.43 * clk_period_ns);
     rst_n         = 1'b0;
+    pass++;
+    host.core_resets++;
     source.abort  = 1'b1;
     output_closed = 1'b0;
     sink.stop(3);
@@ -615,6 +634,9 @@ module remosaic_tb;
     rw_check(ADDR_WIDTH, 64, 64);
     rw_check(ADDR_WIDTH, 65, 64);
     rw_check(ADDR_WIDTH, 127, 64);
+    rw_check(ADDR_WIDTH, 32'h80, 64);
+    rw_check(ADDR_WIDTH, 32'h100, 64);
+    rw_check(ADDR_WIDTH, 32'h8000_0002, 64);
     rw_check(ADDR_HEIGHT, 32'hffff_ffff, 8191);
     rw_check(ADDR_HEIGHT, 0, 16);
     rw_check(ADDR_HEIGHT, 15, 16);
@@ -623,6 +645,8 @@ module remosaic_tb;
     rw_check(ADDR_HEIGHT, 32'h1234, 32'h1234);
     rw_check(ADDR_HEIGHT, 32'h0aaa, 32'h0aaa);
     rw_check(ADDR_HEIGHT, 8191, 8191);
+    rw_check(ADDR_HEIGHT, 32'h2000, 8191);
+    rw_check(ADDR_HEIGHT, 32'h0001_0010, 8191);
     rw_check(ADDR_PHASE, 32'hffff_ffff, 32'h3f);
     rw_check(ADDR_PHASE, 32'h2a, 32'h2a);
     rw_check(ADDR_PHASE, 32'hffff_ffd5, 32'h15);
@@ -701,6 +725,8 @@ module remosaic_tb;
         // Shadowed values that would break frame 0 if they took effect at once
         rw_check(ADDR_WIDTH, 64, 64);
         rw_check(ADDR_HEIGHT, 8191, 8191);
+    rw_check(ADDR_HEIGHT, 32'h2000, 8191);
+    rw_check(ADDR_HEIGHT, 32'h0001_0010, 8191);
         rw_check(ADDR_PHASE, frame_phase[0] ^ 32'h3f, frame_phase[0] ^ 32'h3f);
         rw_check(ADDR_WIDTH, frame_width[1] / 24, frame_width[1] / 24);
         rw_check(ADDR_HEIGHT, frame_height[1], frame_height[1]);
@@ -812,15 +838,41 @@ module remosaic_tb;
     while (!pending_done)
       @(posedge clk);
     if (pending_value !== 32'h40)
-      report($sformatf("read pending through core reset gave WIDTH 0x%08h, expected the reset value 0x40",
+      report($sformatf("read held through core reset gave WIDTH 0x%08h, expected the reset value 0x40",
                        pending_value));
     check_reset_values("after core reset");
     configure_frame(0);
     enable_input();
 
-    // Core reset in frame 1, then a write in the first register cycle after it
+    // Core reset in frame 1, with a write raised while it is asserted
     wait_output_row(1, 2);
+    pending_done = 1'b0;
+    fork
+      begin
+        cycles(4);
+        host.write(ADDR_HEIGHT, 32'h0123, 1'b0);
+        pending_done = 1'b1;
+      end
+    join_none
     core_reset(45);
+    configured_frames = 0;
+    fork
+      feed(frames);
+      configure_following(frames);
+    join_none
+    while (!pending_done)
+      @(posedge clk);
+    host.expect_read(ADDR_HEIGHT, 32'h0123, "HEIGHT written through core reset");
+    host.expect_read(ADDR_WIDTH, 32'h40, "WIDTH after a write held through core reset");
+    configure_frame(0);
+    enable_input();
+
+    // A core reset of the shortest length in frame 1, with the port idle, then
+    // a write in the first register cycle after it
+    wait_output_row(1, 3);
+    while (host.claimed)
+      @(posedge clk);
+    core_reset(4);
     configured_frames = 0;
     fork
       feed(frames);
@@ -925,7 +977,8 @@ module remosaic_tb;
   // BIST entered in mid-frame
   // ---------------------------------------------------------------------------
   task automatic run_bist();
-    int waited;
+    int     waited;
+    longint bist_cycle;
 
     configure_frame(0);
     enable_input();
@@ -940,12 +993,14 @@ module remosaic_tb;
     #(0.37 * clk_period_ns);
     bist_mode    = 1'b1;
     bist_allowed = 1'b1;
+    bist_cycle   = cycle;
     sink.stop(4);
     cycles(4);
     input_closed  = 1'b1;
     input_reason  = "BIST runs";
     output_closed = 1'b1;
 
+    host.expect_read(ADDR_STATUS, STOPPED, "STATUS while BIST runs");
     waited = 0;
     while (bist_done !== 1'b1 && waited < 100000) begin
       @(posedge clk);
@@ -954,10 +1009,10 @@ module remosaic_tb;
     if (bist_done !== 1'b1)
       report("bist_done did not rise");
     else
-      $display("BIST done %0d cycles after bist_mode rose", waited + 4);
+      $display("BIST done %0d cycles after bist_mode rose", cycle - bist_cycle);
     if (bist_fail !== 1'b0)
       report("bist_fail is set on good line buffers");
-    host.expect_bits(ADDR_STATUS, STATUS_BITS & ~STOPPED, BIST_DONE, "STATUS after BIST");
+    host.expect_read(ADDR_STATUS, BIST_DONE | STOPPED, "STATUS after BIST");
     host.expect_read(ADDR_BIST_MAP, 32'h0, "BIST_MAP after BIST");
 
     // Leaving BIST does not restart the stream; a start of frame waits
