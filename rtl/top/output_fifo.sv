@@ -22,12 +22,13 @@ module output_fifo (
 );
 
   // A pair holds a credit from its launch decision until it leaves for the
-  // output register, so the FIFO never overflows. The credit comes back 9
-  // cycles plus the tile latency later: 5 to the tile input, then reorder,
-  // FIFO, read and return, 1 each. At a tile latency of 27 that is 36 pairs,
-  // 72 pixels, and with one beat launched every cycle the depth must cover
-  // the whole loop or the line takes longer than 773 cycles.
-  localparam int DEPTH = 36;
+  // output register, so the FIFO never overflows. The credit is out for 8
+  // cycles plus the tile latency: 5 to the tile input, then the reorder
+  // register, the FIFO write and the registered pop. A beat is launched
+  // every cycle in steady state, so the depth must cover that loop or a
+  // line takes longer than 773 cycles. 40 pairs (80 pixels) cover a tile
+  // latency of up to 32 cycles, against 29 measured.
+  localparam int DEPTH = 40;
 
   logic [5:0]        write_pointer;
   logic [5:0]        read_pointer;

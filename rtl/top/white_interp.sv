@@ -35,11 +35,10 @@ module white_interp (
   logic [5:0][9:0]    pixel;
   logic [9:0]         left;
   logic [9:0]         right;
-  logic [5:0][9:0]    bypass_raw;
   logic [5:0][9:0]    white_next;
 
   // --------------------------------------------------------------------------
-  // Word register, held from issue to the bypass load
+  // Word register, held from issue to the write
   // --------------------------------------------------------------------------
   clock_gate u_word_gate (
     .clk         (clk),
@@ -107,14 +106,15 @@ module white_interp (
   );
 
   always_ff @(posedge bypass_clk) begin
-    bypass_raw   <= pixel;
     bypass_white <= white_next;
     bypass_prev  <= bypass_white[5];
   end
 
+  // The next word loads at the write edge at the earliest, so the word
+  // register still holds the raw samples for the write
   always_comb begin
     for (int i = 0; i < 6; i++) begin
-      write_word[20 * i +: 20] = {bypass_white[i], bypass_raw[i]};
+      write_word[20 * i +: 20] = {bypass_white[i], pixel[i]};
     end
   end
 
