@@ -59,13 +59,30 @@ module candidate_lane (
   logic [9:0] partial_carry [3];
   logic [9:0] raw_difference;
 
-  // target + ~candidate is target - candidate - 1 with a carry when target is
-  // the larger, so one adder and an increment give the magnitude
+  // End-around carry: target + ~candidate, plus its own carry out, is the
+  // difference when the target is larger and its complement otherwise. One
+  // prefix network gives both.
   always_comb begin
     for (int sample = 0; sample < 9; sample++) begin
-      logic [10:0] ones_difference;
-      ones_difference    = {1'b0, target_patch[sample*10 +: 10]} + {1'b0, ~candidate_patch[sample*10 +: 10]};
-      difference[sample] = ones_difference[10] ? ones_difference[9:0] + 10'd1 : ~ones_difference[9:0];
+      logic [9:0] generate_bit;
+      logic [9:0] propagate_bit;
+      logic [9:0] group_generate;
+      logic [9:0] group_propagate;
+      logic [9:0] carry;
+      logic       larger;
+      generate_bit    = target_patch[sample*10 +: 10] & ~candidate_patch[sample*10 +: 10];
+      propagate_bit   = target_patch[sample*10 +: 10] ^ ~candidate_patch[sample*10 +: 10];
+      group_generate  = generate_bit;
+      group_propagate = propagate_bit;
+      for (int span = 1; span < 10; span = span * 2) begin
+        for (int position = 9; position >= span; position--) begin
+          group_generate[position]  = group_generate[position] | (group_propagate[position] & group_generate[position - span]);
+          group_propagate[position] = group_propagate[position] & group_propagate[position - span];
+        end
+      end
+      larger = group_generate[9];
+      carry  = {group_generate[8:0] | (group_propagate[8:0] & {9{larger}}), larger};
+      difference[sample] = propagate_bit ^ carry ^ {10{~larger}};
     end
   end
 
