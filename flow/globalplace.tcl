@@ -3,7 +3,6 @@
 # ==============================================================================
 
 source flow/common.tcl
-source flow/scan.tcl
 source flow/$::env(LEVEL)/settings.tcl
 source flow/$::env(LEVEL)/pins.tcl
 
@@ -33,7 +32,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
-stitch_level_chains
+source flow/common/scan_stitch.tcl
 estimate_parasitics -placement
 
 connect_supplies

@@ -3,7 +3,6 @@
 # ==============================================================================
 
 source flow/common.tcl
-source flow/scan.tcl
 source flow/tile/settings.tcl
 
 read_libraries $macro_lefs $macro_libs
@@ -15,7 +14,7 @@ read_constraints $constraints
 # Scan flops
 # ------------------------------------------------------------------------------
 # Replaced before sizing, because a scan flop is larger than its plain twin
-replace_scan_flops
+source flow/common/scan_replace.tcl
 
 # ------------------------------------------------------------------------------
 # Die

@@ -29,8 +29,3 @@ set pin_layers    {M3 M5}
 set place_density 0.66
 # Inputs held by case analysis in the functional mode
 set case_ports   {scan_en test_mode}
-set scan_chains   2
-
-proc stitch_level_chains {} {
-  stitch_scan_chains $::scan_chains $::work/scan_chains.txt
-}
