@@ -274,7 +274,9 @@ In steady state, with both streams never stalled, one line takes exactly
 The tiles never stall. Cycles without a column beat travel through the
 tiles as bubbles. Every column beat, of an input row or of a flush row,
 is launched only when the output FIFO has room for the pixels that it
-will produce, counting the pixels already in flight. ``s_axis_tready``
+will produce, counting the pixels already in flight. The FIFO holds 40
+pairs (80 pixels), which covers the credit loop of 8 cycles plus a tile
+latency of up to 32 cycles at one pair per cycle. ``s_axis_tready``
 depends only on the room in the input skid buffer, on the flush of
 section 3.2, on ENABLE, on BIST and on the core reset. ``m_axis_tready``
 held low for any time loses no pixel, and the engine keeps TVALID and
@@ -301,10 +303,14 @@ Bits 127:120 are written as zero. A line of ``W`` pixels fills words 0 to
 ------------
 
 Row ``y`` is stored in buffer ``y mod 10``. Words are handled in slots of
-three cycles. In a slot, all ten buffers are read at one address, and the
-buffer that held row ``y - 10`` is then written with the incoming row's
-word at the same address. Each macro therefore sees at most one read and
-one write per slot. The incoming row bypasses the buffers. Together the
+three cycles. In a slot, all ten buffers are read at one address ``a``.
+In the next cycle the buffer holding row ``y - 1`` is read again at word
+``a + 1``, so that the white interpolation takes its upper row from a
+register and not from the SRAM output. In the third cycle the buffer that
+held row ``y - 10`` is written with the incoming row's word at ``a``. Each
+macro therefore sees at most one operation per cycle and three per slot.
+At the last word of a line the second read fetches word 0 of the row just
+written, which is the upper row of the next line. The incoming row bypasses the buffers. Together the
 reads and the bypass give white rows ``y - 10`` to ``y`` and raw rows
 ``y - 9`` to ``y - 1`` for output row ``y - 5``.
 

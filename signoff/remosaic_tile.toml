@@ -20,3 +20,10 @@ sdc  = ["constraints/remosaic_tile_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/remosaic_tile_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+# The tile holds no SRAM, but the top's bench that tests it does
+[[macro]]
+name = "fakeram_256x128"
