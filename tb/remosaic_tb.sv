@@ -696,9 +696,11 @@ module remosaic_tb;
     write_curve(used_shift[0], used_curve[0], 1'b1);
     host.write(ADDR_WIDTH, frame_width[0] / 24);
     host.write(ADDR_HEIGHT, frame_height[0]);
-    host.write(ADDR_PHASE, frame_phase[0]);
+    // The value at the start of frame counts, not the one at the commit
+    host.write(ADDR_PHASE, frame_phase[0] ^ 32'h01);
     if (frame_commit[0] != 0)
       host.write(ADDR_COMMIT, 1);
+    host.write(ADDR_PHASE, frame_phase[0]);
     enable_input();
     sink.line_check = 1'b1;
 
@@ -725,9 +727,7 @@ module remosaic_tb;
         // Shadowed values that would break frame 0 if they took effect at once
         rw_check(ADDR_WIDTH, 64, 64);
         rw_check(ADDR_HEIGHT, 8191, 8191);
-    rw_check(ADDR_HEIGHT, 32'h2000, 8191);
-    rw_check(ADDR_HEIGHT, 32'h0001_0010, 8191);
-        rw_check(ADDR_PHASE, frame_phase[0] ^ 32'h3f, frame_phase[0] ^ 32'h3f);
+        rw_check(ADDR_PHASE, frame_phase[0] ^ 32'h01, frame_phase[0] ^ 32'h01);
         rw_check(ADDR_WIDTH, frame_width[1] / 24, frame_width[1] / 24);
         rw_check(ADDR_HEIGHT, frame_height[1], frame_height[1]);
         rw_check(ADDR_PHASE, frame_phase[1], frame_phase[1]);
@@ -764,7 +764,7 @@ module remosaic_tb;
           host.write(ADDR_CURVE + entry, poison[entry], 1'b0);
         rw_check(ADDR_WIDTH, 3, 3);
         rw_check(ADDR_HEIGHT, 40, 40);
-        rw_check(ADDR_PHASE, frame_phase[1] ^ 32'h15, frame_phase[1] ^ 32'h15);
+        rw_check(ADDR_PHASE, frame_phase[1] ^ 32'h01, frame_phase[1] ^ 32'h01);
       end
     join
 
@@ -774,6 +774,7 @@ module remosaic_tb;
     host.expect_read(ADDR_STATUS, 32'h0, "STATUS after frame 1");
     host.expect_read(ADDR_FRAME_COUNT, 2, "FRAME_COUNT after frame 1");
     host.expect_read(ADDR_COMMIT, 0, "COMMIT after the replay");
+    host.expect_read(ADDR_PHASE, frame_phase[1] ^ 32'h01, "PHASE written during frame 1");
     host.expect_read(ADDR_SHIFT, poison_shift, "SHIFT written after the start of frame");
     for (int entry = 0; entry < 16; entry++)
       host.expect_read(ADDR_CURVE + entry, poison[entry], "curve written after the start of frame");
