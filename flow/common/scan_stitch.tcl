@@ -57,8 +57,15 @@ proc scan_input_net {bterm} {
   if {$net eq "NULL"} {
     error "scan_stitch: [$bterm getName] has no net"
   }
-  while {[$net getITermCount] == 1} {
-    set inst [[lindex [$net getITerms] 0] getInst]
+  while 1 {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} break
     set net [[$inst findITerm Y] getNet]
   }
