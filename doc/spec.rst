@@ -481,6 +481,49 @@ hold until the core reset, and the STATUS and BIST registers show them.
 After BIST the stream stays stopped until ``rst_n`` is asserted, because
 the buffers hold March data.
 
+6.5 Size and lane count
+-----------------------
+
+The first synthesis (ORFS, ASAP7, SS corner, hierarchical) counted the
+cells of each unit against the plan, as listed in the following table.
+Counts are cells after technology mapping, before placement, scan and
+buffering.
+
+=========================================  ==========  ==========
+unit                                       plan        first synthesis
+=========================================  ==========  ==========
+tile window and skew                       4,700       5,630
+lane selection and target capture          (in lanes)  9,059
+six candidate lanes                        16,500      13,554
+group accumulation and normalization       3,000       5,776
+tile configuration, sequencer, slot table  (in above)  1,121
+tile input registers and glue              (in above)  984
+**tile**                                   **24,200**  **36,124**
+top stream datapath                        14,000      19,223
+register port, register file, BIST, reset  2,000       2,212
+**top, own**                               **16,000**  **21,435**
+=========================================  ==========  ==========
+
+The tile came out at 1.5 times the plan. The lanes are smaller than
+planned, while the selection into the lanes and the exact reciprocal are
+larger. The lane count was tried at its three accepted values, with the
+following result.
+
+=====  ==========  =======================================
+LANES  tile cells  throughput
+=====  ==========  =======================================
+4      32,891      4/3 pixels per cycle, 1,333 per kilocycle
+6      36,124      2 pixels per cycle, 1,987 per kilocycle
+8      40,711      2 pixels per cycle (limited by the top)
+=====  ==========  =======================================
+
+Four lanes come nearest the planned 24,000 cells, but save only 9% of
+the tile and cannot reach the specification's throughput of 1,981 pixels
+per kilocycle. ``LANES`` therefore stays at 6, the only value that meets
+the throughput at the smallest size. The tile stays within the
+specification's limit of 48,000 cells.
+
+
 7 Test
 ======
 
