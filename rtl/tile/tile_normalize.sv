@@ -26,7 +26,7 @@ module tile_normalize #(
   localparam int STAGES = LANES / 2;
   localparam int DIGITS = CYCLES * STAGES;
 
-  // progress[d] marks the pixel whose digit d is formed in this cycle
+  // progress[n] marks the pixel whose sums were final n + 1 cycles earlier
   logic [DIGITS+4:0] progress;
 
   always_ff @(posedge clk) begin
