@@ -19,11 +19,18 @@ module tile_config (
   // ==========================================================================
   // Curve entries, addresses 0 to 15
   // ==========================================================================
+  // Each entry is written through a constant slice. Yosys turns a write to a
+  // variable slice into a shifted mask that Verilator evaluates as zero, so
+  // the RTL as Yosys writes it back would only ever write entry 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       curve <= '0;
     end else if (cfg_write && !cfg_addr[4]) begin
-      curve[cfg_addr[3:0]*8 +: 8] <= cfg_data;
+      for (int entry = 0; entry < 16; entry++) begin
+        if (cfg_addr[3:0] == 4'(entry)) begin
+          curve[entry*8 +: 8] <= cfg_data;
+        end
+      end
     end
   end
 
