@@ -22,6 +22,28 @@ name = "shift"
 sdc  = ["constraints/remosaic_tile_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+# The tile's ports face the top's broadcast pipeline, so the top sets these.
+# Inputs leave the repeater bank 560 ps before the edge and outputs have 600 ps
+# of wire to the output unit (constraints/remosaic_tile_func.sdc).
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.56]
+output_ns = [0.0, 0.60]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 # The tile holds no SRAM, but the top's bench that tests it does
