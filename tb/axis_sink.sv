@@ -48,7 +48,7 @@ module axis_sink #(
   // TREADY pattern
   int          ready_mode      = READY_FREE;
   int          ready_percent   = 100;
-  int          stall_percent   = 0;
+  int          stall_permille   = 0;
   int          stall_longest   = 1;
   int          stall_left      = 0;
   int unsigned random_state    = 32'h9e37_79b9;
@@ -127,7 +127,7 @@ module axis_sink #(
           stall_left--;
           return 1'b0;
         end
-        if (stall_percent > 0 && int'(next_random() % 1000) < stall_percent) begin
+        if (stall_permille > 0 && int'(next_random() % 1000) < stall_permille) begin
           stall_left = int'(next_random() % stall_longest);
           return 1'b0;
         end

@@ -525,9 +525,11 @@ module remosaic_tb;
       end
     end
 
-    $display("summary %s: %0d cycles, %0d output beats, %0d pixel mismatches, %0d lines timed (worst %0d over the limit), %0d register accesses (slowest %0.1f ns)",
-             test_name, cycle, sink.beats_taken, sink.mismatches, sink.lines_measured, sink.worst_line_excess,
-             host.accesses, host.worst_latency_ns);
+    $display("summary %s: %0d cycles, %0d output beats, %0d pixel mismatches, %0d register accesses (slowest %0.1f ns)",
+             test_name, cycle, sink.beats_taken, sink.mismatches, host.accesses, host.worst_latency_ns);
+    if (sink.lines_measured > 0)
+      $display("line time: %0d steady rows timed, the slowest %0d cycles from its limit", sink.lines_measured,
+               sink.worst_line_excess);
     if (sink.mismatches > 0)
       $display("pixel mismatches by tile: %0d %0d %0d %0d %0d %0d %0d %0d", sink.tile_mismatches[0],
                sink.tile_mismatches[1], sink.tile_mismatches[2], sink.tile_mismatches[3], sink.tile_mismatches[4],
@@ -541,26 +543,59 @@ module remosaic_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Frames in a row, free or with gaps and back-pressure
+  // Frames in a row on free streams
   // ---------------------------------------------------------------------------
   task automatic run_plain();
-    if ((case_flags & INPUT_GAPS) != 0) begin
-      source.gap_percent   = 35;
-      source.gap_longest   = 6;
-      source.pause_percent = 3;
-      source.pause_longest = 90;
-    end
-    if ((case_flags & OUTPUT_STALLS) != 0) begin
-      sink.ready_mode    = 1;
-      sink.ready_percent = 55;
-      sink.stall_percent = 6;
-      sink.stall_longest = 120;
-    end
-    sink.line_check = (case_flags & (INPUT_GAPS | OUTPUT_STALLS)) == 0;
+    sink.line_check = 1'b1;
     configure_frame(0);
     enable_input();
     stream_frames(frames);
     finish_run(frames, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Gaps on the input and back-pressure on the output
+  // ---------------------------------------------------------------------------
+  // The frame is sent four times with the same registers, each time under
+  // another mix: both moderate, output mostly blocked, input starved, and
+  // short bursts on both.
+  localparam int ROUNDS = 4;
+  localparam int GAP_PERCENT   [ROUNDS] = '{35, 10, 70, 50};
+  localparam int GAP_LONGEST   [ROUNDS] = '{6, 2, 12, 3};
+  localparam int PAUSE_PERCENT [ROUNDS] = '{3, 0, 5, 0};
+  localparam int PAUSE_LONGEST [ROUNDS] = '{90, 1, 200, 1};
+  localparam int READY_PERCENT [ROUNDS] = '{55, 20, 95, 50};
+  localparam int STALL_PERMILLE [ROUNDS] = '{6, 0, 0, 20};
+  localparam int STALL_LONGEST [ROUNDS] = '{120, 1, 1, 60};
+
+  task automatic run_stalls();
+    for (int round = 0; round < ROUNDS; round++)
+      sink.plan(round, frame_width[0], frame_height[0], frame_base[0]);
+    sink.ready_mode = 1;
+    configure_frame(0);
+    enable_input();
+    fork
+      begin : feeder
+        bit complete;
+        for (int round = 0; round < ROUNDS; round++) begin
+          source.gap_percent   = ((case_flags & INPUT_GAPS) != 0) ? GAP_PERCENT[round] : 0;
+          source.gap_longest   = GAP_LONGEST[round];
+          source.pause_percent = PAUSE_PERCENT[round];
+          source.pause_longest = PAUSE_LONGEST[round];
+          source.send_frame(frame_base[0], frame_width[0], frame_height[0], complete);
+        end
+      end
+      begin : backpressure
+        for (int round = 0; round < ROUNDS; round++) begin
+          while (sink.frames_done < round)
+            @(posedge clk);
+          sink.ready_percent  = ((case_flags & OUTPUT_STALLS) != 0) ? READY_PERCENT[round] : 100;
+          sink.stall_permille = ((case_flags & OUTPUT_STALLS) != 0) ? STALL_PERMILLE[round] : 0;
+          sink.stall_longest  = STALL_LONGEST[round];
+        end
+      end
+    join
+    finish_run(ROUNDS, 1'b1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1097,6 +1132,8 @@ module remosaic_tb;
       run_errors();
     else if ((case_flags & FLUSH_HOLD) != 0)
       run_flush();
+    else if ((case_flags & (INPUT_GAPS | OUTPUT_STALLS)) != 0)
+      run_stalls();
     else
       run_plain();
   end
