@@ -221,3 +221,202 @@ stream and that the ``natural``, ``geometry``, ``registers`` and
 ``resets`` frames have at least 50 distinct weight sums and no more than
 half of their pixels at zero weight. An earlier choice of zero-weight
 phases reached only 32 table entries and was refused by the generator.
+
+3 Testbench
+===========
+
+The testbench checks ``remosaic_top`` at its ports against the case files
+of section 2. It was written from the specification and the interface
+document, without reference to the RTL. The design stands once, as
+``dut``, with ``LANES`` at its default of 6, and the eight tiles are tested
+where they stand, through the output stream (tile ``k`` makes the pixels
+with ``x mod 8 = k``). Verilator builds the bench with ``--binary
+--timing``, and each run is one case, chosen by ``+test=NAME``. The
+sign-off command adds ``+period_ns``, which sets the ``clk`` period
+(0.943 ns). ``reg_clk`` runs at 5 ns from an offset of 1.37 ns, so its
+edges drift against those of ``clk``.
+
+3.1 Structure
+-------------
+
+The bench is made of the modules listed in the following table, one to a
+file.
+
+=======================  ===============  ================================================================
+file                     module           content
+=======================  ===============  ================================================================
+``tb/remosaic_tb.sv``    ``remosaic_tb``  clocks, resets, the design, port monitors, case loading, runs
+``tb/axis_source.sv``    ``axis_source``  input beats from ``NAME.in.hex``, gaps, protocol errors, stray beats
+``tb/axis_sink.sv``      ``axis_sink``    TREADY pattern, pixel and framing checks, stability, line timing
+``tb/reg_host.sv``       ``reg_host``     four-phase register accesses, acknowledge and latency checks
+=======================  ===============  ================================================================
+
+The bench chooses its procedure from the flag words of the case (section
+2.1). REGISTERS, RESETS, BIST_FIRST, the three error flags and FLUSH_HOLD
+each have their own procedure, INPUT_GAPS and OUTPUT_STALLS select the
+stall procedure, and a case without these flags streams its frames in a
+row on free streams. The registers of frame ``f + 1`` are written while
+frame ``f`` streams, after its first output row, and frame ``f + 1`` is
+sent once they are written.
+
+Stream inputs change 20% of a ``clk`` period after an edge, and register
+port inputs 0.5 ns after a ``reg_clk`` edge. Verilator lets a value that a
+process drives on resuming at an edge reach the flip-flops clocked by that
+same edge, so inputs driven on the edge itself would lose beats. Resets and
+``bist_mode`` also change a fraction of a cycle after an edge. The ignored
+TDATA bits of every input beat carry noise, and the register fields are
+scrambled as soon as ``reg_ack`` is seen.
+
+3.2 Checks in every run
+-----------------------
+
+Every run applies the checks listed in the following table.
+
+=================  ===================================================================================
+check              rule
+=================  ===================================================================================
+pixels             each output sample equals ``NAME.exp.hex``, placed by beat count; a mismatch is
+                   printed with frame, ``x``, ``y`` and tile, and the end of the run counts them by tile
+framing            TUSER on the first beat of each frame only, TLAST on the last beat of each line
+                   only, TDATA bits 15:10 and 31:26 zero
+stability          a beat offered while TREADY is low is offered again unchanged (TVALID, TDATA,
+                   TUSER, TLAST)
+beat count         no beat beyond the planned frames, and none in the 300 cycles after the last
+unknown values     ``m_axis_tvalid``, ``s_axis_tready``, ``reg_ack``, ``bist_done`` and ``bist_fail``
+                   are never unknown after the first reset, and output beats hold no unknown bit
+core reset         ``s_axis_tready`` and ``m_axis_tvalid`` low from the fourth ``clk`` edge after
+                   ``rst_n`` falls, ``reg_ack`` low from the fourth ``reg_clk`` edge, until the reset ends
+register reset     ``reg_ack`` low from the fourth ``reg_clk`` edge after ``reg_rst_n`` falls
+BIST outputs       ``bist_done`` and ``bist_fail`` low outside the BIST run
+acknowledge        ``reg_ack`` rises only for a request and falls after ``reg_req``; ``reg_rdata``
+                   holds while ``reg_ack`` is high
+access time        at most 14 ``clk`` plus 4 ``reg_clk`` cycles (33.2 ns) from ``reg_req`` to
+                   ``reg_ack``, except for the writes that the interface lets wait for a replay
+                   and requests held through a core reset
+line time          on free streams, each of a frame's rows 1 to ``H - 6`` takes at most ``W / 2 + 5``
+                   cycles, counted between the TLAST beats at the output
+end state          FRAME_COUNT equals the frames delivered and STATUS reads 0
+watchdog           the run fails with ``BENCH FAIL`` after 200,000 ``clk`` cycles
+=================  ===================================================================================
+
+A row counts as free when TREADY was high in every cycle since the
+previous TLAST and the case has no input gaps. Verilator has two states,
+so the check for unknown values can only fire when the bench runs on a
+four-state simulator or on a netlist started from random values.
+
+3.3 Runs
+--------
+
+The eleven runs are listed in the following table.
+
+==============  ================================  =====================================================================
+run             case flags                        procedure
+==============  ================================  =====================================================================
+``workload``    MEASURE                           one 1,536 x 16 frame on free streams; prints the throughput figures
+``natural``     none                              two frames, the second with a committed curve written during the first
+``stalls``      INPUT_GAPS, OUTPUT_STALLS         the frame four times under four mixes of gaps and back-pressure
+``geometry``    none                              four frames of different width, height and PHASE in a row
+``registers``   REGISTERS                         register map, clamping, shadowing, commit and replay, ENABLE, STATUS
+``resets``      RESETS                            three core resets and one register-port reset in mid-traffic
+``errors``      INJECT_TLAST, _TUSER, _SOF        protocol errors on the input, STATUS after each
+``zeroweight``  none                              four frames with a zero curve, every fallback entry
+``bist``        BIST_FIRST                        BIST entered in mid-frame, core reset, then the frame
+``flush``       FLUSH_HOLD                        TREADY held low through the end-of-frame flush
+``window``      none                              one frame of equal patches at ``dx = -4`` on every tile
+==============  ================================  =====================================================================
+
+The ``workload`` run prints ``FIGURE pixels_per_kilocycle`` over output
+rows 1 to 10, with the input never idle and TREADY always high, and fails
+when any of those rows takes more than 773 cycles. It also prints
+``FIGURE steady_from_ns`` and ``FIGURE steady_to_ns``, the start and end of
+those rows, as a window for the power analysis.
+
+The four mixes of the ``stalls`` run are given in the following table.
+Gaps are idle cycles put ahead of an input beat. A stall holds TREADY low
+for a random length.
+
+=====  =============  =============  =============  =================
+mix    input gaps     long pauses    TREADY high    output stalls
+=====  =============  =============  =============  =================
+0      35%, 1 to 6    3%, to 90      55%            0.6%, to 120
+1      10%, 1 to 2    none           20%            none
+2      70%, 1 to 12   5%, to 200     95%            none
+3      50%, 1 to 3    none           50%            2%, to 60
+=====  =============  =============  =============  =================
+
+In the ``flush`` run TREADY is random at 50% from output row ``H - 9``,
+held low for 400 cycles from the acceptance of the last input beat, which
+is longer than the five flush rows take on free streams, then random again,
+held low for another 300 cycles at row ``H - 3``, and random to the end.
+
+3.4 Registers, resets, errors and BIST
+--------------------------------------
+
+The ``registers`` run first reads every register at its reset value. It
+then writes and reads back every writable field, including the clamping of
+WIDTH and HEIGHT on the whole 32-bit word (for example 0x100 stores 64 and
+0x0001_0010 stores 8,191), and writes to the read-only registers. It writes
+0xFFFF_FFFF to every unmapped address, reads each back as 0, and reads
+every mapped register again for aliasing. Frame 0 gets a PHASE that is
+wrong at its COMMIT and right at its start of frame. During frame 0 the run
+writes WIDTH 64, HEIGHT 8,191 and another PHASE, which would break the
+frame if they acted at once, and then the registers of frame 1. Frame 1's
+curve is committed twice, first with a wrong curve, so only the curve at
+the start of frame counts. The output is then held near the end of frame 0
+until frame 1 is set up, so that frame 1 starts while frame 0 still has
+pixels in the tiles. In the first ``reg_clk`` cycle after the start of
+frame 1 the run writes a different SHIFT, then all 16 curve entries and
+another PHASE, WIDTH and HEIGHT. None of these may change frame 1, and
+frame 1 checks against the case's curve. ENABLE is cleared during frame 1,
+which must still finish, after which TREADY must stay low with beats
+offered. With ENABLE set again, stray beats set ERR_SOF in every cycle
+while a W1C write clears it, and the bit must read 1 afterwards.
+
+The ``resets`` run asserts ``rst_n`` alone three times in mid-frame. The
+first reset holds a read of WIDTH raised during it, which must be answered
+only after the reset, with the reset value 0x40. The start of frame is then
+offered from the first cycle after the reset and must wait for ENABLE. The
+second reset holds a write of HEIGHT, which must be performed after it. The
+third reset is four ``clk`` cycles long, and the first register write is
+raised in the first ``reg_clk`` cycle after it. Each reset is followed by
+the case's frames from the start. During frame 1 of the last pass,
+``reg_rst_n`` alone is held low for 30 ``reg_clk`` cycles. The line-time
+check then proves the stream uninterrupted, the input may not be held off
+for more than ``W / 2 + 5`` cycles in a row during the pulse, a read raised
+in the first ``reg_clk`` cycle after it must be answered, and the register
+file must keep its contents.
+
+The ``errors`` run sends three beats without TUSER before the frame, then
+the frame with TLAST on line 2 beat 3, TUSER on line 4 beat 7, no TLAST on
+the last beat of line 5, TUSER on line 6 beat 0 as the case's flags state.
+The bench adds TLAST on line 6 beat 0, TUSER on the last beat of line 11
+and TLAST on line 13 beat 0, which change framing bits only. After each
+error the input pauses for 100 cycles and STATUS is read. The first three
+bits are left to add up (ERR_SOF, then ERR_TLAST, then ERR_TUSER), and
+later bits are cleared one at a time, also by W1C writes of bits that are
+not set.
+
+The ``bist`` run raises ``bist_mode`` at output row 3 of the frame. From
+the fifth ``clk`` edge the stream must be stopped, STATUS must read
+STOPPED while the March test runs, and when ``bist_done`` rises
+``bist_fail`` must be 0, STATUS must read BIST_DONE and STOPPED, and
+BIST_MAP 0. After ``bist_mode`` falls, a start of frame is offered for 600
+cycles and must not be taken, and ``bist_done`` must hold. A core reset
+then clears STATUS and the BIST outputs, and the frame must stream
+correctly.
+
+3.5 Limits of the bench
+-----------------------
+
+The specification gives no time for the stream to stop after
+``bist_mode`` rises. The bench allows four ``clk`` edges, the two
+synchronizer flip-flops and two register stages, and counts beats taken in
+those edges as ordinary beats.
+
+A W1C write that meets the setting of the same bit cannot be told at the
+ports from a clear that is followed at once by a new setting, so the
+set-wins rule is exercised but not proved.
+
+Whether a curve write raised after a start of frame reaches the core
+before or during the replay depends on the drift between the clocks. The
+``registers`` run makes both possible but cannot force either.
