@@ -49,3 +49,15 @@ load_ff   = 4
 # The tile holds no SRAM, but the top's bench that tests it does
 [[macro]]
 name = "fakeram_256x128"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+# The RTL declares the scan ports and ties scan_out low. The flow swaps flops
+# for scan flops at the floorplan and stitches the chains after global
+# placement, so the netlists are compared with scan held off.
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"

@@ -37,3 +37,15 @@ name = "remosaic_tile"
 lef  = "build/tile/remosaic_tile.lef"
 gds  = "build/tile/6_final.gds"
 lib  = { slow = "build/tile/remosaic_tile_slow.lib", fast = "build/tile/remosaic_tile_fast.lib", typical = "build/tile/remosaic_tile_typical.lib" }
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+# The RTL declares the scan ports and ties scan_out low. The flow swaps flops
+# for scan flops at the floorplan and stitches the chains after global
+# placement, so the netlists are compared with scan held off.
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
