@@ -420,3 +420,71 @@ set-wins rule is exercised but not proved.
 Whether a curve write raised after a start of frame reaches the core
 before or during the replay depends on the drift between the clocks. The
 ``registers`` run makes both possible but cannot force either.
+
+3.6 Checks seen to fail
+-----------------------
+
+Before the RTL was available, the bench was run against a throw-away
+behavioural stand-in of ``remosaic_top`` that echoes the raw samples five
+rows late, with cases whose expected output is their input. One fault at a
+time was put into the stand-in. The faults and the runs that failed are
+listed in the following table. No fault passed every run.
+
+=====================================================  ==========================================
+fault                                                  runs that failed
+=====================================================  ==========================================
+one output bit inverted on one beat                    all eleven
+TLAST on a beat inside a line                          all eleven
+TDATA changed while TREADY is low                      ``stalls``, ``flush``
+one extra cycle a line                                 every run with timed rows (nine)
+no clamping of WIDTH                                   ``registers``
+W1C of ERR_TLAST also clears the other error bits      ``errors``
+address bit 7 ignored                                  ``registers``
+``s_axis_tready`` low during a register-port reset     ``resets``
+``s_axis_tready`` high during a core reset             all eleven
+``s_axis_tready`` high while ENABLE is 0               all eleven
+FRAME_COUNT not counting                               all eleven
+stream restarts when ``bist_mode`` falls               ``bist``
+``reg_ack`` delayed by ten ``reg_clk`` cycles          all eleven
+output stops after 200 beats                           all eleven, by the watchdog
+active WIDTH following the register during a frame     ``geometry``, ``registers``
+=====================================================  ==========================================
+
+On the RTL, two variants of the ``registers`` run were built to see that
+its register checks reach the output. Committing the curve and shift that
+the run writes after the start of frame 1, before that start, changed 742
+of the frame's 768 pixels. Leaving frame 0's PHASE one CFA column off at
+its start of frame changed all 768 pixels of frame 0. An earlier version
+of the run flipped all six PHASE bits as its wrong value, which maps R and
+B onto each other and leaves the output of that frame unchanged, so the
+run now flips CFA_X alone.
+
+3.7 Results
+-----------
+
+The bench was run by ``signoff run signoff/remosaic_top.toml --only
+design,bench`` on the RTL as committed at ``aba1f86``. Both checks passed.
+The runs are listed in the following table, with the wall time of each
+under a loaded machine.
+
+==============  ======  ===========  ========  ================================================
+run             result  clk cycles   time (s)  notes
+==============  ======  ===========  ========  ================================================
+``workload``    pass    17,623       1.6       1,987 pixels per 1,000 cycles, 773 cycles a row
+``natural``     pass    3,705        0.7
+``stalls``      pass    9,209        0.9       four rounds of one frame
+``geometry``    pass    5,524        1.0
+``registers``   pass    33,021       1.5       744 register accesses, slowest 19.5 ns
+``resets``      pass    10,237       1.0       longest input hold-off 3 cycles in the pulse
+``errors``      pass    2,597        0.5
+``zeroweight``  pass    3,843        0.4
+``bist``        pass    5,147        0.6       ``bist_done`` 2,565 cycles after ``bist_mode``
+``flush``       pass    2,061        0.3
+``window``      pass    2,501        0.5
+==============  ======  ===========  ========  ================================================
+
+The eleven runs took 5.6 s of simulation together. Earlier RTL failed the
+line-time check, with 794 cycles a 1,536-pixel row and 54 cycles a 96-pixel
+row, and the ``resets`` run caught a stale configuration of the bench
+itself, which a core reset now ends. The mutant check was not run with
+the bench here.
