@@ -2,7 +2,7 @@
 # remosaic_top.toml : sign-off configuration of the top level
 # ==============================================================================
 
-include  = "signoff/remosaic_top.limits.toml"
+include  = ["signoff/remosaic_top.limits.toml", "signoff/remosaic_top.bumps.toml"]
 design   = "designs/remosaic_top.json"
 patience = 4
 
