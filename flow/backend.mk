@@ -1,0 +1,59 @@
+# ==============================================================================
+# backend.mk : clock tree, routing, final database, GDS and tile views
+# ==============================================================================
+
+.PHONY: cts-tile grt-tile route-tile final-tile gds-tile views-tile
+.PHONY: cts-top grt-top route-top final-top gds-top
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE   ?= python3
+CELL_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS     := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# KLayout technology of a level: $(1) level folder, $(2) macro LEFs. The LEF
+# paths are written relative to the DEF's folder, where KLayout looks for them.
+lyt = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	--template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD)/$(1)/klayout.lyt \
+	--lef-files $(CELL_LEFS) $(2) --reference-dir $(BUILD)/$(1)
+
+# The flow's DEF to GDS merge: $(1) level folder, $(2) design, $(3) macro GDS
+gds = klayout -zz -rd design_name=$(2) -rd in_def=$(BUILD)/$(1)/7_final.def \
+	-rd in_files="$(CELL_GDS) $(3)" -rd seal_file= -rd layer_map= \
+	-rd out_file=$(BUILD)/$(1)/7_final.gds -rd tech_file=$(BUILD)/$(1)/klayout.lyt \
+	-r $(FLOW_HOME)/util/def2stream.py
+
+# ==============================================================================
+# Tile
+# ==============================================================================
+TILE_BACKEND := flow/backend.tcl flow/tile/backend_settings.tcl $(TILE_SHARED)
+
+cts-tile: place-tile
+	$(STAGE) $(TILE)/5_cts.odb $(TILE)/4_2_place.odb.sha256 $(TILE_BACKEND) flow/cts.tcl -- \
+	  $(call stage,tile,flow/cts.tcl,5_cts)
+
+grt-tile: cts-tile
+	$(STAGE) $(TILE)/6_1_grt.odb $(TILE)/5_cts.odb.sha256 $(TILE_BACKEND) flow/route.tcl -- \
+	  env ROUTE_STAGE=global $(call stage,tile,flow/route.tcl,6_1_grt)
+
+route-tile: grt-tile
+	$(STAGE) $(TILE)/6_2_route.odb $(TILE)/6_1_grt.odb.sha256 $(TILE_BACKEND) flow/route.tcl -- \
+	  env ROUTE_STAGE=detail $(call stage,tile,flow/route.tcl,6_2_route)
+
+final-tile: route-tile
+	$(STAGE) $(TILE)/7_final.odb $(TILE)/6_2_route.odb.sha256 $(TILE_BACKEND) flow/final.tcl -- \
+	  $(call stage,tile,flow/final.tcl,7_final)
+
+gds-tile: final-tile
+	$(call lyt,remosaic_tile,)
+	$(STAGE) $(TILE)/7_final.gds $(TILE)/7_final.odb.sha256 -- \
+	  $(call gds,remosaic_tile,remosaic_tile,)
+
+# One session a corner
+views-tile: final-tile
+	$(STAGE) $(TILE)/views/remosaic_tile_slow.lib $(TILE)/7_final.odb.sha256 $(TILE_BACKEND) flow/views.tcl -- \
+	  env CORNER=SS $(call stage,tile,flow/views.tcl,views_slow)
+	$(STAGE) $(TILE)/views/remosaic_tile_typical.lib $(TILE)/7_final.odb.sha256 $(TILE_BACKEND) flow/views.tcl -- \
+	  env CORNER=TT $(call stage,tile,flow/views.tcl,views_typical)
+	$(STAGE) $(TILE)/views/remosaic_tile_fast.lib $(TILE)/7_final.odb.sha256 $(TILE_BACKEND) flow/views.tcl -- \
+	  env CORNER=FF $(call stage,tile,flow/views.tcl,views_fast)

@@ -1,0 +1,214 @@
+# ==============================================================================
+# backend.tcl : corners, stage loading and run records
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+# The same Liberty set that sign-off reads. The FF corner has a second
+# SIMPLE RVT file with the same library name, so the file list is written
+# out rather than globbed.
+set liberty_parts {
+  AO     211120.lib.gz
+  INVBUF 220122.lib.gz
+  OA     211120.lib.gz
+  SEQ    220123.lib
+  SIMPLE 211120.lib.gz
+}
+
+# The FF files lack a few arcs of the SS ones (HAxp5 to SN, the xp5 XORs),
+# which STA-1111 reports once per cell and corner
+suppress_message STA 1111
+
+proc read_corner_libraries {corners} {
+  global platform vt_flavors liberty_parts corner_macro_libs
+  source $platform/liberty_suppressions.tcl
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach vt $vt_flavors {
+      foreach {part date} $liberty_parts {
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${part}_${vt}VT_${corner}_nldm_$date
+      }
+    }
+    foreach lib [dict get $corner_macro_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Stage loading
+# ------------------------------------------------------------------------------
+# Every stage after the tree reads the constraints with the tree built, so
+# that the port budgets count from the registers' mean clock arrival.
+proc read_backend_stage {odb corners {tree_built 1}} {
+  global constraints platform signal_layers clock_layers
+  read_corner_libraries $corners
+  read_db $odb
+  set ::clock_tree_built $tree_built
+  read_constraints $constraints
+  source $platform/setRC.tcl
+  clock_wire_rc
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_dont_use $::backend_dont_use
+}
+
+# The platform estimates clock wires at 51 ohm/um, while the tree runs on
+# M5 at 19 ohm/um
+proc clock_wire_rc {} {
+  set_wire_rc -clock -layer M5
+}
+
+# ------------------------------------------------------------------------------
+# Figures
+# ------------------------------------------------------------------------------
+proc picoseconds {seconds} {
+  return [format %.1f [expr {$seconds * 1e12}]]
+}
+
+proc worst_slack_at {corner side} {
+  return [picoseconds [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+}
+
+proc negative_slack_at {corner side} {
+  return [picoseconds [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]]
+}
+
+# Standard cell area without fill, decap and taps, as sign-off counts it
+proc logic_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master isEndCap]} continue
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    if {[string match DECAP* [$master getName]]} continue
+    lappend cells $inst
+  }
+  return $cells
+}
+
+proc cell_area {cells} {
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {$area / $dbu / $dbu}]
+}
+
+# Logic and taps over the core, without fill and decap
+proc placed_utilization {} {
+  set block [ord::get_db_block]
+  set taps {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP" || [$master isEndCap]} {
+      lappend taps $inst
+    }
+  }
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  return [expr {100.0 * ([cell_area [logic_cells]] + [cell_area $taps]) / $core_area}]
+}
+
+proc slvt_share {cells} {
+  set slvt 0
+  foreach inst $cells {
+    if {[string match *_SL [[$inst getMaster] getName]]} {
+      incr slvt
+    }
+  }
+  return [expr {100.0 * $slvt / max(1, [llength $cells])}]
+}
+
+# Mean clock arrival at the registers, in ps, at each loaded corner
+proc clock_insertion {clock} {
+  set arrivals {}
+  foreach corner [sta::scenes] {
+    dict set arrivals $corner [format %.1f [mean_clock_arrival $clock $corner]]
+  }
+  return $arrivals
+}
+
+# Largest distance, in ps, of a port register's clock arrival from the
+# mean arrival of all registers, over the loaded corners. Port registers
+# end a path from an input (not the clock or a case-analysis input) or
+# start a path to an output.
+proc port_register_offset {clock} {
+  global case_ports
+  lassign [::clock_arrival::measure $clock] name pins means
+  set clock_pin_of {}
+  dict for {pin corners} $pins {
+    dict set clock_pin_of [get_full_name [$pin instance]] $pin
+  }
+
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni $case_ports} {
+      lappend inputs $port
+    }
+  }
+  set registers {}
+  foreach end [find_timing_paths -from $inputs -path_delay max -endpoint_path_count 1 -group_path_count 100000] {
+    set instance [get_full_name [[$end pin] instance]]
+    if {[dict exists $clock_pin_of $instance]} {
+      dict set registers [dict get $clock_pin_of $instance] 1
+    }
+  }
+  foreach end [find_timing_paths -to [all_outputs] -path_delay max -endpoint_path_count 1 -group_path_count 100000] {
+    foreach pin [[$end path] pins] {
+      if {[dict exists $pins $pin]} {
+        dict set registers $pin 1
+        break
+      }
+    }
+  }
+
+  set worst 0.0
+  foreach pin [dict keys $registers] {
+    dict for {corner time} [dict get $pins $pin] {
+      set worst [expr {max($worst, abs($time - [dict get $means $corner]) * 1e12)}]
+    }
+  }
+  return [format "%.1f ps over %d registers" $worst [dict size $registers]]
+}
+
+# ------------------------------------------------------------------------------
+# Run record
+# ------------------------------------------------------------------------------
+# One short text file a stage under reports/, with the figures that the
+# run table needs. Figures that a stage has not got yet are written as "-".
+proc record_stage {stage {figures {}}} {
+  global work
+  set cells [logic_cells]
+  set lines {}
+  lappend lines [format "%-22s %s" stage $stage]
+  lappend lines [format "%-22s %s ps" "setup wns SS" [worst_slack_at SS max]]
+  lappend lines [format "%-22s %s ps" "setup tns SS" [negative_slack_at SS max]]
+  foreach corner [sta::scenes] {
+    lappend lines [format "%-22s %s ps" "hold wns $corner" [worst_slack_at $corner min]]
+  }
+  foreach corner [sta::scenes] {
+    lappend lines [format "%-22s %s ps" "hold tns $corner" [negative_slack_at $corner min]]
+  }
+  foreach key {overflow drc} {
+    lappend lines [format "%-22s %s" $key [expr {[dict exists $figures $key] ? [dict get $figures $key] : "-"}]]
+  }
+  lappend lines [format "%-22s %d" "logic cells" [llength $cells]]
+  lappend lines [format "%-22s %.1f um2" "cell area" [cell_area $cells]]
+  lappend lines [format "%-22s %.1f %%" utilization [placed_utilization]]
+  lappend lines [format "%-22s %.1f %%" "slvt cells" [slvt_share $cells]]
+  dict for {key value} $figures {
+    if {$key ni {overflow drc}} {
+      lappend lines [format "%-22s %s" $key $value]
+    }
+  }
+
+  file mkdir $work/reports
+  set out [open $work/reports/$stage.txt w]
+  puts $out [join $lines \n]
+  close $out
+  puts [join $lines \n]
+}

@@ -1,0 +1,55 @@
+# ==============================================================================
+# backend_settings.tcl : tile settings from clock tree to views
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+set repair_corners    {SS FF}
+set report_corners    {SS TT FF}
+set corner_macro_libs {SS {} TT {} FF {}}
+
+set backend_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFASR*}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer  BUFx12_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+# Hold inside the tile reads 4 to 6 ps worse in flat timing than alone, so
+# the tile keeps that much on top of the 8 ps hold uncertainty
+set setup_margin  10
+set hold_margin   6
+
+# The platform bars every *xp* cell, which includes the hold buffers. They
+# are freed for hold repair alone, since a scan hop or a port input needs
+# 10 to 30 ps at FF, which takes one HB cell or two or three BUFx2.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+set layer_adjustments {
+  M2 0.50
+  M3 0.30
+  M4 0.30
+  M5 0.20
+  M6 0.20
+}
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+# A gap takes filler of the threshold voltage beside it, so every flavour
+# is listed. Decap comes first and filler closes what is left.
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set tap_cell TAPCELL_ASAP7_75t_L
