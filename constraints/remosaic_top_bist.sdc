@@ -81,15 +81,13 @@ set_output_delay {*}$core_clock -min 0   $status_out
 # ------------------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------------------
-# rst_n and reg_rst_n are asynchronous and each meets a synchronizer in its
-# own domain. They are bounded to the share of the cycle that a synchronous
-# input of their interface has left (943 - 425 and 5000 - 2500 ps), so the
-# synchronizer sees them within a cycle. Their hold check is removed because
-# the synchronizer absorbs any arrival.
-set_max_delay 518  -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-set_max_delay 2500 -ignore_clock_latency -from [get_ports reg_rst_n]
-set_false_path -hold -from [get_ports reg_rst_n]
+# rst_n and reg_rst_n are asynchronous, but in this mode each reaches only the
+# first stage of its own synchronizer, so the budget of its interface bounds it
+# and its hold check stays.
+set_input_delay  {*}$core_clock     -max 425  [get_ports rst_n]
+set_input_delay  {*}$core_clock     -min 0    [get_ports rst_n]
+set_input_delay  {*}$register_clock -max 2500 [get_ports reg_rst_n]
+set_input_delay  {*}$register_clock -min 0    [get_ports reg_rst_n]
 
 # ------------------------------------------------------------------------------
 # Crossings between reg_clk and clk

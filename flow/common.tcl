@@ -116,8 +116,9 @@ proc connect_supplies {} {
   global_connect
 }
 
-# Every supply pin of every instance must be on its net
-proc check_supplies {} {
+# Every supply pin of every instance must be on its net. The grid check
+# needs legal rows, so it is left out before detailed placement.
+proc check_supplies {{grid 1}} {
   set open 0
   foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {
@@ -133,8 +134,10 @@ proc check_supplies {} {
   if {$open} {
     error "$open supply pins are not on a supply net"
   }
-  foreach net {VDD VSS} {
-    check_power_grid -net $net
+  if {$grid} {
+    foreach net {VDD VSS} {
+      check_power_grid -net $net
+    }
   }
 }
 

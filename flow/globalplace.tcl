@@ -24,10 +24,13 @@ set_case_analysis 0 $test_ports
 # ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
-# A first pass without pins, then pins placed against it, then the full pass
+# A first pass without pins, then pins placed against it, then the full pass.
+# The timing-driven pass keeps none of its trial buffering, so the netlist
+# stays as synthesized until the chains are stitched, and repair follows in
+# the next stage.
 global_placement -skip_io -density $place_density
 place_level_pins
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 -density $place_density
 
 # ------------------------------------------------------------------------------
 # Scan chains
@@ -36,6 +39,7 @@ source flow/common/scan_stitch.tcl
 estimate_parasitics -placement
 
 connect_supplies
+check_supplies 0
 check_constraints
 write_stage $work/4_1_global.odb
 report_stage globalplace

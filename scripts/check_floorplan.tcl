@@ -4,7 +4,6 @@
 # Usage: LEVEL=tile|top CHECK_DB=DATABASE openroad -exit scripts/check_floorplan.tcl
 
 source flow/common.tcl
-source flow/scan.tcl
 source flow/$::env(LEVEL)/settings.tcl
 
 set database $::env(CHECK_DB)
@@ -263,14 +262,31 @@ verdict [expr {![llength $intruders]}] "[llength $intruders] cells inside macro 
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
-# Every flop but the excluded synchronizer stages is a scan flop
+# Every flop but the synchronizers' first stages is a scan flop
+set first_stages {*_sync/meta* *_sync.meta*}
+proc scan_flops {} {
+  set flops {}
+  foreach inst [$::block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
 set plain {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential]} continue
   set name [$master getName]
   if {[string match SDFH* $name] || [string match ICG* $name] || [string match DLL* $name]} continue
-  if {![scan_excluded [$inst getName]]} {
+  set first_stage 0
+  foreach pattern $first_stages {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      set first_stage 1
+    }
+  }
+  if {!$first_stage} {
     lappend plain "[$inst getName] ($name)"
   }
 }

@@ -1,0 +1,122 @@
+# ==============================================================================
+# Makefile : remosaic engine flow from synthesis through placement
+# ==============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS   ?= 8
+BUILD     := build
+STAGE     := flow/run_stage.sh
+OPENROAD  := openroad -exit -no_init -no_splash -threads $(THREADS)
+
+export FLOW_HOME
+export PROJECT_DIR := $(CURDIR)
+export TMPDIR      ?= /tmp
+
+# Flops map to DFFHQN, which has a scan twin. The platform sets its own list,
+# so the full list goes on make's command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+TILE_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
+TOP_RTL  ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+
+# ORFS synthesis of one level: $(1) level, $(2) flow folder
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(2)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs \
+	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+
+# One of the project's own stages: $(1) level folder, $(2) script, $(3) log name
+stage = env LEVEL=$(1) $(OPENROAD) -log $(BUILD)/remosaic_$(1)/logs/$(3).log $(2)
+
+.PHONY: synth-tile floorplan-tile pdn-tile globalplace-tile place-tile abstract-tile check-tile
+.PHONY: synth-top floorplan-top pdn-top globalplace-top place-top check-top
+.PHONY: ci-flow
+
+# ==============================================================================
+# Tile
+# ==============================================================================
+TILE        := $(BUILD)/remosaic_tile
+TILE_NET    := $(TILE)/orfs/results/asap7/remosaic_tile/base/1_2_yosys.v
+TILE_SDC    := constraints/remosaic_tile_func.sdc
+TILE_SHARED := flow/common.tcl flow/tile/settings.tcl $(TILE_SDC)
+
+synth-tile:
+	$(STAGE) $(TILE_NET) $(TILE_RTL) flow/tile/config.mk $(TILE_SDC) -- \
+	  $(call orfs,remosaic_tile,tile) TILE_RTL="$(abspath $(TILE_RTL))" clean_synth synth
+
+floorplan-tile: synth-tile
+	@mkdir -p $(TILE)/logs
+	$(STAGE) $(TILE)/2_floorplan.odb $(TILE_NET).sha256 $(TILE_SHARED) flow/common/scan_replace.tcl \
+	  flow/tile/pins.tcl flow/tile/floorplan.tcl -- \
+	  $(call stage,tile,flow/tile/floorplan.tcl,2_floorplan)
+
+pdn-tile: floorplan-tile
+	$(STAGE) $(TILE)/3_pdn.odb $(TILE)/2_floorplan.odb.sha256 $(TILE_SHARED) flow/tile/pdn.tcl -- \
+	  $(call stage,tile,flow/tile/pdn.tcl,3_pdn)
+
+globalplace-tile: pdn-tile
+	$(STAGE) $(TILE)/4_1_global.odb $(TILE)/3_pdn.odb.sha256 $(TILE_SHARED) flow/common/scan_stitch.tcl \
+	  flow/tile/pins.tcl flow/globalplace.tcl -- \
+	  $(call stage,tile,flow/globalplace.tcl,4_1_global)
+
+place-tile: globalplace-tile
+	$(STAGE) $(TILE)/4_2_place.odb $(TILE)/4_1_global.odb.sha256 $(TILE_SHARED) flow/place.tcl -- \
+	  $(call stage,tile,flow/place.tcl,4_2_place)
+
+abstract-tile: place-tile
+	$(STAGE) $(TILE)/abstract/remosaic_tile_SS.lib $(TILE)/4_2_place.odb.sha256 $(TILE_SHARED) \
+	  flow/tile/abstract.tcl -- \
+	  $(call stage,tile,flow/tile/abstract.tcl,abstract)
+
+# The check reads whichever database is given, the placed one by default
+TILE_CHECK ?= $(TILE)/4_2_place.odb
+check-tile:
+	LEVEL=tile CHECK_DB=$(TILE_CHECK) $(OPENROAD) scripts/check_floorplan.tcl
+
+# ==============================================================================
+# Top
+# ==============================================================================
+TOP        := $(BUILD)/remosaic_top
+TOP_NET    := $(TOP)/orfs/results/asap7/remosaic_top/base/1_2_yosys.v
+TOP_SDC    := constraints/remosaic_top_func.sdc
+TOP_SHARED := flow/common.tcl flow/top/settings.tcl $(TOP_SDC) $(TILE)/abstract/remosaic_tile_SS.lib.sha256
+
+synth-top: abstract-tile
+	$(STAGE) $(TOP_NET) $(TOP_RTL) flow/top/config.mk $(TOP_SDC) $(TILE)/abstract/remosaic_tile_SS.lib.sha256 -- \
+	  $(call orfs,remosaic_top,top) TOP_RTL="$(abspath $(TOP_RTL))" clean_synth synth
+
+floorplan-top: synth-top
+	@mkdir -p $(TOP)/logs
+	$(STAGE) $(TOP)/2_floorplan.odb $(TOP_NET).sha256 $(TOP_SHARED) flow/common/scan_replace.tcl \
+	  flow/top/pins.tcl flow/top/floorplan.tcl -- \
+	  $(call stage,top,flow/top/floorplan.tcl,2_floorplan)
+
+pdn-top: floorplan-top
+	$(STAGE) $(TOP)/3_pdn.odb $(TOP)/2_floorplan.odb.sha256 $(TOP_SHARED) flow/top/pdn.tcl -- \
+	  $(call stage,top,flow/top/pdn.tcl,3_pdn)
+
+globalplace-top: pdn-top
+	$(STAGE) $(TOP)/4_1_global.odb $(TOP)/3_pdn.odb.sha256 $(TOP_SHARED) flow/common/scan_stitch.tcl \
+	  flow/top/pins.tcl flow/globalplace.tcl -- \
+	  $(call stage,top,flow/globalplace.tcl,4_1_global)
+
+place-top: globalplace-top
+	$(STAGE) $(TOP)/4_2_place.odb $(TOP)/4_1_global.odb.sha256 $(TOP_SHARED) flow/place.tcl -- \
+	  $(call stage,top,flow/place.tcl,4_2_place)
+
+TOP_CHECK ?= $(TOP)/4_2_place.odb
+check-top:
+	LEVEL=top CHECK_DB=$(TOP_CHECK) $(OPENROAD) scripts/check_floorplan.tcl
+
+# ==============================================================================
+# CI
+# ==============================================================================
+# The tile through global placement. The stages stop on an unconstrained
+# endpoint, a constraint that matches nothing or an open supply pin, and
+# the check holds the placement to the floorplan and scan targets.
+ci-flow: globalplace-tile
+	$(MAKE) --no-print-directory check-tile TILE_CHECK=$(TILE)/4_1_global.odb
+
+# ==============================================================================
+# Back end
+# ==============================================================================
+include flow/backend.mk

@@ -1,0 +1,113 @@
+# ==============================================================================
+# floorplan.tcl : top strip, tiles, line buffers, rows and pins
+# ==============================================================================
+
+source flow/common.tcl
+source flow/top/settings.tcl
+
+read_libraries $macro_lefs $macro_libs
+read_verilog $netlist
+link_design $level
+read_constraints $constraints
+
+set block [ord::get_db_block]
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+# ------------------------------------------------------------------------------
+# Scan flops
+# ------------------------------------------------------------------------------
+# Replaced before sizing, because a scan flop is larger than its plain twin
+source flow/common/scan_replace.tcl
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+# Tiles and line buffers are found by master and ordered by their index in
+# the instance name, tile 0 and buffer 0 to the west.
+set tiles   [instances_of remosaic_tile]
+set buffers [instances_of fakeram_256x128]
+if {[llength $tiles] != 8 || [llength $buffers] != 10} {
+  error "floorplan: expected 8 tiles and 10 line buffers, found [llength $tiles] and [llength $buffers]"
+}
+set tile_master   [[lindex $tiles 0] getMaster]
+set buffer_master [[lindex $buffers 0] getMaster]
+set tile_width    [microns [$tile_master getWidth]]
+set tile_height   [microns [$tile_master getHeight]]
+set buffer_width  [microns [$buffer_master getWidth]]
+set buffer_height [microns [$buffer_master getHeight]]
+
+# ------------------------------------------------------------------------------
+# Die
+# ------------------------------------------------------------------------------
+# West to east: margin, tiles 0 to 3, centre section, tiles 4 to 7, margin.
+# Tiles in a group are one channel apart. The centre holds five mirrored
+# pairs of line buffers, each two buffers around a pair channel, with a gap
+# between pairs and one tile channel to the tiles on either side.
+# South to north: margin, tile row, bus channel, margin.
+set pair_width   [expr {2 * $buffer_width + $pair_channel}]
+set centre_width [expr {5 * $pair_width + 4 * $pair_gap + 2 * $tile_channel}]
+set group_width  [expr {4 * $tile_width + 3 * $tile_channel}]
+set die_width    [expr {0.576 * ceil((2 * $edge_margin + 2 * $group_width + $centre_width) / 0.576)}]
+set die_height   [expr {0.27 * ceil((2 * $edge_margin + $tile_height + $bus_channel) / 0.27)}]
+set centre_west  [expr {$edge_margin + $group_width}]
+set centre_width [expr {$die_width - 2 * $edge_margin - 2 * $group_width}]
+set row_top      [expr {$edge_margin + $tile_height}]
+puts [format "floorplan: die %.3f x %.3f um, centre %.3f um, tile %.3f x %.3f um" \
+  $die_width $die_height $centre_width $tile_width $tile_height]
+
+# The core is inset by four rows, so that the outer rails lie inside the die
+set core_margin 1.08
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# ------------------------------------------------------------------------------
+# Tiles
+# ------------------------------------------------------------------------------
+# One row on the south edge, pins to the bus channel
+set pitch [expr {$tile_width + $tile_channel}]
+for {set index 0} {$index < 8} {incr index} {
+  set group [expr {$index / 4}]
+  set x [expr {$edge_margin + $group * ($group_width + $centre_width) + ($index % 4) * $pitch}]
+  place_macro -macro_name [[lindex $tiles $index] getName] -location [list $x $edge_margin] -orientation R0
+}
+
+# ------------------------------------------------------------------------------
+# Line buffers
+# ------------------------------------------------------------------------------
+# Buffer 2p is mirrored so that its pins, on its west edge in R0, face the
+# pair channel, and buffer 2p + 1 stands in R0 across that channel. The
+# output unit takes the band south of the row and the input, launch and
+# gearbox logic the band north of it, under the bus channel.
+set buffer_y [expr {$edge_margin + $south_band}]
+for {set pair 0} {$pair < 5} {incr pair} {
+  set x [expr {$centre_west + $tile_channel + $pair * ($pair_width + $pair_gap)}]
+  place_macro -macro_name [[lindex $buffers [expr {2 * $pair}]] getName] \
+    -location [list $x $buffer_y] -orientation MY
+  place_macro -macro_name [[lindex $buffers [expr {2 * $pair + 1}]] getName] \
+    -location [list [expr {$x + $buffer_width + $pair_channel}] $buffer_y] -orientation R0
+}
+
+# ------------------------------------------------------------------------------
+# Rows and taps
+# ------------------------------------------------------------------------------
+# Rows are cut around every macro with its halo. Rows left shorter than a
+# tile channel, between tiles and beside the outer tiles, are dropped, so
+# the channels carry wires only.
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master  TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo \
+  -row_min_width $tile_channel
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+source flow/top/pins.tcl
+place_level_pins
+
+write_stage $work/2_floorplan.odb
+report_stage floorplan

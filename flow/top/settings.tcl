@@ -1,0 +1,36 @@
+# ==============================================================================
+# settings.tcl : top settings shared by the stages
+# ==============================================================================
+
+set level       remosaic_top
+set work        build/remosaic_top
+set netlist     $work/orfs/results/asap7/remosaic_top/base/1_2_yosys.v
+set constraints constraints/remosaic_top_func.sdc
+set tile_views  build/remosaic_tile/abstract
+set macro_lefs  [list $tile_views/remosaic_tile.lef $platform/lef/fakeram_256x128.lef]
+set macro_libs  [list $tile_views/remosaic_tile_SS.lib $platform/lib/NLDM/fakeram_256x128.lib]
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+set edge_margin   4.32
+set tile_channel  8.0
+set bus_channel   32.0
+set pair_channel  14.0
+set pair_gap      4.32
+set macro_halo    2.0
+set south_band    14.04
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+set signal_layers M2-M7
+set clock_layers  M4-M7
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+set place_density 0.60
+# Inputs held by case analysis in the functional mode
+set case_ports   {scan_en test_mode bist_mode}
+
