@@ -164,6 +164,11 @@ proc scan_lockup {block flop data_net name} {
 # several port buffers. The walk goes back from the port through buffers to
 # the tie, and the last load on that path gets a net of its own, which the
 # chain then drives. A tie left without loads is removed.
+#
+# Synthesis can also name the shared constant net after the port and hang
+# other constant pins on it (tile_index at the top). That net is renamed
+# before the port leaves it, because write_verilog would otherwise drive the
+# port from both the tie and the chain.
 proc scan_untie {block bterm} {
   set net [$bterm getNet]
   set load $bterm
@@ -175,13 +180,20 @@ proc scan_untie {block bterm} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match TIE* $master]} {
+      set port [$bterm getName]
       $load disconnect
-      set own [odb::dbNet_create $block "scan_chain_end_[$bterm getName]"]
-      $load connect $own
       if {[$net getITermCount] + [$net getBTermCount] == 1} {
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
+      } elseif {[$net getName] eq $port} {
+        $net rename "[string map {[ _ ] {}} $port]_tie"
       }
+      if {$load eq $bterm && [$block findNet $port] eq "NULL"} {
+        set own [odb::dbNet_create $block $port]
+      } else {
+        set own [odb::dbNet_create $block "scan_chain_end_$port"]
+      }
+      $load connect $own
       return $own
     }
     if {![string match BUF* $master]} {
