@@ -35,10 +35,10 @@ module axis_source #(
   real         beat_end_ns    = -1.0;
 
   initial begin
-    s_axis_tdata  = 32'h0;
+    s_axis_tdata = 32'h0;
     s_axis_tvalid = 1'b0;
-    s_axis_tuser  = 1'b0;
-    s_axis_tlast  = 1'b0;
+    s_axis_tuser = 1'b0;
+    s_axis_tlast = 1'b0;
   end
 
   always @(posedge clk) begin
@@ -76,7 +76,7 @@ module axis_source #(
       idle = 1 + random_below(gap_longest);
       if (pause_percent > 0 && random_below(100) < pause_percent)
         idle = 1 + random_below(pause_longest);
-      s_axis_tvalid <= 1'b0;
+      s_axis_tvalid = 1'b0;
       repeat (idle) begin
         @(posedge clk);
         #(skew_ns);
@@ -85,19 +85,19 @@ module axis_source #(
       end
     end
 
-    s_axis_tdata  <= data;
-    s_axis_tuser  <= user;
-    s_axis_tlast  <= last;
-    s_axis_tvalid <= 1'b1;
+    s_axis_tdata  = data;
+    s_axis_tuser  = user;
+    s_axis_tlast  = last;
+    s_axis_tvalid = 1'b1;
     do
       @(posedge clk);
     while (s_axis_tready !== 1'b1 && !abort);
     #(skew_ns);
 
     taken = !abort;
-    s_axis_tvalid <= 1'b0;
-    s_axis_tuser  <= 1'b0;
-    s_axis_tlast  <= 1'b0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tuser  = 1'b0;
+    s_axis_tlast  = 1'b0;
     beat_end_ns   = $realtime;
   endtask
 
@@ -147,7 +147,7 @@ module axis_source #(
 
     complete = 1'b0;
     for (int beat = 0; beat < count; beat++) begin
-      send_beat(next_random() & 32'h03ff_03ff, 1'b0, beat == count - 1, taken);
+      send_beat(next_random(), 1'b0, beat == count - 1, taken);
       if (!taken)
         return;
     end

@@ -28,9 +28,9 @@ module reg_host (
   int unsigned scramble         = 32'h6d2b_79f5;
 
   initial begin
-    reg_req   = 1'b0;
-    reg_we    = 1'b0;
-    reg_addr  = 8'h00;
+    reg_req  = 1'b0;
+    reg_we   = 1'b0;
+    reg_addr = 8'h00;
     reg_wdata = 32'h0;
   end
 
@@ -83,10 +83,10 @@ module reg_host (
     #(skew_ns);
     resets_before = core_resets;
     busy      = 1'b1;
-    reg_we    <= write;
-    reg_addr  <= addr;
-    reg_wdata <= wdata;
-    reg_req   <= 1'b1;
+    reg_we    = write;
+    reg_addr  = addr;
+    reg_wdata = wdata;
+    reg_req   = 1'b1;
     start_ns  = $realtime;
 
     waited = 0;
@@ -97,7 +97,7 @@ module reg_host (
 
     if (reg_ack !== 1'b1) begin
       report($sformatf("no reg_ack for %s of 0x%02h", write ? "write" : "read", addr));
-      reg_req <= 1'b0;
+      reg_req = 1'b0;
       busy    = 1'b0;
       claimed = 1'b0;
       rdata   = 'x;
@@ -119,10 +119,10 @@ module reg_host (
 
     #(skew_ns);
     junk      = next_scramble();
-    reg_req   <= 1'b0;
-    reg_we    <= junk[31];
-    reg_addr  <= junk[7:0];
-    reg_wdata <= next_scramble();
+    reg_req   = 1'b0;
+    reg_we    = junk[31];
+    reg_addr  = junk[7:0];
+    reg_wdata = next_scramble();
 
     waited = 0;
     do begin

@@ -4,9 +4,9 @@
 
 module remosaic_tb;
 
-  localparam int SAMPLES       = 65536;
-  localparam int FRAMES        = 4;
-  localparam int CONFIG_WORDS  = 1 + 24 * FRAMES;
+  localparam int  SAMPLES       = 65536;
+  localparam int  FRAMES        = 4;
+  localparam int  CONFIG_WORDS  = 1 + 24 * FRAMES;
   localparam real REG_PERIOD_NS = 5.0;
 
   // Register map
@@ -198,6 +198,10 @@ module remosaic_tb;
   int used_curve   [FRAMES][16];
   int samples_total = 0;
   int case_flags    = 0;
+
+  function automatic logic [7:0] curve_address(int entry);
+    return ADDR_CURVE + 8'(entry);
+  endfunction
 
   function automatic int word(int frame, int index);
     return int'(config_words[1 + 24 * frame + index]);
@@ -394,7 +398,7 @@ module remosaic_tb;
     own_pass = pass;
     host.write(ADDR_SHIFT, shift, bounded);
     for (int entry = 0; entry < 16 && pass == own_pass; entry++)
-      host.write(ADDR_CURVE + entry, curve[entry], bounded);
+      host.write(curve_address(entry), curve[entry], bounded);
   endtask
 
   task automatic configure_frame(input int frame);
@@ -471,7 +475,7 @@ module remosaic_tb;
     host.expect_read(ADDR_FRAME_COUNT, 32'h0, when);
     host.expect_read(ADDR_BIST_MAP, 32'h0, when);
     for (int entry = 0; entry < 16; entry++)
-      host.expect_read(ADDR_CURVE + entry, RESET_CURVE[entry], when);
+      host.expect_read(curve_address(entry), RESET_CURVE[entry], when);
   endtask
 
   // Asserted and released away from clock edges; the stream is cut
@@ -614,7 +618,7 @@ module remosaic_tb;
         wait_output_row(0, height - 9);
         sink.ready_mode    = 1;
         sink.ready_percent = 50;
-        wait_beats_in(frame_beats[0]);
+        wait_beats_in(longint'(frame_beats[0]));
         sink.ready_mode = 2;
         cycles(400);
         sink.ready_mode = 1;
@@ -690,10 +694,10 @@ module remosaic_tb;
     rw_check(ADDR_SHIFT, 32'hffff_fffa, 32'ha);
     for (int entry = 0; entry < 16; entry++) begin
       curve_test[entry] = (entry * 37 + 11) & 255;
-      host.write(ADDR_CURVE + entry, 32'h5a5a_5a00 | curve_test[entry]);
+      host.write(curve_address(entry), 32'h5a5a_5a00 | curve_test[entry]);
     end
     for (int entry = 0; entry < 16; entry++)
-      host.expect_read(ADDR_CURVE + entry, curve_test[entry], "curve entry");
+      host.expect_read(curve_address(entry), curve_test[entry], "curve entry");
     rw_check(ADDR_COMMIT, 32'h0, 32'h1);
     rw_check(ADDR_COMMIT, 32'hffff_ffff, 32'h1);
 
@@ -709,10 +713,10 @@ module remosaic_tb;
     host.write(ADDR_PHASE, 32'h21);
     for (int address = 0; address < 256; address++)
       if (!mapped(address))
-        host.write(address, 32'hffff_ffff);
+        host.write(8'(address), 32'hffff_ffff);
     for (int address = 0; address < 256; address++)
       if (!mapped(address))
-        host.expect_read(address, 32'h0, "unmapped address");
+        host.expect_read(8'(address), 32'h0, "unmapped address");
     host.expect_read(ADDR_ID, ID_VALUE, "after unmapped writes");
     host.expect_read(ADDR_CONTROL, 32'h0, "after unmapped writes");
     host.expect_read(ADDR_WIDTH, 5, "after unmapped writes");
@@ -724,7 +728,7 @@ module remosaic_tb;
     host.expect_read(ADDR_FRAME_COUNT, 32'h0, "after unmapped writes");
     host.expect_read(ADDR_BIST_MAP, 32'h0, "after unmapped writes");
     for (int entry = 0; entry < 16; entry++)
-      host.expect_read(ADDR_CURVE + entry, curve_test[entry], "after unmapped writes");
+      host.expect_read(curve_address(entry), curve_test[entry], "after unmapped writes");
 
     // Frame 0 replays whatever the curve registers hold, since COMMIT is
     // still pending from reset.
@@ -742,7 +746,7 @@ module remosaic_tb;
     configured = 1'b0;
     for (int entry = 0; entry < 16; entry++) begin
       wrong_curve[entry] = 255 - used_curve[1][entry];
-      poison[entry]      = used_curve[1][15 - entry] ^ 8'h5a;
+      poison[entry]      = used_curve[1][15 - entry] ^ 32'h5a;
     end
     poison_shift = (used_shift[1] + 5) % 16;
 
@@ -791,12 +795,12 @@ module remosaic_tb;
       // Curve writes that arrive after the start of frame 1 belong to a later
       // commit; the first is raised in the first register cycle after it.
       begin : after_start_of_frame
-        wait_beats_in(frame_beats[0] + 1);
+        wait_beats_in(longint'(frame_beats[0] + 1));
         host.write(ADDR_SHIFT, poison_shift, 1'b0);
         host.expect_bits(ADDR_STATUS, STATUS_BITS, BUSY, "STATUS in frame 1");
         host.write(ADDR_CONTROL, 0);
         for (int entry = 0; entry < 16; entry++)
-          host.write(ADDR_CURVE + entry, poison[entry], 1'b0);
+          host.write(curve_address(entry), poison[entry], 1'b0);
         rw_check(ADDR_WIDTH, 3, 3);
         rw_check(ADDR_HEIGHT, 40, 40);
         rw_check(ADDR_PHASE, frame_phase[1] ^ 32'h01, frame_phase[1] ^ 32'h01);
@@ -812,7 +816,7 @@ module remosaic_tb;
     host.expect_read(ADDR_PHASE, frame_phase[1] ^ 32'h01, "PHASE written during frame 1");
     host.expect_read(ADDR_SHIFT, poison_shift, "SHIFT written after the start of frame");
     for (int entry = 0; entry < 16; entry++)
-      host.expect_read(ADDR_CURVE + entry, poison[entry], "curve written after the start of frame");
+      host.expect_read(curve_address(entry), poison[entry], "curve written after the start of frame");
 
     // Idle with ENABLE at 0: nothing is taken
     input_closed = 1'b1;
@@ -826,7 +830,7 @@ module remosaic_tb;
         cycles(100);
         enable_input();
         // Every cycle drops a beat and sets ERR_SOF, also the cycle of the clear
-        wait_beats_in(source.beats_accepted + 20);
+        wait_beats_in(source.beats_accepted + 64'd20);
         host.write(ADDR_STATUS, ERR_SOF);
         host.expect_bits(ADDR_STATUS, STATUS_BITS, ERR_SOF, "ERR_SOF cleared while being set");
       end
