@@ -463,27 +463,27 @@ run now flips CFA_X alone.
 -----------
 
 The bench was run by ``signoff run signoff/remosaic_top.toml --only
-design,bench`` on the RTL as committed at ``aba1f86``. Both checks passed.
-The runs are listed in the following table, with the wall time of each
-under a loaded machine.
+design,bench`` on the RTL as committed at ``aba1f86``, with the bench of
+``9504c0f``. Both checks passed. The runs are listed in the following
+table, with the wall time of each on a loaded machine.
 
 ==============  ======  ===========  ========  ================================================
 run             result  clk cycles   time (s)  notes
 ==============  ======  ===========  ========  ================================================
 ``workload``    pass    17,623       1.6       1,987 pixels per 1,000 cycles, 773 cycles a row
-``natural``     pass    3,705        0.7
-``stalls``      pass    9,209        0.9       four rounds of one frame
-``geometry``    pass    5,524        1.0
-``registers``   pass    33,021       1.5       744 register accesses, slowest 19.5 ns
-``resets``      pass    10,237       1.0       longest input hold-off 3 cycles in the pulse
-``errors``      pass    2,597        0.5
+``natural``     pass    3,705        0.6
+``stalls``      pass    9,209        0.6       four rounds of one frame
+``geometry``    pass    5,524        0.4
+``registers``   pass    33,021       1.0       744 register accesses, slowest 19.5 ns
+``resets``      pass    10,237       0.4       longest input hold-off 3 cycles in the pulse
+``errors``      pass    2,597        0.3
 ``zeroweight``  pass    3,843        0.4
-``bist``        pass    5,147        0.6       ``bist_done`` 2,565 cycles after ``bist_mode``
+``bist``        pass    5,147        0.5       ``bist_done`` 2,565 cycles after ``bist_mode``
 ``flush``       pass    2,061        0.3
-``window``      pass    2,501        0.5
+``window``      pass    2,501        0.3
 ==============  ======  ===========  ========  ================================================
 
-The eleven runs took 5.6 s of simulation together. Earlier RTL failed the
+The eleven runs took 5.1 s of simulation together. Earlier RTL failed the
 line-time check, with 794 cycles a 1,536-pixel row and 54 cycles a 96-pixel
 row, and the ``resets`` run caught a stale configuration of the bench
 itself, which a core reset now ends. The mutant check was not run with
