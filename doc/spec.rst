@@ -468,7 +468,8 @@ first ``reg_clk`` cycle after ``reg_rst_n`` rises is answered.
 
 ``bist_mode`` passes through a two-flop synchronizer. When the
 synchronized value rises, the frame in progress is abandoned, the stream
-stops (``s_axis_tready`` and ``m_axis_tvalid`` low), and a March C- test
+stops (``s_axis_tready`` and ``m_axis_tvalid`` low from the fourth ``clk``
+edge after ``bist_mode`` rises), and a March C- test
 runs on all ten line buffers in parallel at core speed:
 
 .. code-block:: text
