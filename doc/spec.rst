@@ -595,8 +595,79 @@ by the tile's own insertion delay, taken from the tile's clock-tree report,
 so that registers on both sides of every tile port are clocked together.
 The SRAM clock pins hang on the register tree.
 
-9 Power and IR drop
-===================
+9 Floorplan
+===========
+
+9.1 Tile
+--------
+
+The tile is a block of 67.968 x 133.920 um, one wide to two high with the
+long side north to south. Its size follows from the synthesized cell area
+after scan replacement (4,962 um2) at the starting utilization of 58%.
+
+.. code-block:: text
+
+   core width   sqrt(4962 / 0.58 / 2) = 65.4 um
+   die width    65.4 + 2 x 1.08, rounded up to 0.576 um      = 67.968 um
+   core height  2 x 65.808, rounded up to whole 0.27 um rows = 131.76 um
+   die height   131.76 + 2 x 1.08                             = 133.920 um
+
+The width is a multiple of 0.576 um, the least common multiple of the M3,
+M5 and M7 pitches, so that the tile's pins stay on the top's tracks. The
+tile is 27% larger in area than the plan's 58 x 116 um because the netlist
+is larger (section 6.5).
+
+All pins are on the north edge, on M3 and M5. The tile routes on M1 to
+M6. Its grid is M1 and M2 rails with M5 straps (0.12 um, pitch 4.32 um)
+and M6 straps (0.288 um, pitch 4.32 um), and the M6 straps are its power
+pins.
+
+9.2 Top
+-------
+
+The top is a strip of 870.912 x 174.690 um (5.0 to 1). From west to east
+it holds tiles 0 to 3, the centre section and tiles 4 to 7. Its sizes are
+derived as below.
+
+.. code-block:: text
+
+   edge margin       4.32 um
+   tile channel      8.0 um (limit 12 um)
+   bus channel       660 wires / 22 tracks per um = 30 um, taken as 32 um
+   SRAM pair         2 x 16.72 + 14 = 47.44 um, mirrored about a 14 um channel
+   centre section    5 x 47.44 + 4 x 4.32 + 2 x 8 = 270.48 um
+   tile group        4 x 67.968 + 3 x 8 = 295.872 um
+   die width         2 x 4.32 + 2 x 295.872 + 270.48, rounded to 0.576 um = 870.912 um
+   die height        2 x 4.32 + 133.92 + 32, rounded to whole rows        = 174.690 um
+
+The ten SRAMs stand in one row in the centre section in five mirrored
+pairs, with their pins facing the pair's channel, which holds the pair's
+read and write registers. A 14 um band south of the SRAM row holds the
+output unit over the ``m_axis_*`` pins, and the band north of it joins the
+bus channel. ``s_axis_*``, ``clk`` and ``rst_n`` enter on the north edge
+over the centre, ``m_axis_*`` leave on the south edge, and the register
+port, scan and BIST pins are on the west edge.
+
+The bus channel runs the length of the strip north of the tile row. It
+carries the 400-bit column bus both ways from the centre, the repeater
+banks at the centre end of each four-tile group, the ``cfg_*`` bus, the
+tile outputs and the register port wires. The top routes signals on M1 to
+M7. M8 and M9 carry power only.
+
+9.3 Top power grid
+------------------
+
+The top adds M7 straps (0.544 um, pitch 8.64 um) north to south over the
+whole strip, dropped onto the tiles' M6 pins, and M8 and M9 straps of
+1.6 um at a pitch of 7.2 um, two straps in every 7.2 um, which covers 44%
+of each layer. The SRAMs' M4 supply bars are reached by the core's M5
+straps. Bumps stand on the package's 50 um array, 17 by 3 over the die,
+VDD and VSS alternating, and each bump feeds every M9 strap of its net
+under its 16 um pad (``signoff/remosaic_top.bumps.toml``, written by
+``scripts/bump_map.tcl``).
+
+10 Power and IR drop
+====================
 
 The static IR drop target is 3% per rail at 1.25 times the power-virus
 power, with all tiles in place. Drop scales with current, so the limit is
