@@ -79,6 +79,23 @@ verdict [expr {$utilization >= $low && $utilization <= $high}] \
   [format "standard-cell utilization %.1f %% within %s" $utilization $utilization_range]
 
 # ------------------------------------------------------------------------------
+# Threshold voltage
+# ------------------------------------------------------------------------------
+# SLVT on at most 28% of the cells, taps left out
+set cells 0
+set fastest 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL $name]} {
+    incr fastest
+  }
+}
+set share [expr {100.0 * $fastest / $cells}]
+verdict [expr {$share <= 28.0}] [format "SLVT on %d of %d cells, %.1f %%, at most 28 %%" $fastest $cells $share]
+
+# ------------------------------------------------------------------------------
 # Routing layers
 # ------------------------------------------------------------------------------
 regexp {M\d-(M\d)} $signal_layers -> flow_top
