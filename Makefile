@@ -29,7 +29,7 @@ stage = env LEVEL=$(1) $(OPENROAD) -log $(BUILD)/remosaic_$(1)/logs/$(3).log $(2
 
 .PHONY: synth-tile floorplan-tile pdn-tile globalplace-tile place-tile abstract-tile check-tile
 .PHONY: synth-top floorplan-top pdn-top globalplace-top place-top check-top
-.PHONY: ci-flow
+.PHONY: ci-flow ci
 
 # ==============================================================================
 # Tile
@@ -120,3 +120,9 @@ ci-flow: globalplace-tile
 # Back end
 # ==============================================================================
 include flow/backend.mk
+
+# ==============================================================================
+# Test command
+# ==============================================================================
+ci:
+	bash scripts/ci.sh
