@@ -59,6 +59,20 @@ proc clock_wire_rc {} {
   set_wire_rc -clock -layer M5
 }
 
+# The kit has one set of extraction rules, read back at every corner.
+# Extraction drops the router's patches, so the database must be written
+# before this.
+proc extract_routed_parasitics {spef} {
+  global platform
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+  }
+  set_propagated_clock [all_clocks]
+}
+
 # ------------------------------------------------------------------------------
 # Figures
 # ------------------------------------------------------------------------------

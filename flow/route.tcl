@@ -108,10 +108,7 @@ if {$route_stage eq "global"} {
   check_supplies
   write_stage $work/6_2_route.odb
 
-  # Timing for the record only, on extracted parasitics after the database
-  # is written, because extraction drops the router's patches
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set_propagated_clock [all_clocks]
+  extract_routed_parasitics $work/6_2_route.spef
   report_checks -path_delay max -format full_clock_expanded -digits 1
   record_stage 6_2_route [list \
     drc                    $violations \
