@@ -12,6 +12,10 @@ import klayout.lay as lay
 PALETTE = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2,
            0x7f7f7f, 0xbcbd22, 0x17becf, 0x393b79, 0xad494a, 0x637939, 0x843c39]
 
+# Congestion maps from congestion_map.py, coolest first
+HEAT = {"demand 0 to 50%": 0x2c7bb6, "demand 50 to 70%": 0xabd9e9, "demand 70 to 85%": 0xfee090,
+        "demand 85 to 100%": 0xfdae61, "demand over 100%": 0xd7191c}
+
 def main():
     if len(sys.argv) < 3:
         sys.exit("usage: layout_picture.py BOXES.tsv OUT.png [WIDTH_PX]")
@@ -37,7 +41,10 @@ def main():
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("picture")
-    names = sorted(units, key=lambda n: (n.startswith("macro:"), -len(units[n])))
+    if all(name in HEAT for name in units):
+        names = [name for name in HEAT if name in units]
+    else:
+        names = sorted(units, key=lambda n: (n.startswith("macro:"), -len(units[n])))
     layers = []
     for number, name in enumerate(names):
         layer = layout.layer(number + 1, 0, name)
@@ -61,7 +68,7 @@ def main():
             props.frame_color = 0x000000
             props.dither_pattern = 1
         else:
-            colour = PALETTE[number % len(PALETTE)]
+            colour = HEAT.get(name, PALETTE[number % len(PALETTE)])
             if name.startswith("macro:"):
                 colour = 0x404040
             props.fill_color = colour
@@ -76,7 +83,7 @@ def main():
 
     # Legend for the caption
     for number, name in enumerate(names):
-        colour = 0x404040 if name.startswith("macro:") else PALETTE[number % len(PALETTE)]
+        colour = 0x404040 if name.startswith("macro:") else HEAT.get(name, PALETTE[number % len(PALETTE)])
         print(f"#{colour:06x}  {name}  ({len(units[name])} cells)")
 
 if __name__ == "__main__":

@@ -1,0 +1,76 @@
+.. ============================================================================
+.. runs.rst : table of flow runs and their records
+.. ============================================================================
+
+====
+Runs
+====
+
+1 Table of runs
+===============
+
+Every run that decided something is listed in the following table. Slack
+is at SS (0.63 V, 100 C) for setup and at SS and FF for hold, in ps, with
+the flow's own estimate of parasitics. Area is the standard-cell area
+without taps and fill. A dash means that the stage had not produced the
+figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 14 9 9 14 8 6 10 15
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS SS / FF
+     - overflow
+     - DRC
+     - area um2
+     - record
+   * - 1
+     - tile
+     - placement
+     - +6.4
+     - 0
+     - ideal clock
+     - \-
+     - \-
+     - 5,060
+     - `001-tile-trial-placement.rst`
+   * - 2
+     - top
+     - placement
+     - +4.0
+     - 0
+     - ideal clock
+     - 0
+     - \-
+     - 90,906 with macros
+     - `002-top-trial-placement.rst`
+   * - 3
+     - tile
+     - global route
+     - +10.3
+     - 0
+     - +11.4 / +6.0
+     - 0
+     - \-
+     - 5,436
+     - `003-tile-first-route.rst`
+   * - 4
+     - tile
+     - detailed route
+     - +70.1
+     - 0
+     - -70.4 / -41.6
+     - 0
+     - 0
+     - 5,436
+     - `003-tile-first-route.rst`
+
+2 Records
+=========
+
+Each record is a file beside this one.
