@@ -6,9 +6,9 @@ include = "signoff/remosaic_tile.limits.toml"
 design  = "designs/remosaic_tile.json"
 
 [files]
-synth = "build/tile/1_synth.v"
-odb   = "build/tile/6_final.odb"
-gds   = "build/tile/6_final.gds"
+synth = "build/remosaic_tile/orfs/results/asap7/remosaic_tile/base/1_2_yosys.v"
+odb   = "build/remosaic_tile/7_final.odb"
+gds   = "build/remosaic_tile/7_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

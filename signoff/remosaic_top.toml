@@ -7,9 +7,9 @@ design   = "designs/remosaic_top.json"
 patience = 4
 
 [files]
-synth = "build/top/1_synth.v"
-odb   = "build/top/6_final.odb"
-gds   = "build/top/6_final.gds"
+synth = "build/remosaic_top/orfs/results/asap7/remosaic_top/base/1_2_yosys.v"
+odb   = "build/remosaic_top/7_final.odb"
+gds   = "build/remosaic_top/7_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -34,9 +34,9 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "remosaic_tile"
-lef  = "build/tile/remosaic_tile.lef"
-gds  = "build/tile/6_final.gds"
-lib  = { slow = "build/tile/remosaic_tile_slow.lib", fast = "build/tile/remosaic_tile_fast.lib", typical = "build/tile/remosaic_tile_typical.lib" }
+lef  = "build/remosaic_tile/views/remosaic_tile.lef"
+gds  = "build/remosaic_tile/7_final.gds"
+lib  = { slow = "build/remosaic_tile/views/remosaic_tile_slow.lib", fast = "build/remosaic_tile/views/remosaic_tile_fast.lib", typical = "build/remosaic_tile/views/remosaic_tile_typical.lib" }
 
 # ------------------------------------------------------------------------------
 # Scan
