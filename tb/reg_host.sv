@@ -51,10 +51,15 @@ module reg_host (
   // ---------------------------------------------------------------------------
   always @(posedge reg_ack) ack_rise_ns = $realtime;
 
-  logic ack_before = 1'b0;
+  logic ack_before  = 1'b0;
+  int   reset_edges = 0;
 
+  // Judged only once the first register-port reset has acted, since the
+  // port's flops start at any value (spec: low from the fourth edge)
   always @(posedge reg_clk) begin
-    if (reg_ack === 1'b1 && ack_before !== 1'b1 && !busy)
+    if (reg_rst_n === 1'b0 && reset_edges < 4)
+      reset_edges++;
+    if (reset_edges >= 4 && reg_ack === 1'b1 && ack_before !== 1'b1 && !busy)
       report("reg_ack rose with no request pending");
     ack_before <= reg_ack;
   end
