@@ -61,3 +61,14 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+# The tile counts beats from col_first, so the line end needs no port of its
+# own, and it has no reset synchronizer for test_mode to bypass. Both stay in
+# the interface, which the top drives for every tile.
+[[allow]]
+what   = "unread_input"
+names  = ["col_last", "test_mode"]
+reason = "kept in the tile interface; the beat count places the pixels and the tile has no reset synchronizer"
