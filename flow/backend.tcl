@@ -111,20 +111,20 @@ proc cell_area {cells} {
   return [expr {$area / $dbu / $dbu}]
 }
 
-# Logic and taps over the core, without fill and decap
+# Logic, taps and macros over the core, without fill and decap
 proc placed_utilization {} {
   set block [ord::get_db_block]
-  set taps {}
+  set fixed {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "CORE_WELLTAP" || [$master isEndCap]} {
-      lappend taps $inst
+    if {[$master getType] eq "CORE_WELLTAP" || [$master isEndCap] || [$master isBlock]} {
+      lappend fixed $inst
     }
   }
   set core [$block getCoreArea]
   set dbu [$block getDbUnitsPerMicron]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-  return [expr {100.0 * ([cell_area [logic_cells]] + [cell_area $taps]) / $core_area}]
+  return [expr {100.0 * ([cell_area [logic_cells]] + [cell_area $fixed]) / $core_area}]
 }
 
 proc slvt_share {cells} {
@@ -187,6 +187,66 @@ proc port_register_offset {clock} {
     }
   }
   return [format "%.1f ps over %d registers" $worst [dict size $registers]]
+}
+
+# Register clock nets reached from the clock port through buffers alone,
+# each with its driver's location: {net x y ...}
+proc register_leaf_nets {port} {
+  set found {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        incr registers
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$registers && $driver ne "NULL"} {
+      lassign [[$driver getInst] getLocation] x y
+      lappend found $net $x $y
+    }
+  }
+  return $found
+}
+
+# Largest distance, in ps, between a hardened block's register clock and
+# the mean arrival of the level's own registers: the arrival at the block's
+# clock pin plus the insertion delay that its views record
+proc block_clock_offset {clock} {
+  global hardened_blocks
+  if {![llength $hardened_blocks]} {
+    return "-"
+  }
+  lassign [::clock_arrival::measure $clock] name pins means
+  set worst 0.0
+  foreach {master pin views} $hardened_blocks {
+    foreach inst [instances_of $master] {
+      set vertex [lindex [[sta::find_pin "[$inst getName]/$pin"] vertices] 0]
+      set arrivals [dict get [::clock_arrival::at_vertex $vertex rise 1] $name]
+      dict for {corner time} $arrivals {
+        set role [dict get {SS slow TT typical FF fast} $corner]
+        set source [open $views/${master}_$role.insertion]
+        set insertion [string trim [read $source]]
+        close $source
+        set offset [expr {$time * 1e12 + $insertion - [dict get $means $corner] * 1e12}]
+        if {abs($offset) > abs($worst)} {
+          set worst $offset
+        }
+      }
+    }
+  }
+  return [format "%.1f ps" $worst]
 }
 
 # ------------------------------------------------------------------------------

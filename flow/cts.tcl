@@ -11,6 +11,28 @@ read_backend_stage $work/4_2_place.odb $repair_corners 0
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Macros off the tree
+# ------------------------------------------------------------------------------
+# The tree builder puts SRAMs on a macro tree of their own, clocked well
+# ahead of the registers that face them. Their clock pins leave the net
+# here and join the register tree once it is built.
+set held_pins {}
+foreach {master pin} $register_tree_macros {
+  foreach inst [instances_of $master] {
+    set iterm [$inst findITerm $pin]
+    lappend held_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# Hardened blocks get a trunk of their own once the register tree is built
+foreach {master pin views} $hardened_blocks {
+  foreach inst [instances_of $master] {
+    [$inst findITerm $pin] disconnect
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 repair_clock_inverters
@@ -19,6 +41,44 @@ clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -sink_clustering_enable \
   -repair_clock_nets
+
+# ------------------------------------------------------------------------------
+# Macros on the register tree
+# ------------------------------------------------------------------------------
+# Each macro gets a buffer of its own beside its clock pin, fed from the
+# net above the nearest ungated register leaf, so that it is clocked with
+# the registers and loads no leaf
+set leaves [register_leaf_nets clk]
+foreach iterm $held_pins {
+  lassign [$iterm getAvgXY] found x y
+  set nearest {}
+  set best Inf
+  foreach {net driver_x driver_y} $leaves {
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $net
+    }
+  }
+  set parent [[[[$nearest getFirstOutput] getInst] findITerm A] getNet]
+  set name [string map {/ _ \\ {} [ {} ] {}} [[$iterm getInst] getName]]_clock
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $macro_clock_buffer] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts "cts: [[$iterm getInst] getName] clocked from [$parent getName]"
+}
+
+# ------------------------------------------------------------------------------
+# Hardened blocks
+# ------------------------------------------------------------------------------
+if {[llength $hardened_blocks]} {
+  source flow/$::env(LEVEL)/tile_clock.tcl
+}
 
 # ------------------------------------------------------------------------------
 # Port budgets
@@ -41,12 +101,20 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
-# Setup is repaired at SS, hold at SS and FF together
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
-detailed_placement
+# Setup is repaired at SS, hold at SS and FF together. Hold buffers and
+# legalization move setup slack, so the two repairs alternate until both
+# are met.
+for {set round 0} {$round < 3} {incr round} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $hold_cells
+  detailed_placement
+  estimate_parasitics -placement
+  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+    break
+  }
+}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
@@ -63,4 +131,5 @@ report_checks -path_delay max -format full_clock_expanded -digits 1
 report_checks -path_delay min -format full_clock_expanded -digits 1
 record_stage 5_cts [list \
   "clock insertion"      [clock_insertion clk] \
-  "port register offset" [port_register_offset clk]]
+  "port register offset" [port_register_offset clk] \
+  "block clock offset"   [block_clock_offset clk]]

@@ -104,4 +104,5 @@ record_stage 7_final [list \
   taps                   $taps \
   "clock insertion"      [clock_insertion clk] \
   "port register offset" [port_register_offset clk] \
+  "block clock offset"   [block_clock_offset clk] \
   "clock slew TT"        [format "%.1f ps" $clock_slew]]

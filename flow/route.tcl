@@ -40,11 +40,19 @@ if {$route_stage eq "global"} {
   reroute_moved_cells
   estimate_parasitics -global_routing
 
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin
-  set_dont_use $hold_cells
-  reroute_moved_cells
+  # Hold buffers and the reroute after them move setup slack, so the two
+  # repairs alternate until both are met
+  for {set round 0} {$round < 3} {incr round} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $hold_cells
+    reroute_moved_cells
+    estimate_parasitics -global_routing
+    if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+      break
+    }
+  }
 
   # ----------------------------------------------------------------------------
   # Antennas
@@ -71,7 +79,14 @@ if {$route_stage eq "global"} {
   record_stage 6_1_grt [list \
     overflow               0 \
     "clock insertion"      [clock_insertion clk] \
-    "port register offset" [port_register_offset clk]]
+    "port register offset" [port_register_offset clk] \
+    "block clock offset"   [block_clock_offset clk]]
+
+  # A run that misses here is stopped ahead of detailed route, which gains
+  # 20 to 40 ps of setup at most
+  if {[worst_slack_at SS max] < -$route_setup_limit || [sta::worst_slack_cmd min] < 0} {
+    error "global route: setup [worst_slack_at SS max] ps at SS, hold [picoseconds [sta::worst_slack_cmd min]] ps, not routed further"
+  }
 
 } elseif {$route_stage eq "detail"} {
 
@@ -113,7 +128,8 @@ if {$route_stage eq "global"} {
   record_stage 6_2_route [list \
     drc                    $violations \
     "clock insertion"      [clock_insertion clk] \
-    "port register offset" [port_register_offset clk]]
+    "port register offset" [port_register_offset clk] \
+    "block clock offset"   [block_clock_offset clk]]
   if {$violations} {
     error "detailed route: $violations violations remain, see $work/reports/6_2_route_drc.rpt"
   }

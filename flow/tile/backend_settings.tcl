@@ -16,14 +16,20 @@ set backend_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFASR*}
 # ------------------------------------------------------------------------------
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer  BUFx12_ASAP7_75t_L
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+
+# No macro is hung on the register tree, and no hardened block is inside
+set register_tree_macros {}
+set hardened_blocks      {}
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-# Hold inside the tile reads 4 to 6 ps worse in flat timing than alone, so
-# the tile keeps that much on top of the 8 ps hold uncertainty
+# Hold inside the tile reads 4 to 6 ps worse in flat timing than alone, and
+# FF hold lost another 5 ps from global-route estimates to extraction, so
+# repair keeps 11 ps on top of the 8 ps hold uncertainty
 set setup_margin  10
-set hold_margin   6
+set hold_margin   11
 
 # The platform bars every *xp* cell, which includes the hold buffers. They
 # are freed for hold repair alone, since a scan hop or a port input needs
@@ -33,6 +39,9 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
+# Global route stops the run when setup at SS misses by more than this
+set route_setup_limit 10
+
 set layer_adjustments {
   M2 0.50
   M3 0.30

@@ -1,0 +1,65 @@
+# ==============================================================================
+# backend_settings.tcl : top settings from clock tree to GDS
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+# The tile comes in as its routed views, one a corner. The line buffers have
+# a typical view only, which is read at every corner.
+set repair_corners {SS FF}
+set report_corners {SS TT FF}
+set tile_final     build/remosaic_tile
+set buffer_lib     $platform/lib/NLDM/fakeram_256x128.lib
+set corner_macro_libs [dict create \
+  SS [list $tile_final/views/remosaic_tile_slow.lib    $buffer_lib] \
+  TT [list $tile_final/views/remosaic_tile_typical.lib $buffer_lib] \
+  FF [list $tile_final/views/remosaic_tile_fast.lib    $buffer_lib]]
+
+set backend_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFASR*}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer  BUFx12_ASAP7_75t_L
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+
+# Tiles, whose clock pin the tree reaches early by the tile's own insertion
+set hardened_blocks [list remosaic_tile clk $tile_final/views]
+
+# Macros whose clock pin is hung on the register tree after it is built
+set register_tree_macros {fakeram_256x128 clk}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+set setup_margin  10
+set hold_margin   6
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# Global route stops the run when setup at SS misses by more than this
+set route_setup_limit 10
+
+set layer_adjustments {
+  M2 0.50
+  M3 0.30
+  M4 0.30
+  M5 0.20
+  M6 0.20
+  M7 0.20
+}
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set tap_cell TAPCELL_ASAP7_75t_L
