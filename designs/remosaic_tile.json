@@ -72,7 +72,8 @@
       "+test=zeroweight",
       "+test=bist",
       "+test=flush",
-      "+test=window"
+      "+test=window",
+      "+test=heights"
     ],
     "instance": "dut.u_tile[0].u_tile",
     "timescale": "1ns/1ps"

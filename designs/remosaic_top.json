@@ -84,7 +84,8 @@
       "+test=zeroweight",
       "+test=bist",
       "+test=flush",
-      "+test=window"
+      "+test=window",
+      "+test=heights"
     ],
     "timescale": "1ns/1ps"
   },

@@ -36,6 +36,8 @@ EQUAL_CURVE = (255,) + (0,) * 15
 SOFT_CURVE  = (255, 240, 220, 200, 175, 150, 125, 100, 80, 60, 45, 32, 20, 12, 5, 0)
 STEEP_CURVE = (200, 120, 70, 40, 24, 14, 8, 5, 3, 2, 1, 1, 0, 0, 0, 0)
 
+TALL_HEIGHT = 2055
+
 
 def phase_value(cfa_x, cfa_y, bayer_x, bayer_y):
     return cfa_x | cfa_y << 2 | bayer_x << 4 | bayer_y << 5
@@ -247,6 +249,19 @@ def build_cases():
     raw, targets = window_frame(rng, 96, 16, 0)
     cases["window"] = [Frame(raw, phase=0, curve=EQUAL_CURVE, shift=0, commit=True)]
 
+    # The flush reads the buffers from H mod 10, so these heights and those of
+    # the other cases end on every buffer. The middle frame passes 2,048 rows
+    # and is followed by another, whose start of frame needs the tall one ended.
+    rng = np.random.default_rng(1012)
+    heights = (18, 20, TALL_HEIGHT, 22, 23)
+    phases = (phase_value(2, 3, 1, 1), phase_value(0, 1, 0, 0), phase_value(3, 2, 0, 1),
+              phase_value(1, 0, 1, 0), phase_value(2, 2, 1, 0))
+    cases["heights"] = [
+        Frame(random_with_flats(rng, 48, height, max(6, height // 10)), phase=phase,
+              curve=SOFT_CURVE, shift=7, commit=index == 0)
+        for index, (height, phase) in enumerate(zip(heights, phases))
+    ]
+
     return cases, targets
 
 
@@ -285,8 +300,15 @@ def check_content(cases, targets, expected):
     if frames != [frame.raw.ravel().tolist()] or status != 0x700:
         problems.append(f"errors: framing gives {len(frames)} frames, STATUS 0x{status:x}")
 
+    # Frame ends on all ten line buffers, and a row count past 11 bits
+    residues = {frame.height % 10 for frames in cases.values() for frame in frames}
+    if len(residues) != 10:
+        problems.append(f"heights: frames end on {len(residues)} of 10 line buffers")
+    if max(frame.height for frame in cases["heights"]) <= 2048:
+        problems.append("heights: no frame is taller than 2,048 rows")
+
     # Weights must vary where the case asks for it
-    for name in ("natural", "geometry", "registers", "resets"):
+    for name in ("natural", "geometry", "registers", "resets", "heights"):
         for frame in cases[name]:
             _, details = model.remosaic_frame(frame.raw, frame.width, frame.height, frame.phase,
                                               frame.curve, frame.shift, details=True)

@@ -33,6 +33,9 @@ module axis_source #(
   int unsigned random_state   = 32'h2545_f491;
   real         skew_ns        = 0.1;
   real         beat_end_ns    = -1.0;
+  int          hold_left      = 0;
+  int          holds_checked  = 0;
+  longint      frame_end_cycle = 0;
 
   initial begin
     s_axis_tdata = 32'h0;
@@ -46,6 +49,19 @@ module axis_source #(
     if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
       beats_accepted++;
       last_accept_cycle = cycle;
+    end
+    if (abort)
+      hold_left = 0;
+    if (hold_left > 0) begin
+      if (s_axis_tready !== 1'b0) begin
+        errors++;
+        $display("ERROR input stream: s_axis_tready high %0d cycles after the last beat of a frame (%0.3f ns)",
+                 cycle - frame_end_cycle, $realtime);
+        hold_left = 0;
+      end
+      else begin
+        hold_left--;
+      end
     end
   end
 
@@ -132,8 +148,14 @@ module axis_source #(
       if (!taken)
         return;
     end
-    if (last == width * height / 2 - 1)
+    // The five flush rows need at least W / 2 + 5 launch cycles each, and
+    // the input stays closed until they are launched.
+    if (last == width * height / 2 - 1) begin
       frames_sent++;
+      hold_left       = 5 * (beats_per_line + 5);
+      frame_end_cycle = last_accept_cycle;
+      holds_checked++;
+    end
     complete = 1'b1;
   endtask
 

@@ -4,8 +4,8 @@
 
 module remosaic_tb;
 
-  localparam int  SAMPLES       = 65536;
-  localparam int  FRAMES        = 4;
+  localparam int  SAMPLES       = 131072;
+  localparam int  FRAMES        = 5;
   localparam int  CONFIG_WORDS  = 1 + 24 * FRAMES;
   localparam real REG_PERIOD_NS = 5.0;
 
@@ -531,6 +531,7 @@ module remosaic_tb;
 
     $display("summary %s: %0d cycles, %0d output beats, %0d pixel mismatches, %0d register accesses (slowest %0.1f ns)",
              test_name, cycle, sink.beats_taken, sink.mismatches, host.accesses, host.worst_latency_ns);
+    $display("input closed after the last beat of %0d frames", source.holds_checked);
     if (sink.lines_measured > 0)
       $display("line time: %0d steady rows timed, the slowest %0d cycles from its limit", sink.lines_measured,
                sink.worst_line_excess);
