@@ -181,10 +181,13 @@ bist          1       48x16                 00             reset, 6            0
 flush         1       48x16                 19             reset, 6            0         0x008   output held through the end-of-frame flush
 window        1       96x16                 00             255 then 0, 0       1         0       one equal patch at ``dx = -4``, 87 targets on all
                                                                                                  eight tiles
+heights       5       48x18, 48x20,         3E, 04, 2B,    soft, 7             1, 0,     0       frame ends on every line buffer, a frame of more than
+                      48x2055, 48x22,       11, 1A                             0, 0, 0           2,048 rows followed by another, random raw with flat
+                      48x23                                                                      patches
 ============  ======  ====================  =============  ==================  ========  ======  =========================================================
 
-The eleven cases hold 45,696 pixels. The ``workload`` case holds 24,576
-of them.
+The twelve cases hold 148,320 pixels. The ``heights`` case holds 102,624
+of them and the ``workload`` case 24,576.
 
 2.3 Content
 -----------
@@ -208,6 +211,15 @@ a candidate with an equal patch. Every target's output is the raw sample
 at ``(x - 4, y + dy)``, whose patch needs column ``x - 5``. The 87 targets
 fall on tiles 0 to 7 as 8, 12, 12, 12, 8, 11, 12 and 12.
 
+The ``heights`` case is there for the end of a frame. The flush rows read
+the line buffers from the one that holds row ``H + 4``, so the row selects
+of the flush depend on ``H mod 10``. The other cases end on only five of
+the ten buffers (``H`` of 16, 17, 19, 24 and 31), and the heights 18, 20,
+22, 23 and 2,055 add the other five. The frame of 2,055 rows takes the
+input row count past 11 bits, and the frame after it can only start once
+the tall frame has ended by count. The patches in each frame number a
+tenth of its rows, at least six.
+
 2.4 Generator checks
 --------------------
 
@@ -217,10 +229,14 @@ the fallback table, with the padding of section 2.3, and that the four
 frames reach all 48 table entries. It checks that every ``window`` target
 has exactly one candidate of full weight, at ``(-4, dy)``, and at least
 three targets on each tile. It checks the framing of the ``errors``
-stream and that the ``natural``, ``geometry``, ``registers`` and
-``resets`` frames have at least 50 distinct weight sums and no more than
-half of their pixels at zero weight. An earlier choice of zero-weight
-phases reached only 32 table entries and was refused by the generator.
+stream and that the ``natural``, ``geometry``, ``registers``, ``resets``
+and ``heights`` frames have at least 50 distinct weight sums and no more
+than half of their pixels at zero weight. It checks that the heights of
+all cases together cover every value of ``H mod 10`` and that a
+``heights`` frame is taller than 2,048 rows. An earlier choice of
+zero-weight phases reached only 32 table entries and was refused by the
+generator. With the tall frame set to 2,040 rows in a scratch run, both
+height checks were reported.
 
 3 Testbench
 ===========
@@ -295,6 +311,8 @@ access time        at most 14 ``clk`` plus 4 ``reg_clk`` cycles (33.2 ns) from `
                    and requests held through a core reset
 line time          on free streams, each of a frame's rows 1 to ``H - 6`` takes at most ``W / 2 + 5``
                    cycles, counted between the TLAST beats at the output
+input closed       ``s_axis_tready`` low for ``5 x (W / 2 + 5)`` cycles after the last beat of a frame is
+                   taken, the least time in which its five flush rows can be launched
 end state          FRAME_COUNT equals the frames delivered and STATUS reads 0
 watchdog           the run fails with ``BENCH FAIL`` after 200,000 ``clk`` cycles
 =================  ===================================================================================
@@ -307,7 +325,7 @@ four-state simulator or on a netlist started from random values.
 3.3 Runs
 --------
 
-The eleven runs are listed in the following table.
+The twelve runs are listed in the following table.
 
 ==============  ================================  =====================================================================
 run             case flags                        procedure
@@ -323,6 +341,7 @@ run             case flags                        procedure
 ``bist``        BIST_FIRST                        BIST entered in mid-frame, core reset, then the frame
 ``flush``       FLUSH_HOLD                        TREADY held low through the end-of-frame flush
 ``window``      none                              one frame of equal patches at ``dx = -4`` on every tile
+``heights``     none                              five frames in a row ending on five more line buffers, one of 2,055 rows
 ==============  ================================  =====================================================================
 
 The ``workload`` run prints ``FIGURE pixels_per_kilocycle`` over output
@@ -428,7 +447,9 @@ Before the RTL was available, the bench was run against a throw-away
 behavioural stand-in of ``remosaic_top`` that echoes the raw samples five
 rows late, with cases whose expected output is their input. One fault at a
 time was put into the stand-in. The faults and the runs that failed are
-listed in the following table. No fault passed every run.
+listed in the following table. No fault passed every run. The
+``heights`` run and the input-closed check came later and are not part of
+this table.
 
 =====================================================  ==========================================
 fault                                                  runs that failed
@@ -450,6 +471,12 @@ output stops after 200 beats                           all eleven, by the watchd
 active WIDTH following the register during a frame     ``geometry``, ``registers``
 =====================================================  ==========================================
 
+The input-closed check was seen to fail on a mutant of the RTL in which
+the input row count loses bit 11 (section 4.1). The tall frame of the
+``heights`` run then never ended by count, and the run reported
+``s_axis_tready high 1 cycles after the last beat of a frame`` before its
+watchdog ended it.
+
 On the RTL, two variants of the ``registers`` run were built to see that
 its register checks reach the output. Committing the curve and shift that
 the run writes after the start of frame 1, before that start, changed 742
@@ -464,27 +491,134 @@ run now flips CFA_X alone.
 
 The bench was run by ``signoff run signoff/remosaic_top.toml --only
 design,bench`` on the RTL as committed at ``aba1f86``, with the bench of
-``9504c0f``. Both checks passed. The runs are listed in the following
-table, with the wall time of each on a loaded machine.
+``587213e``. Both checks passed. The runs are listed in the following
+table, with the wall time of each as Verilator reports it, on a loaded
+machine.
 
 ==============  ======  ===========  ========  ================================================
 run             result  clk cycles   time (s)  notes
 ==============  ======  ===========  ========  ================================================
-``workload``    pass    17,623       1.6       1,987 pixels per 1,000 cycles, 773 cycles a row
-``natural``     pass    3,705        0.6
+``workload``    pass    17,623       1.5       1,987 pixels per 1,000 cycles, 773 cycles a row
+``natural``     pass    3,705        0.4
 ``stalls``      pass    9,209        0.6       four rounds of one frame
-``geometry``    pass    5,524        0.4
-``registers``   pass    33,021       1.0       744 register accesses, slowest 19.5 ns
-``resets``      pass    10,237       0.4       longest input hold-off 3 cycles in the pulse
-``errors``      pass    2,597        0.3
-``zeroweight``  pass    3,843        0.4
-``bist``        pass    5,147        0.5       ``bist_done`` 2,565 cycles after ``bist_mode``
-``flush``       pass    2,061        0.3
-``window``      pass    2,501        0.3
+``geometry``    pass    5,524        0.5
+``registers``   pass    33,021       0.9       744 register accesses, slowest 19.5 ns
+``resets``      pass    10,237       0.5       longest input hold-off 3 cycles in the pulse
+``errors``      pass    2,597        0.1
+``zeroweight``  pass    3,843        0.3
+``bist``        pass    5,147        0.2       ``bist_done`` 2,565 cycles after ``bist_mode``
+``flush``       pass    2,061        0.1
+``window``      pass    2,501        0.1
+``heights``     pass    64,140       4.9       2,108 rows timed, none slower than its limit
 ==============  ======  ===========  ========  ================================================
 
-The eleven runs took 5.1 s of simulation together. Earlier RTL failed the
+The twelve runs took 10.1 s of simulation together, of which the
+``heights`` run takes half. Earlier RTL failed the
 line-time check, with 794 cycles a 1,536-pixel row and 54 cycles a 96-pixel
 row, and the ``resets`` run caught a stale configuration of the bench
 itself, which a core reset now ends. The mutant check was not run with
 the bench here.
+
+4 Mutants and coverage
+======================
+
+4.1 Mutants
+-----------
+
+The mutant check was run by ``signoff run signoff/remosaic_top.toml
+--only mutants -j 4`` on the RTL of ``aba1f86``, first with the bench of
+``9504c0f`` and then with the bench of ``587213e``, which adds the
+``heights`` run and the input-closed check. Each run took about 15
+minutes. The draw did not change between the two, because the RTL did
+not. The results are listed in the following table.
+
+=============  ===================  ===================  ==========
+draw           bench ``9504c0f``    bench ``587213e``    bar
+=============  ===================  ===================  ==========
+all modules    25 of 30 (83.3%)     26 of 30 (86.7%)     85%
+control        18 of 20 (90%)       19 of 20 (95%)       70%
+=============  ===================  ===================  ==========
+
+In both runs the check proved 3 mutants equivalent and set 2 aside by its
+own rule (an SRAM enable while idle and a clock gate's test enable), and
+drew others in their place. The first run left seven survivors. Each is
+listed in the following table with what became of it.
+
+============================  =================================================  ===========================
+place                         change                                             result
+============================  =================================================  ===========================
+``line_buffer_schedule:314``  sum bit 1 at 1 in ``sum >= 10`` of the wrap for    caught by ``heights``
+                              white row 8 of the last flush row
+``stream_input:158``          bit 11 of ``row_count + 1`` at 0                   caught by ``heights``
+``broadcast_launch:39``       reset value of ``bus_cfg_write`` at 1              cannot be seen at the ports
+``broadcast_launch:38``       ``bus_tile_rst_n`` at 1                            cannot be seen at the ports
+``cfg_replay:38``             ``index[1]`` inverted in ``index == INDEX_PHASE``  cannot be seen at the ports
+``beat_pacer:31``             reset value of ``history[0]`` inverted             cannot be seen at six lanes
+``tile_window:101``           tile 1, raw skew register bit 4 at 1               cannot be seen at the ports
+============================  =================================================  ===========================
+
+The wrap mutant selects no white row for row 8 of the last flush row when
+that row sits in buffer 6 or 7, which happens for ``H mod 10`` of 2 or 3.
+No earlier case had such a height. The ``heights`` run failed on it with
+81 pixel mismatches, in the last rows of its 22-row and 23-row frames. The
+row-count mutant only acts past row 2,047, and it then keeps the input in
+its frame for ever. The ``heights`` run failed on it by the input-closed
+check and then by its watchdog, because the frame after the tall one was
+never started.
+
+The other five survivors change nothing that can be seen at the ports of
+``remosaic_top``. The check cuts the tile instances out of its proofs, so
+a change at a tile's inputs counts there as a change of an output, even
+where the tile drops it. The reasons are given below.
+
+* ``bus_cfg_write`` set during a core reset. The repeater banks are reset
+  by the same core reset and pass the write on only at the first edge
+  after it ends. The tile's reset is released one edge later, so the
+  tile's input register is still in reset when the write arrives and
+  drops it.
+* ``bus_tile_rst_n`` stuck at 1. The repeater banks still drive the tile
+  reset low for the whole core reset, so the tiles enter reset as before
+  and leave it one cycle early. In that cycle no column beat and no
+  configuration write can reach a tile, because the launch register and
+  the banks have just left reset with their valid bits low.
+* ``cfg_replay`` end of sequence. The replay runs on after the PHASE entry
+  to tile addresses 18 and 19, which have no effect (specification,
+  section 5.5), and ends two cycles later. The specification gives the
+  replay no length, and a curve write held off by the replay may wait
+  until it ends, so neither the output nor the register port shows the
+  difference.
+* ``beat_pacer`` history. At six lanes the pacer counts the beats of the
+  three cycles before, which can never exceed three, so ``pace_ok`` is 1
+  whatever the history holds. The history matters only at four lanes.
+* ``tile_window`` skew register of tile 1. Tiles with an odd
+  ``tile_index`` take both columns of a beat from the bus and never read
+  their skew registers. An earlier run of the check on the same RTL proved
+  this mutant equivalent, while in both runs above the proof did not end
+  in its time.
+
+The design was not changed for any of them. The check's bars pass with
+one mutant to spare in the draw over all modules.
+
+4.2 Coverage
+------------
+
+The coverage check was run by ``signoff run signoff/remosaic_top.toml
+--only coverage`` and likewise with ``signoff/remosaic_tile.toml``, with
+the bench of ``587213e``. The tile is measured where it stands in the
+top's bench. The results are listed in the following table.
+
+=====  ======================  ======================  ==========
+level  lines                   branches                bar
+=====  ======================  ======================  ==========
+top    968 of 969 (99.9%)      357 of 359 (99.4%)      90%
+tile   315 of 316 (99.7%)      92 of 93 (98.9%)        90%
+=====  ======================  ======================  ==========
+
+The bench of ``9504c0f`` gave the same figures. Two points are not
+reached. The ``default`` item of the slot-kind case in
+``lane_select.sv`` (line 89) can only be taken by a slot of kind none,
+and such a slot marks no candidate row, so the case is never entered with
+it. The ``test_mode`` arm of the core reset in ``reset_sync.sv`` (line
+25) is taken only in the shift mode, which the bench does not run,
+because every functional run holds ``test_mode`` at 0. No coverage
+exclusion is used.
