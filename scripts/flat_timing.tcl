@@ -1,0 +1,70 @@
+# ==============================================================================
+# flat_timing.tcl : timing across the hierarchy, top and eight tiles flat
+# ==============================================================================
+# Usage: MODE=func CORNER=SS TOP_NET=top.v TILE_NET=tile.v TOP_SPEF=top.spef \
+#          TILE_SPEF=tile.spef sta -exit scripts/flat_timing.tcl
+# Netlists are written from each level's final database, SPEF from sign-off's
+# own extraction of that level at the same corner. Exits 1 on negative slack.
+
+foreach name {MODE CORNER TOP_NET TILE_NET TOP_SPEF TILE_SPEF} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts stderr "flat_timing: $name is not set"
+    exit 2
+  }
+  if {[string match *_NET $name] || [string match *_SPEF $name]} {
+    if {![file exists $::env($name)]} {
+      puts stderr "flat_timing: $::env($name) does not exist"
+      exit 2
+    }
+  }
+}
+set mode   $env(MODE)
+set corner $env(CORNER)
+
+# ------------------------------------------------------------------------------
+# Libraries of the corner
+# ------------------------------------------------------------------------------
+set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {L R SL} {
+  set flavour [dict get {L LVT R RVT SL SLVT} $vt]
+  foreach file [glob $lib_dir/asap7sc7p5t_*_${flavour}_${corner}_nldm*.lib*] {
+    if {[string match *FAKE* $file]} {
+      continue
+    }
+    read_liberty $file
+  }
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+
+# ------------------------------------------------------------------------------
+# Flat design and parasitics
+# ------------------------------------------------------------------------------
+read_verilog $env(TILE_NET)
+read_verilog $env(TOP_NET)
+link_design remosaic_top
+
+read_spef $env(TOP_SPEF)
+set tiles [get_cells -hierarchical -filter "ref_name == remosaic_tile"]
+if {[llength $tiles] != 8} {
+  puts stderr "flat_timing: expected 8 tile instances, found [llength $tiles]"
+  exit 1
+}
+foreach tile $tiles {
+  read_spef -path [get_full_name $tile] $env(TILE_SPEF)
+}
+
+set ::clock_tree_built 1
+read_sdc constraints/remosaic_top_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Slack
+# ------------------------------------------------------------------------------
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
+set setup [worst_slack -max]
+set hold  [worst_slack -min]
+puts [format "flat_timing: mode %s corner %s setup %.1f ps hold %.1f ps" $mode $corner $setup $hold]
+if {$setup < 0 || $hold < 0} {
+  exit 1
+}
