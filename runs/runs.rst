@@ -59,9 +59,9 @@ figure.
      - \-
      - 5,436
      - `003-tile-first-route.rst`
-   * - 4
+   * - 3
      - tile
-     - detailed route
+     - detailed route, flow estimate
      - +70.1
      - 0
      - -70.4 / -41.6
@@ -69,6 +69,26 @@ figure.
      - 0
      - 5,436
      - `003-tile-first-route.rst`
+   * - 3
+     - tile
+     - final, extracted
+     - +13.5
+     - 0
+     - +16.4 / +0.7
+     - 0
+     - 0
+     - 5,436
+     - `003-tile-first-route.rst`
+   * - 4
+     - tile
+     - sign-off
+     - +16.7
+     - 0
+     - +16.4 / +0.7
+     - 0
+     - 0
+     - 5,436
+     - `004-tile-first-signoff.rst`
 
 2 Records
 =========
