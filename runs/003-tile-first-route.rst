@@ -43,7 +43,7 @@ agreed within 3 ps.
 
 The guide-density map of the global route (``doc/images/tile_congestion.png``,
 ``scripts/congestion_map.py``) shows a mean demand of 41% of the raw M2
-tracks and 44% of M3, with 109 gcells over 100% on M2 to M4 where pin
+tracks and 44% of M3, with 124 gcell layers over 100% on M2 to M4 where pin
 access crowds; the router, which counts its own layer adjustments,
 reported no overflow. The hold margin at FF is thin, so the tile keeps
 11 ps of hold margin in repair for flat timing at the top.
