@@ -51,8 +51,12 @@ proc scan_clock_root {net} {
   return unknown
 }
 
-# Net behind an input port and any port buffers
-proc scan_input_net {bterm} {
+# Net behind an input port and any port buffers, which go into the named list
+proc scan_input_net {bterm {buffers_name ""}} {
+  if {$buffers_name ne ""} {
+    upvar $buffers_name buffers
+  }
+  set buffers {}
   set net [$bterm getNet]
   if {$net eq "NULL"} {
     error "scan_stitch: [$bterm getName] has no net"
@@ -67,14 +71,21 @@ proc scan_input_net {bterm} {
     if {[llength $loads] != 1} break
     set inst [[lindex $loads 0] getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} break
+    lappend buffers $inst
     set net [[$inst findITerm Y] getNet]
   }
   return $net
 }
 
-proc scan_center {inst} {
-  set box [$inst getBBox]
+proc scan_center {object} {
+  set box [$object getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc scan_distance {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
 }
 
 # Bands of the given width across one axis, walked in turn, each band run
@@ -106,13 +117,13 @@ proc scan_serpentine {insts axis band descending} {
   return $ordered
 }
 
-proc scan_sort_by_x {insts} {
+proc scan_sort {insts axis {direction -increasing}} {
   set keyed {}
   foreach inst $insts {
-    lappend keyed [list [lindex [scan_center $inst] 0] $inst]
+    lappend keyed [list [lindex [scan_center $inst] [expr {$axis eq "y"}]] $inst]
   }
   set sorted {}
-  foreach item [lsort -integer -index 0 $keyed] {
+  foreach item [lsort -integer $direction -index 0 $keyed] {
     lappend sorted [lindex $item 1]
   }
   return $sorted
@@ -146,17 +157,19 @@ proc scan_place_at {inst near} {
 }
 
 proc scan_vt {inst} {
-  regexp {_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> vt
+  if {![regexp {_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> vt]} {
+    set vt R
+  }
   return $vt
 }
 
 # A lockup latch is a DLLx1, open while the launching clock is low, so the
 # capturing flop on the other clock sees the bit half a cycle later.
-proc scan_lockup {block flop data_net name} {
-  set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_[scan_vt $flop]] $name]
+proc scan_lockup {block near clock_net data_net name} {
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_[scan_vt $near]] $name]
   [$latch findITerm D] connect $data_net
-  [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
-  scan_place_at $latch $flop
+  [$latch findITerm CLK] connect $clock_net
+  scan_place_at $latch $near
   return $latch
 }
 
@@ -277,16 +290,31 @@ if {$scan_top} {
 # is walked down its western half and back up its eastern half in bands of
 # eight rows, so a chain starts and ends at the north edge with the pins.
 #
-# Top: the chains are ranked by the position of their tile and take slices
-# of the top's flops from west to east in that rank. Inside a slice the
-# reg_clk flops come first, then a lockup latch, then the clk flops, which
-# end next to the tile's own clk chain. Bands there are 10 um wide columns.
+# Top: every chain runs east from its scan_in port over the whole strip of
+# top flops and back west to its scan_out port, so both ends sit beside the
+# west-edge pins and every port path is short. The tile is spliced in between
+# the two clk flops where it adds the least stitch wire, which for the
+# eastern tiles is near the turn and for the western ones where the eastward
+# leg passes the tile. The western chains cannot turn at their own tile,
+# because the eastern chains alone cannot hold the centre's flops within the
+# chain limit.
+#
+# The legs are threads along the strip. The westmost clk flops are dealt one
+# to each leg, so every leg starts or ends beside the pins. Every other clk
+# flop is ranked in y against the flops within 50 um of it along the strip,
+# and each leg takes one band of that rank, so it holds about the same place
+# across the strip from end to end and meets every part of it. Chains of the
+# eastern tiles take the northern bands, nearest the tile pins.
+#
+# The other clocks' flops sit at the west end. They go into the eastward leg
+# of the easternmost tile's first chain, after its first clk flop and between
+# two lockup latches, so that no port meets them.
 set scan_order {}
 set scan_row_band [expr {int(8 * 0.27 * $stitch_units)}]
 set scan_column_band [expr {int(10 * $stitch_units)}]
 if {!$scan_top} {
   set chain 0
-  foreach slice [scan_slices [scan_sort_by_x $scan_flops] $scan_chain_count] {
+  foreach slice [scan_slices [scan_sort $scan_flops x] $scan_chain_count] {
     lassign [scan_slices $slice 2] down up
     dict set scan_order $chain [concat \
       [scan_serpentine $down y $scan_row_band 1] \
@@ -299,105 +327,232 @@ if {!$scan_top} {
     lassign $tile inst tile_chain
     lappend ranked [list [lindex [scan_center $inst] 0] $tile_chain $chain]
   }
-  set ranked [lsort -integer -index 0 [lsort -integer -index 1 $ranked]]
-  set slices [scan_slices [scan_sort_by_x $scan_flops] $scan_chain_count]
-  foreach item $ranked slice $slices {
-    set chain [lindex $item 2]
-    set others {}
-    set own {}
-    foreach inst $slice {
-      if {[dict get $scan_root $inst] eq $scan_tile_domain} {
-        lappend own $inst
-      } else {
-        dict lappend others [dict get $scan_root $inst] $inst
+  set ranked [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $ranked]]
+
+  # Clock domains
+  set main {}
+  set others {}
+  foreach inst $scan_flops {
+    set root [dict get $scan_root $inst]
+    if {$root eq $scan_tile_domain} {
+      lappend main $inst
+    } else {
+      dict lappend others $root $inst
+    }
+  }
+  set other_block {}
+  foreach root [lsort [dict keys $others]] {
+    set other_block [concat $other_block [scan_serpentine [dict get $others $root] x $scan_column_band 0]]
+  }
+
+  # Leg shares, eastward leg first
+  set total [llength $scan_flops]
+  set shares {}
+  set rank 0
+  foreach item $ranked {
+    set share [expr {$total / $scan_chain_count + ($rank < $total % $scan_chain_count)}]
+    if {$rank == 0} {
+      set share [expr {$share - [llength $other_block]}]
+    }
+    if {$share < 2} {
+      error "scan_stitch: chain [lindex $item 2] gets $share clk flops, too few for two legs"
+    }
+    lappend shares [expr {($share + 1) / 2}] [expr {$share / 2}]
+    incr rank
+  }
+  set leg_count [llength $shares]
+
+  # Rank in y among neighbours, in 5 um columns
+  set column_width [expr {int(5 * $stitch_units)}]
+  set reach 10
+  set columns {}
+  foreach inst $main {
+    lassign [scan_center $inst] x y
+    dict lappend columns [expr {$x / $column_width}] $y
+  }
+  dict for {column ys} $columns {
+    dict set columns $column [lsort -integer $ys]
+  }
+  set by_x [scan_sort $main x]
+  set keyed {}
+  foreach inst [lrange $by_x $leg_count end] {
+    lassign [scan_center $inst] x y
+    set column [expr {$x / $column_width}]
+    set above 0
+    set count 0
+    for {set near [expr {$column - $reach}]} {$near <= $column + $reach} {incr near} {
+      if {![dict exists $columns $near]} continue
+      set ys [dict get $columns $near]
+      incr count [llength $ys]
+      incr above [expr {[llength $ys] - 1 - [lsearch -sorted -integer -bisect $ys $y]}]
+    }
+    lappend keyed [list [expr {double($above) / $count}] $inst]
+  }
+
+  # Deal
+  set members {}
+  set leg 0
+  foreach inst [scan_sort [lrange $by_x 0 [expr {$leg_count - 1}]] y -decreasing] {
+    dict lappend members $leg $inst
+    incr leg
+  }
+  set start 0
+  set leg 0
+  set by_rank [lmap item [lsort -real -index 0 $keyed] {lindex $item 1}]
+  foreach share $shares {
+    set stop [expr {$start + $share - 2}]
+    foreach inst [lrange $by_rank $start $stop] {
+      dict lappend members $leg $inst
+    }
+    set start [expr {$stop + 1}]
+    incr leg
+  }
+
+  # Legs and tile
+  set rank 0
+  foreach item $ranked {
+    lassign $item tile_x tile_chain chain
+    set east [scan_sort [dict get $members [expr {2 * $rank}]] x]
+    if {$rank == 0} {
+      set east [concat [lrange $east 0 0] $other_block [lrange $east 1 end]]
+    }
+    set order [concat $east [scan_sort [dict get $members [expr {2 * $rank + 1}]] x -decreasing]]
+    set tile [lindex [dict get $scan_tiles $chain] 0]
+    set entry [scan_center [$tile findITerm "scan_in\[$tile_chain\]"]]
+    set exit [scan_center [$tile findITerm "scan_out\[$tile_chain\]"]]
+    set best ""
+    for {set index 1} {$index < [llength $order]} {incr index} {
+      set before [lindex $order [expr {$index - 1}]]
+      set after [lindex $order $index]
+      if {[dict get $scan_root $before] ne $scan_tile_domain || [dict get $scan_root $after] ne $scan_tile_domain} {
+        continue
+      }
+      set cost [expr {[scan_distance [scan_center $before] $entry] + [scan_distance $exit [scan_center $after]] \
+        - [scan_distance [scan_center $before] [scan_center $after]]}]
+      if {$best eq "" || $cost < $best} {
+        set best $cost
+        set split $index
       }
     }
-    set ordered {}
-    foreach root [lsort [dict keys $others]] {
-      set ordered [concat $ordered [scan_serpentine [dict get $others $root] x $scan_column_band 0]]
+    if {$best eq ""} {
+      error "scan_stitch: chain $chain has no place for its tile"
     }
-    dict set scan_order $chain [concat $ordered [scan_serpentine $own x $scan_column_band 0]]
+    dict set scan_order $chain [linsert $order $split tile]
+    incr rank
   }
 }
 
 # ------------------------------------------------------------------------------
 # Stitch
 # ------------------------------------------------------------------------------
+# At the top a port may meet only a flop on the tile's clock, because the
+# port budgets are set against clk. The scan_in port buffers were placed
+# against the tile pin that the RTL drives, so they move to the first flop.
 set scan_report {}
 set scan_buffer_master BUFx2_ASAP7_75t_L
 set scan_latch_count 0
+set scan_longest_hop 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set lines {}
-  set previous_net [scan_input_net [$stitch_block findBTerm "scan_in\[$chain\]"]]
-  set previous_flop NULL
+  set scan_in [$stitch_block findBTerm "scan_in\[$chain\]"]
+  set previous_net [scan_input_net $scan_in port_buffers]
+  set previous_inst NULL
+  set previous_clock NULL
   set previous_root ""
+  set previous_point [scan_center $scan_in]
   set inversions 0
+  set length 0
   set wire 0
+  set longest_hop 0
 
-  foreach flop [dict get $scan_order $chain] {
-    set root [dict get $scan_root $flop]
-    if {$previous_flop ne "NULL" && $root ne $previous_root} {
-      set latch [scan_lockup $stitch_block $previous_flop $previous_net scan_lockup_$scan_latch_count]
+  set order [dict get $scan_order $chain]
+  foreach element $order {
+    if {$element eq "tile"} {
+      lassign [dict get $scan_tiles $chain] inst tile_chain
+      set root $scan_tile_domain
+      set clock [[$inst findITerm clk] getNet]
+      set entry [$inst findITerm "scan_in\[$tile_chain\]"]
+      set exit [$inst findITerm "scan_out\[$tile_chain\]"]
+    } else {
+      set inst $element
+      set root [dict get $scan_root $inst]
+      set clock [[$inst findITerm CLK] getNet]
+      set entry [$inst findITerm SI]
+      set exit $inst
+    }
+    if {$scan_top && $previous_root eq "" && $root ne $scan_tile_domain} {
+      error "scan_stitch: chain $chain starts on [$inst getName], which is on $root"
+    }
+
+    if {$previous_root ne "" && $root ne $previous_root} {
+      set latch [scan_lockup $stitch_block $previous_inst $previous_clock $previous_net scan_lockup_$scan_latch_count]
       set previous_net [scan_output_net $stitch_block $latch Q]
       lappend lines "latch [$latch getName]"
       incr scan_latch_count
     }
-    [$flop findITerm SI] connect $previous_net
-    if {$previous_flop ne "NULL"} {
-      lassign [scan_center $previous_flop] x0 y0
-      lassign [scan_center $flop] x1 y1
-      incr wire [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    }
-    set previous_net [scan_output_net $stitch_block $flop QN]
-    set previous_flop $flop
-    set previous_root $root
-    lappend lines "flop [$flop getName]"
-    incr inversions
-  }
-  set length [llength [dict get $scan_order $chain]]
 
+    if {$element eq "tile"} {
+      $entry disconnect
+      $entry connect $previous_net
+      set dangling [$exit getNet]
+      if {$dangling ne "NULL"} {
+        $exit disconnect
+        if {[$dangling getITermCount] + [$dangling getBTermCount] == 0} {
+          odb::dbNet_destroy $dangling
+        }
+      }
+      set previous_net [odb::dbNet_create $stitch_block "[$inst getName]_scan_out_$tile_chain"]
+      $exit connect $previous_net
+      if {![dict exists $scan_tile_chains $tile_chain]} {
+        error "scan_stitch: $scan_tile_chain_file has no chain $tile_chain"
+      }
+      lassign [dict get $scan_tile_chains $tile_chain] tile_length tile_inverted
+      lappend lines "tile [$inst getName] $tile_chain $tile_length $tile_inverted"
+      incr length $tile_length
+      incr inversions $tile_inverted
+    } else {
+      $entry connect $previous_net
+      if {$scan_top && $previous_root eq ""} {
+        foreach buffer $port_buffers {
+          scan_place_at $buffer $inst
+        }
+      }
+      set previous_net [scan_output_net $stitch_block $inst QN]
+      lappend lines "flop [$inst getName]"
+      incr length
+      incr inversions
+    }
+
+    # Hop from the previous pin or flop
+    set hop [scan_distance $previous_point [scan_center $entry]]
+    incr wire $hop
+    set longest_hop [expr {max($longest_hop, $hop)}]
+    set previous_point [scan_center $exit]
+    set previous_inst $inst
+    set previous_clock $clock
+    set previous_root $root
+  }
+  if {$scan_top && $previous_root ne $scan_tile_domain} {
+    error "scan_stitch: chain $chain ends on [$previous_inst getName], which is on $previous_root"
+  }
+
+  # Port driver
   set scan_out [$stitch_block findBTerm "scan_out\[$chain\]"]
   set tied [scan_untie $stitch_block $scan_out]
-  if {$scan_top} {
-    # The top segment feeds the tile's chain, which drives scan_out
-    lassign [dict get $scan_tiles $chain] tile tile_chain
-    if {$previous_root ne "" && $previous_root ne $scan_tile_domain} {
-      set latch [scan_lockup $stitch_block $previous_flop $previous_net scan_lockup_$scan_latch_count]
-      set previous_net [scan_output_net $stitch_block $latch Q]
-      lappend lines "latch [$latch getName]"
-      incr scan_latch_count
-    }
-    set tile_in [$tile findITerm "scan_in\[$tile_chain\]"]
-    $tile_in disconnect
-    $tile_in connect $previous_net
-    set tile_out [$tile findITerm "scan_out\[$tile_chain\]"]
-    set dangling [$tile_out getNet]
-    if {$dangling ne "NULL"} {
-      $tile_out disconnect
-      if {[$dangling getITermCount] + [$dangling getBTermCount] == 0} {
-        odb::dbNet_destroy $dangling
-      }
-    }
-    $tile_out connect $tied
-    if {![dict exists $scan_tile_chains $tile_chain]} {
-      error "scan_stitch: $scan_tile_chain_file has no chain $tile_chain"
-    }
-    lassign [dict get $scan_tile_chains $tile_chain] tile_length tile_inverted
-    lappend lines "tile [$tile getName] $tile_chain $tile_length $tile_inverted"
-    incr length $tile_length
-    incr inversions $tile_inverted
-  } else {
-    set buffer [odb::dbInst_create $stitch_block \
-      [[ord::get_db] findMaster $scan_buffer_master] "scan_out_driver_$chain"]
-    [$buffer findITerm A] connect $previous_net
-    [$buffer findITerm Y] connect $tied
-    scan_place_at $buffer $previous_flop
-  }
+  set buffer [odb::dbInst_create $stitch_block \
+    [[ord::get_db] findMaster $scan_buffer_master] "scan_out_driver_$chain"]
+  [$buffer findITerm A] connect $previous_net
+  [$buffer findITerm Y] connect $tied
+  scan_place_at $buffer $previous_inst
+  set hop [scan_distance $previous_point [scan_center $scan_out]]
+  incr wire $hop
+  set longest_hop [expr {max($longest_hop, $hop)}]
+  set scan_longest_hop [expr {max($scan_longest_hop, $longest_hop)}]
 
   set inverted [expr {$inversions % 2}]
   dict set scan_report $chain [list $length $inverted $lines]
-  puts [format "scan_stitch: chain %2d  length %5d  inverted %d  stitch wire %.0f um" \
-    $chain $length $inverted [expr {double($wire) / $stitch_units}]]
+  puts [format "scan_stitch: chain %2d  length %5d  inverted %d  stitch wire %5.0f um  longest hop %3.0f um" \
+    $chain $length $inverted [expr {double($wire) / $stitch_units}] [expr {double($longest_hop) / $stitch_units}]]
 }
 
 # ------------------------------------------------------------------------------
@@ -425,6 +580,7 @@ set lengths [lmap record [dict values $scan_report] {lindex $record 0}]
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 puts "scan_stitch: chains hold $shortest to $longest flops"
+puts [format "scan_stitch: longest hop %.0f um" [expr {double($scan_longest_hop) / $stitch_units}]]
 if {$longest > $scan_max_length} {
   error "scan_stitch: a chain holds $longest flops, above $scan_max_length"
 }
