@@ -310,9 +310,9 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {![llength $plain]}] "[llength $plain] flops outside the chains[expr {[llength $plain] ? ": [lrange $plain 0 4]" : ""}]"
 
-# Chains are traced from each scan_in bit through buffers, inverters and
-# lockup latches to the next SI pin, and end at a scan_out bit or, at the
-# top, at a tile's scan_in pin.
+# Chains are traced from each scan_in bit through buffers, inverters,
+# lockup latches and, at the top, a tile's chain to the next SI pin, and
+# end at a scan_out bit.
 proc next_links {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -347,10 +347,11 @@ proc trace_chain {index} {
   set flops 0
   set clocks {}
   set lockups 0
+  set passed {}
   while 1 {
     set links [next_links $net]
     if {[llength $links] != 1} {
-      return [list $flops "branches into [llength $links] after $flops flops" $lockups]
+      return [list $flops "branches into [llength $links] after $flops flops" $lockups $passed]
     }
     lassign [lindex $links 0] kind object
     switch $kind {
@@ -363,29 +364,37 @@ proc trace_chain {index} {
         set net [[$object findITerm Q] getNet]
       }
       tile {
-        return [list $flops "tile [[$object getInst] getName]/[[$object getMTerm] getName]" $lockups]
+        set tile [$object getInst]
+        set pin [[$object getMTerm] getName]
+        if {"[$tile getName]/$pin" in $passed} {
+          return [list $flops "loops through [$tile getName]/$pin" $lockups $passed]
+        }
+        lappend passed "[$tile getName]/$pin"
+        set net [[$tile findITerm [string map {scan_in scan_out} $pin]] getNet]
       }
       port {
-        return [list $flops [$object getName] $lockups]
+        return [list $flops [$object getName] $lockups $passed]
       }
     }
     if {$net eq "NULL"} {
-      return [list $flops "open after $flops flops" $lockups]
+      return [list $flops "open after $flops flops" $lockups $passed]
     }
   }
 }
 
 set chained 0
 for {set index 0} {$index < $chain_count} {incr index} {
-  lassign [trace_chain $index] flops end lockups
+  lassign [trace_chain $index] flops end lockups passed
   incr chained $flops
   if {$level eq "remosaic_tile"} {
-    set ok [expr {$end eq "scan_out\[$index\]" && $flops <= $chain_limit && $flops > 0}]
+    set ok [expr {$end eq "scan_out\[$index\]" && $flops <= $chain_limit && $flops > 0 && ![llength $passed]}]
+    verdict $ok "chain $index: $flops flops, $lockups lockup latches, ends at $end"
   } else {
     set tile [lindex $tiles [expr {$index / 2}]]
-    set ok [expr {$end eq "tile [$tile getName]/scan_in\[[expr {$index % 2}]\]"}]
+    set expected [list "[$tile getName]/scan_in\[[expr {$index % 2}]\]"]
+    set ok [expr {$end eq "scan_out\[$index\]" && $passed eq $expected && $flops > 0}]
+    verdict $ok "chain $index: $flops top flops, $lockups lockup latches, through [join $passed {, }], ends at $end"
   }
-  verdict $ok "chain $index: $flops flops, $lockups lockup latches, ends at $end"
 }
 verdict [expr {$chained == [llength [scan_flops]]}] "$chained of [llength [scan_flops]] scan flops on the chains"
 
