@@ -57,3 +57,33 @@ views-tile: final-tile
 	  env CORNER=TT $(call stage,tile,flow/views.tcl,views_typical)
 	$(STAGE) $(TILE)/views/remosaic_tile_fast.lib $(TILE)/7_final.odb.sha256 $(TILE_BACKEND) flow/views.tcl -- \
 	  env CORNER=FF $(call stage,tile,flow/views.tcl,views_fast)
+
+# ==============================================================================
+# Top
+# ==============================================================================
+# The top's back end reads the tile's routed views and its insertion delays
+TILE_VIEWS  := $(foreach role,slow typical fast,$(TILE)/views/remosaic_tile_$(role).lib.sha256)
+TOP_BACKEND := flow/backend.tcl flow/top/backend_settings.tcl $(TOP_SHARED) $(TILE_VIEWS)
+BUFFER_LEF  := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+cts-top: place-top views-tile
+	$(STAGE) $(TOP)/5_cts.odb $(TOP)/4_2_place.odb.sha256 $(TOP_BACKEND) flow/top/tile_clock.tcl flow/cts.tcl -- \
+	  $(call stage,top,flow/cts.tcl,5_cts)
+
+grt-top: cts-top
+	$(STAGE) $(TOP)/6_1_grt.odb $(TOP)/5_cts.odb.sha256 $(TOP_BACKEND) flow/route.tcl -- \
+	  env ROUTE_STAGE=global $(call stage,top,flow/route.tcl,6_1_grt)
+
+route-top: grt-top
+	$(STAGE) $(TOP)/6_2_route.odb $(TOP)/6_1_grt.odb.sha256 $(TOP_BACKEND) flow/route.tcl -- \
+	  env ROUTE_STAGE=detail $(call stage,top,flow/route.tcl,6_2_route)
+
+final-top: route-top
+	$(STAGE) $(TOP)/7_final.odb $(TOP)/6_2_route.odb.sha256 $(TOP_BACKEND) flow/final.tcl -- \
+	  $(call stage,top,flow/final.tcl,7_final)
+
+# The line buffers have no layout, so their cells stay empty in the GDS
+gds-top: final-top gds-tile
+	$(call lyt,remosaic_top,$(TILE)/views/remosaic_tile.lef $(BUFFER_LEF))
+	$(STAGE) $(TOP)/7_final.gds $(TOP)/7_final.odb.sha256 $(TILE)/7_final.gds.sha256 -- \
+	  env GDS_ALLOW_EMPTY=fakeram_256x128 $(call gds,remosaic_top,remosaic_top,$(TILE)/7_final.gds)
