@@ -231,9 +231,11 @@ def build_cases():
     rng = np.random.default_rng(1008)
     zero_phases = (phase_value(1, 3, 0, 0), phase_value(2, 0, 1, 0),
                    phase_value(0, 1, 0, 1), phase_value(3, 2, 1, 1))
+    # Gaps in the first two frames start pixels after idle beats with every
+    # fallback dx and dy
     cases["zeroweight"] = [
         Frame(random_frame(rng, 48, 16), phase=phase, curve=ZERO_CURVE, shift=0,
-              commit=index == 0)
+              commit=index == 0, flags=INPUT_GAPS if index < 2 else 0)
         for index, phase in enumerate(zero_phases)
     ]
 

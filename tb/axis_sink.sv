@@ -25,6 +25,7 @@ module axis_sink #(
   int frame_width  [FRAMES];
   int frame_height [FRAMES];
   int frame_base   [FRAMES];
+  bit frame_timed  [FRAMES];
   int frames_planned = 0;
 
   // Progress
@@ -94,10 +95,12 @@ module axis_sink #(
     $display("ERROR output stream: %s (cycle %0d, %0.3f ns)", message, cycle, $realtime);
   endfunction
 
-  function automatic void plan(int index, int width, int height, int base);
+  // A frame sent with input gaps has no line time to check
+  function automatic void plan(int index, int width, int height, int base, bit timed = 1'b1);
     frame_width[index]  = width;
     frame_height[index] = height;
     frame_base[index]   = base;
+    frame_timed[index]  = timed;
     if (index + 1 > frames_planned)
       frames_planned = index + 1;
   endfunction
@@ -195,7 +198,8 @@ module axis_sink #(
     // Rows 1 to H - 6 run in steady state; each takes at most W / 2 + 5 cycles
     if (x == width - 2) begin
       rows_done = y + 1;
-      if (line_check && line_reference && !line_stalled && y >= 1 && y <= height - 6) begin
+      if (line_check && frame_timed[frame_index] && line_reference && !line_stalled && y >= 1 &&
+          y <= height - 6) begin
         limit = beats_per_line + 5;
         spent = int'(cycle - line_end_cycle);
         lines_measured++;

@@ -252,7 +252,8 @@ module remosaic_tb;
       used_shift[frame] = shift;
       used_curve[frame] = curve;
       samples_total += frame_width[frame] * frame_height[frame];
-      sink.plan(frame, frame_width[frame], frame_height[frame], frame_base[frame]);
+      sink.plan(frame, frame_width[frame], frame_height[frame], frame_base[frame],
+                (frame_flags[frame] & INPUT_GAPS) == 0);
       $display("case %s frame %0d: W %0d H %0d PHASE 0x%02h SHIFT %0d commit %0d flags 0x%08h", test_name,
                frame, frame_width[frame], frame_height[frame], frame_phase[frame], frame_shift[frame],
                frame_commit[frame], frame_flags[frame]);
@@ -425,12 +426,20 @@ module remosaic_tb;
   // by which time the curve replay of frame f is over.
   int configured_frames = 0;
 
+  // Outside the stall procedure, INPUT_GAPS puts short gaps ahead of the
+  // frame's beats, so that pixels also start on a beat after an idle cycle.
+  localparam int PLAIN_GAP_PERCENT = 30;
+  localparam int PLAIN_GAP_LONGEST = 4;
+
   task automatic feed(input int count);
     bit complete;
 
     for (int frame = 0; frame < count; frame++) begin
       while (frame > 0 && configured_frames <= frame)
         @(posedge clk);
+      source.gap_percent   = ((frame_flags[frame] & INPUT_GAPS) != 0) ? PLAIN_GAP_PERCENT : 0;
+      source.gap_longest   = PLAIN_GAP_LONGEST;
+      source.pause_percent = 0;
       source.send_frame(frame_base[frame], frame_width[frame], frame_height[frame], complete);
       if (!complete)
         return;
@@ -1137,7 +1146,7 @@ module remosaic_tb;
       run_errors();
     else if ((case_flags & FLUSH_HOLD) != 0)
       run_flush();
-    else if ((case_flags & (INPUT_GAPS | OUTPUT_STALLS)) != 0)
+    else if ((case_flags & OUTPUT_STALLS) != 0)
       run_stalls();
     else
       run_plain();
