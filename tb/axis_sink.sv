@@ -7,6 +7,7 @@ module axis_sink #(
   parameter int FRAMES  = 4
 ) (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic [31:0] m_axis_tdata,
   input  logic        m_axis_tvalid,
   input  logic        m_axis_tuser,
@@ -243,10 +244,16 @@ module axis_sink #(
   // ---------------------------------------------------------------------------
   // Every clock
   // ---------------------------------------------------------------------------
+  // Outputs are judged only once the first core reset has acted, since the
+  // gate-level runs start every flop at any value (spec: from the fourth edge)
+  int reset_edges = 0;
+
   always @(posedge clk) begin
     cycle++;
+    if (rst_n === 1'b0 && reset_edges < 4)
+      reset_edges++;
 
-    if (hold_valid && !paused) begin
+    if (reset_edges >= 4 && hold_valid && !paused) begin
       if (m_axis_tvalid !== 1'b1)
         report("TVALID fell while TREADY was low");
       else if (m_axis_tdata !== hold_data || m_axis_tuser !== hold_user || m_axis_tlast !== hold_last)
@@ -254,7 +261,7 @@ module axis_sink #(
                          hold_user, hold_last, m_axis_tdata, m_axis_tuser, m_axis_tlast));
     end
 
-    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1)
+    if (reset_edges >= 4 && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1)
       take_beat();
     if (m_axis_tready !== 1'b1)
       line_stalled = 1'b1;

@@ -147,6 +147,7 @@ module remosaic_tb;
 
   axis_sink #(.SAMPLES(SAMPLES), .FRAMES(FRAMES)) sink (
     .clk           (clk),
+    .rst_n         (rst_n),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tuser  (m_axis_tuser),
