@@ -529,8 +529,11 @@ specification's limit of 48,000 cells.
 ======
 
 Every flip-flop outside the synchronizers' first stages is a scan
-flip-flop. The top has 16 chains. Chain ``2t + c`` passes through a
-segment of top flip-flops and then chain ``c`` of tile ``t``. Clock gates
+flip-flop. The top has 16 chains. Chain ``2t + c`` runs east from
+``scan_in`` through a share of the top flip-flops and chain ``c`` of tile
+``t``, and returns west through a second share to ``scan_out``, so that
+both scan ports meet a flip-flop near the west edge. The ``reg_clk``
+flip-flops sit inside one chain between two lockup latches. Clock gates
 are ICG cells behind the ``clock_gate`` wrapper, with ``scan_en`` on the
 test enable. ``test_mode`` makes the core reset follow ``rst_n`` directly,
 so that scan controls it. Scan ports stand in the RTL with their outputs

@@ -89,6 +89,36 @@ figure.
      - 0
      - 5,436
      - `004-tile-first-signoff.rst`
+   * - 5
+     - top
+     - placement, scan restitched
+     - see record
+     - \-
+     - ideal clock
+     - \-
+     - \-
+     - \-
+     - `005-top-scan-order.rst`
+   * - 6
+     - tile
+     - global route, spine trial
+     - +1.0
+     - 0
+     - +16.0 / +11.0
+     - 0
+     - \-
+     - \-
+     - `006-tile-spine-trial.rst`
+   * - 7
+     - tile
+     - sign-off, rerouted
+     - +28.9
+     - 0
+     - +7.5 at FF
+     - 0
+     - 0
+     - 5,503
+     - `007-tile-signoff.rst`
 
 2 Records
 =========

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. 005-tile-spine-trial.rst : window spine of the tile, tried to global route
+.. 006-tile-spine-trial.rst : window spine of the tile, tried to global route
 .. ============================================================================
 
 =========================================
-Run 5: trial of the tile's window spine
+Run 6: trial of the tile's window spine
 =========================================
 
 1 Design
