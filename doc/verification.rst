@@ -175,8 +175,9 @@ geometry      4       48x16, 72x17,         08, 1D, 22,    soft, 7             1
 registers     2       48x16, 48x16          06, 3D         steep 4, soft 5     1, 1      0x010   register map and shadowing, two phases and curves
 resets        2       48x16, 48x16          23, 11         soft 7, steep 3     1, 1      0x020   frames replayed after each reset alone
 errors        1       48x16                 00             reset, 6            0         0x700   framing by beat count under protocol errors
-zeroweight    4       48x16 each            0D, 12, 24,    all 0, 0            1, 0,     0       every output is its fallback sample, all four
-                                            3B                                 0, 0              BAYER_X and BAYER_Y values, all 48 table entries
+zeroweight    4       48x16 each            0D, 12, 24,    all 0, 0            1, 0,     0x002,  every output is its fallback sample, all four
+                                            3B                                 0, 0      0x002,  BAYER_X and BAYER_Y values, all 48 table entries,
+                                                                                         0, 0    input gaps in the first two frames
 bist          1       48x16                 00             reset, 6            0         0x040   frame after BIST and a core reset, reset curve
 flush         1       48x16                 19             reset, 6            0         0x008   output held through the end-of-frame flush
 window        1       96x16                 00             255 then 0, 0       1         0       one equal patch at ``dx = -4``, 87 targets on all
@@ -219,6 +220,11 @@ the ten buffers (``H`` of 16, 17, 19, 24 and 31), and the heights 18, 20,
 input row count past 11 bits, and the frame after it can only start once
 the tall frame has ended by count. The patches in each frame number a
 tenth of its rows, at least six.
+
+The first two ``zeroweight`` frames are sent with input gaps. Pixels then
+also start on beats that follow an idle cycle, and in every tile these two
+frames use each fallback ``dx`` of -1 to 1 and ``dy`` of -2 to 1, so a
+fallback that a tile fails to hold over an idle cycle shows in the output.
 
 2.4 Generator checks
 --------------------
@@ -269,9 +275,11 @@ file                     module           content
 
 The bench chooses its procedure from the flag words of the case (section
 2.1). REGISTERS, RESETS, BIST_FIRST, the three error flags and FLUSH_HOLD
-each have their own procedure, INPUT_GAPS and OUTPUT_STALLS select the
-stall procedure, and a case without these flags streams its frames in a
-row on free streams. The registers of frame ``f + 1`` are written while
+each have their own procedure, OUTPUT_STALLS selects the stall procedure,
+and a case without these flags streams its frames in a row on free
+streams. Outside the stall procedure, INPUT_GAPS puts gaps of 1 to 4
+cycles ahead of 30% of the frame's input beats, and the frame's rows are
+not timed. The registers of frame ``f + 1`` are written while
 frame ``f`` streams, after its first output row, and frame ``f + 1`` is
 sent once they are written.
 
@@ -318,7 +326,7 @@ watchdog           the run fails with ``BENCH FAIL`` after 200,000 ``clk`` cycle
 =================  ===================================================================================
 
 A row counts as free when TREADY was high in every cycle since the
-previous TLAST and the case has no input gaps. Verilator has two states,
+previous TLAST and the frame has no input gaps. Verilator has two states,
 so the check for unknown values can only fire when the bench runs on a
 four-state simulator or on a netlist started from random values.
 
@@ -337,7 +345,7 @@ run             case flags                        procedure
 ``registers``   REGISTERS                         register map, clamping, shadowing, commit and replay, ENABLE, STATUS
 ``resets``      RESETS                            three core resets and one register-port reset in mid-traffic
 ``errors``      INJECT_TLAST, _TUSER, _SOF        protocol errors on the input, STATUS after each
-``zeroweight``  none                              four frames with a zero curve, every fallback entry
+``zeroweight``  INPUT_GAPS in frames 0 and 1       four frames with a zero curve, every fallback entry
 ``bist``        BIST_FIRST                        BIST entered in mid-frame, core reset, then the frame
 ``flush``       FLUSH_HOLD                        TREADY held low through the end-of-frame flush
 ``window``      none                              one frame of equal patches at ``dx = -4`` on every tile
@@ -491,29 +499,30 @@ run now flips CFA_X alone.
 
 The bench was run by ``signoff run signoff/remosaic_top.toml --only
 design,bench`` on the RTL as committed at ``aba1f86``, with the bench of
-``587213e``. Both checks passed. The runs are listed in the following
+``3aa1c90``. Both checks passed. The runs are listed in the following
 table, with the wall time of each as Verilator reports it, on a loaded
 machine.
 
 ==============  ======  ===========  ========  ================================================
 run             result  clk cycles   time (s)  notes
 ==============  ======  ===========  ========  ================================================
-``workload``    pass    17,623       1.5       1,987 pixels per 1,000 cycles, 773 cycles a row
-``natural``     pass    3,705        0.4
-``stalls``      pass    9,209        0.6       four rounds of one frame
+``workload``    pass    17,623       2.0       1,987 pixels per 1,000 cycles, 773 cycles a row
+``natural``     pass    3,705        0.5
+``stalls``      pass    9,209        0.5       four rounds of one frame
 ``geometry``    pass    5,524        0.5
-``registers``   pass    33,021       0.9       744 register accesses, slowest 19.5 ns
-``resets``      pass    10,237       0.5       longest input hold-off 3 cycles in the pulse
-``errors``      pass    2,597        0.1
-``zeroweight``  pass    3,843        0.3
-``bist``        pass    5,147        0.2       ``bist_done`` 2,565 cycles after ``bist_mode``
+``registers``   pass    33,021       1.4       744 register accesses, slowest 19.5 ns
+``resets``      pass    10,237       0.7       longest input hold-off 3 cycles in the pulse
+``errors``      pass    2,597        0.3
+``zeroweight``  pass    4,235        0.5       input gaps in frames 0 and 1
+``bist``        pass    5,147        0.3       ``bist_done`` 2,565 cycles after ``bist_mode``
 ``flush``       pass    2,061        0.1
-``window``      pass    2,501        0.1
-``heights``     pass    64,140       4.9       2,108 rows timed, none slower than its limit
+``window``      pass    2,501        0.2
+``heights``     pass    64,140       5.9       2,108 rows timed, none slower than its limit
 ==============  ======  ===========  ========  ================================================
 
-The twelve runs took 10.1 s of simulation together, of which the
-``heights`` run takes half. Earlier RTL failed the
+The twelve runs took 12.9 s of simulation together, of which the
+``heights`` run takes nearly half. On a quieter machine the same runs took
+10.1 s. Earlier RTL failed the
 line-time check, with 794 cycles a 1,536-pixel row and 54 cycles a 96-pixel
 row, and the ``resets`` run caught a stale configuration of the bench
 itself, which a core reset now ends. The mutant check was not run with
@@ -526,23 +535,28 @@ the bench here.
 -----------
 
 The mutant check was run by ``signoff run signoff/remosaic_top.toml
---only mutants -j 4`` on the RTL of ``aba1f86``, first with the bench of
-``9504c0f`` and then with the bench of ``587213e``, which adds the
-``heights`` run and the input-closed check. Each run took about 15
-minutes. The draw did not change between the two, because the RTL did
-not. The results are listed in the following table.
+--only mutants -j 4`` on the RTL of ``aba1f86`` with three states of the
+bench: ``9504c0f`` as handed over, ``587213e`` with the ``heights`` run
+and the input-closed check, and ``3aa1c90`` with input gaps in the
+``zeroweight`` run. The tile's check (``signoff/remosaic_tile.toml``)
+was run with the last two. A run took about 15 minutes at the top and 3
+minutes for the tile. The draw did not change between runs, because the
+RTL did not. The results are listed in the following table, with the
+bars of 85% over all modules and 70% in control logic.
 
-=============  ===================  ===================  ==========
-draw           bench ``9504c0f``    bench ``587213e``    bar
-=============  ===================  ===================  ==========
-all modules    25 of 30 (83.3%)     26 of 30 (86.7%)     85%
-control        18 of 20 (90%)       19 of 20 (95%)       70%
-=============  ===================  ===================  ==========
+=====  =============  ===================  ===================  ===================
+level  draw           bench ``9504c0f``    bench ``587213e``    bench ``3aa1c90``
+=====  =============  ===================  ===================  ===================
+top    all modules    25 of 30 (83.3%)     26 of 30 (86.7%)     26 of 30 (86.7%)
+top    control        18 of 20 (90%)       19 of 20 (95%)       19 of 20 (95%)
+tile   all modules    not run              28 of 30 (93.3%)     29 of 30 (96.7%)
+tile   control        not run              20 of 20 (100%)      20 of 20 (100%)
+=====  =============  ===================  ===================  ===================
 
-In both runs the check proved 3 mutants equivalent and set 2 aside by its
-own rule (an SRAM enable while idle and a clock gate's test enable), and
-drew others in their place. The first run left seven survivors. Each is
-listed in the following table with what became of it.
+At the top the check proved 3 mutants equivalent in every run and set 2
+aside by its own rule (an SRAM enable while idle and a clock gate's test
+enable), and drew others in their place. The first top run left seven
+survivors. Each is listed in the following table with what became of it.
 
 ============================  =================================================  ===========================
 place                         change                                             result
@@ -593,19 +607,34 @@ where the tile drops it. The reasons are given below.
 * ``tile_window`` skew register of tile 1. Tiles with an odd
   ``tile_index`` take both columns of a beat from the bus and never read
   their skew registers. An earlier run of the check on the same RTL proved
-  this mutant equivalent, while in both runs above the proof did not end
-  in its time.
+  this mutant equivalent, while in the three runs above the proof did not
+  end in its time.
 
 The design was not changed for any of them. The check's bars pass with
 one mutant to spare in the draw over all modules.
+
+The tile's first run left two survivors. In the first, bit 0 of the
+fallback column in ``slot_table.sv`` (line 91) drops to 0 in every cycle
+without a beat, which turns a fallback at ``dx = 0`` into ``dx = -1`` for
+a pixel that starts on a beat after an idle cycle. Such pixels came
+mainly from the ``stalls`` run, and at its PHASE of 0 a fallback at
+``dx = 0`` is always the target itself, which then has full weight. With input gaps in two
+``zeroweight`` frames the run failed on it with 114 pixel mismatches. The
+second, the test enable of the divider's triple-divisor clock gate in
+``tile_normalize.sv`` stuck at 1, only lets that register load in every
+cycle. It loads three times the divisor, which changes only at a pixel's
+entry and is loaded one cycle before the gate would open, so the extra
+loads store the same value and no output changes. The proof did not end in its
+time in either run.
 
 4.2 Coverage
 ------------
 
 The coverage check was run by ``signoff run signoff/remosaic_top.toml
 --only coverage`` and likewise with ``signoff/remosaic_tile.toml``, with
-the bench of ``587213e``. The tile is measured where it stands in the
-top's bench. The results are listed in the following table.
+the benches of ``587213e`` and ``3aa1c90``. The tile is measured where
+it stands in the top's bench. The results are listed in the following
+table.
 
 =====  ======================  ======================  ==========
 level  lines                   branches                bar
@@ -614,8 +643,8 @@ top    968 of 969 (99.9%)      357 of 359 (99.4%)      90%
 tile   315 of 316 (99.7%)      92 of 93 (98.9%)        90%
 =====  ======================  ======================  ==========
 
-The bench of ``9504c0f`` gave the same figures. Two points are not
-reached. The ``default`` item of the slot-kind case in
+Both benches, and the bench of ``9504c0f`` before them, gave the same
+figures. Two points are not reached. The ``default`` item of the slot-kind case in
 ``lane_select.sv`` (line 89) can only be taken by a slot of kind none,
 and such a slot marks no candidate row, so the case is never entered with
 it. The ``test_mode`` arm of the core reset in ``reset_sync.sv`` (line
