@@ -119,6 +119,16 @@ figure.
      - 0
      - 5,503
      - `007-tile-signoff.rst`
+   * - 8
+     - top
+     - global route
+     - -240.2
+     - -822.8
+     - +21.8 / +6.1
+     - 0
+     - \-
+     - 4,288
+     - `008-top-first-route.rst`
 
 2 Records
 =========
