@@ -2,9 +2,9 @@
 .. 008-top-first-route.rst : first clock tree and global route of the top
 .. ============================================================================
 
-================================================
+===================================================
 Run 8: first clock tree and global route of the top
-================================================
+===================================================
 
 The top of run 5, with its restitched scan chains, went through the clock
 tree and global route (``flow/cts.tcl``, ``flow/route.tcl`` with
