@@ -99,6 +99,39 @@ The findings are listed in the following table.
 2 State of the cover
 ====================
 
-The state of each cover in this revision is kept in the README's results
-table and in ``runs/``. A cover that has not been run is marked open
-there.
+The state of each cover in this revision is listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - id
+     - cover
+     - state
+   * - DR-1 to DR-9
+     - bench runs
+     - All twelve bench runs pass on the RTL and on the tile's gate-level
+       netlists (tile sign-off, run 7). DR-5 applies only at four or eight
+       lanes, and the design keeps six.
+   * - DR-10
+     - top global route
+     - No overflow (run 8), congestion map in
+       ``doc/images/top_congestion.png``.
+   * - DR-11
+     - IR at both levels
+     - Tile 0.220% VDD and 0.206% VSS against 0.4% (run 7). The top's drop
+       has not been measured.
+   * - DR-12
+     - tile congestion
+     - The tile routes with no overflow without the spine (runs 3 and 7).
+       A spine trial (run 6) also routed, with 5% more wire and more demand
+       on the vertical layers, so the flow does not use it.
+   * - DR-13
+     - flat timing
+     - The top's tree leads the tile clock pins by the tile's insertion
+       delay (run 8). Flat timing (``scripts/flat_timing.tcl``) has not
+       been run, since the top has no final database.
+   * - DR-14
+     - top power
+     - Not measured, since the top has no final database.
