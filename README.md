@@ -20,43 +20,43 @@ unit along the bus channel. The placed tile is in
 ## Targets and results
 
 The targets are the specification's, in `signoff/*.limits.toml`. Each
-result names the run that made it (`runs/runs.rst`). The design is not
-signed off.
+result names the run that made it (`runs/runs.rst`). The tile is signed
+off (run 7). The top is not: it has reached global route (run 8).
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS | not routed | tile run 7 |
 | throughput | >= 1,981 pixels per kilocycle | 1,987 | 1,987 | bench `workload` on the RTL |
-| setup, func, SS, 943 ps | >= 0 | +16.7 ps | +4.0 ps at placement, ideal clocks | tile run 4, top run 2 |
-| hold, func, SS and FF | >= 0 | +0.7 ps at FF | not routed | tile run 4 |
-| static IR drop at virus power | tile <= 0.4%, top <= 2.0% | 0.265% VDD, 0.190% VSS | not run | tile run 4 |
-| SLVT share | <= 28% of cells | 22.2% | 24.1% at placement | runs 3 and 2 |
+| setup, func, SS, 943 ps | >= 0 | +28.9 ps | -240.2 ps at global route | tile run 7, top run 8 |
+| hold, func, SS and FF | >= 0 | +7.5 ps | +6.1 ps at global route | tile run 7, top run 8 |
+| static IR drop at virus power | tile <= 0.4%, top <= 2.0% | 0.220% VDD, 0.206% VSS | not run | tile run 7 |
+| SLVT share | <= 28% of cells | 22.2% | 21.7% at global route | tile run 7, top run 8 |
 | tile starting utilization | 58% | 58% at floorplan | | run 1 |
 | channels between tiles | <= 12 um | | 8 um | run 2 |
+| routing overflow | none | 0 | 0 at global route | runs 7 and 8 |
+| DRC, LVS | clean | clean | not routed | tile run 7 |
 | mutants caught | 26 of 30, 14 of 20 in control | passed | 26 of 30, 19 of 20 | sign-off `mutants`, bench 587213e |
 | coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | 99.9% lines, 99.4% branches | sign-off `coverage`, bench 587213e |
-| DRC, LVS | clean | clean | not routed | tile run 4 |
-| sign-off at every level | SIGNOFF PASS | FAIL: port buffers on scan ports, gate-level bench | not routed | tile run 4 |
 
 ## Status
 
 Closed: the specification, the reference model, the full RTL at six lanes,
-the self-checking testbench with eleven passing runs, constraints for
-every mode, both levels placed on their designed floorplans, the tile
-routed to GDS and through a first whole sign-off, and the bump map.
+the self-checking testbench with twelve passing runs, constraints for
+every mode, both levels placed on their designed floorplans, scan chains
+at both levels with a passing shift simulation, the bump map, and the
+tile routed to GDS and signed off with its views (LEF and Liberty at SS,
+TT and FF).
 
 Open, each with its figure in `signoff/pending`:
 
-- The tile's scan ports need port buffers, added by the ECO stage
-  (`flow/eco.tcl`), and its gate-level runs need a rerun after the bench
-  fix of run 4.
-- The top has been placed and has had a first clock tree, but not routed.
-  Its scan chains are being reordered so that every scan path meets the
-  func-mode port budgets, which the first clock tree missed by 1.9 ns on
-  the tiles' `scan_out` paths.
-- Top IR drop, flat timing across the hierarchy, the hand-off views of the
-  top and the top's sign-off have not been run.
-- The tile's window is not placed as the planned north-to-south spine
-  (DR-12). The tile routes with no overflow without it.
+- The top misses setup by 240 ps at global route on unbuffered bus nets
+  from the repeater banks to the farthest tiles (run 8). Detailed route,
+  the top's GDS and views, its IR drop, flat timing across the hierarchy
+  and the top's sign-off have not been run.
+- The tile's window is not placed as the plan's spine (DR-12). The tile
+  routes without overflow as it is, and the spine trial (run 6) was worse.
+- The top is 5.0 to 1 against the requirement's about 5.5 to 1, because
+  the tile came out 27% larger in area than planned.
 
 RTL freeze has not been declared.
 
@@ -73,6 +73,7 @@ reference model, and pytest its unit checks.
 | `make ci` | the test command: the model's checks, `signoff run --only lock,design,bench,mutants` on the top and `--only lock,design,bench` on the tile, the tile through global placement with `scripts/check_floorplan.tcl`, the top's synthesis, and `signoff run --early` at both levels |
 | `make place-tile`, `make place-top` | synthesis, floorplan, power grid and placement of a level |
 | `make final-tile gds-tile views-tile` | clock tree, routing, final database, GDS and the tile's LEF and Liberty views |
+| `make grt-top` | the top through clock tree and global route |
 | `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases/` |
 | `bash scripts/scan_shift_sim.sh tile` | shifts a pattern through every scan chain of a placed level |
 | `bash scripts/xcheck_sim.sh` | four-state reset check of the top's control outputs |
