@@ -126,3 +126,29 @@ include flow/backend.mk
 # ==============================================================================
 ci:
 	bash scripts/ci.sh
+
+# ==============================================================================
+# ECO
+# ==============================================================================
+.PHONY: eco-tile
+
+# The back end's DEF to GDS merge, on the ECO's DEF
+eco_gds = klayout -zz -rd design_name=$(2) -rd in_def=$(BUILD)/$(1)/8_eco.def \
+	-rd in_files="$(CELL_GDS) $(3)" -rd seal_file= -rd layer_map= \
+	-rd out_file=$(BUILD)/$(1)/8_eco.gds -rd tech_file=$(BUILD)/$(1)/klayout.lyt \
+	-r $(FLOW_HOME)/util/def2stream.py
+
+# Port buffers on the routed tile, then its GDS and views. The views replace
+# those of views-tile, so the target that ran last decides what the top reads.
+eco-tile: final-tile
+	$(STAGE) $(TILE)/8_eco.odb $(TILE)/7_final.odb.sha256 $(TILE_BACKEND) flow/eco.tcl -- \
+	  env ECO_STAGE=edit $(call stage,tile,flow/eco.tcl,8_eco)
+	$(call lyt,remosaic_tile,)
+	$(STAGE) $(TILE)/8_eco.gds $(TILE)/8_eco.odb.sha256 -- \
+	  $(call eco_gds,remosaic_tile,remosaic_tile,)
+	$(STAGE) $(TILE)/views/remosaic_tile_slow.lib $(TILE)/8_eco.odb.sha256 $(TILE_BACKEND) flow/eco.tcl -- \
+	  env ECO_STAGE=views CORNER=SS $(call stage,tile,flow/eco.tcl,8_eco_views_slow)
+	$(STAGE) $(TILE)/views/remosaic_tile_typical.lib $(TILE)/8_eco.odb.sha256 $(TILE_BACKEND) flow/eco.tcl -- \
+	  env ECO_STAGE=views CORNER=TT $(call stage,tile,flow/eco.tcl,8_eco_views_typical)
+	$(STAGE) $(TILE)/views/remosaic_tile_fast.lib $(TILE)/8_eco.odb.sha256 $(TILE_BACKEND) flow/eco.tcl -- \
+	  env ECO_STAGE=views CORNER=FF $(call stage,tile,flow/eco.tcl,8_eco_views_fast)
