@@ -553,6 +553,10 @@ tile   all modules    not run              28 of 30 (93.3%)     29 of 30 (96.7%)
 tile   control        not run              20 of 20 (100%)      20 of 20 (100%)
 =====  =============  ===================  ===================  ===================
 
+A last run at the top with the bench of ``3276186``, which also leaves
+output beats unjudged until the first core reset has acted, gave the same
+figures as ``3aa1c90``, and its twelve bench runs took 9.3 s together.
+
 At the top the check proved 3 mutants equivalent in every run and set 2
 aside by its own rule (an SRAM enable while idle and a clock gate's test
 enable), and drew others in their place. The first top run left seven
