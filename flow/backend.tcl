@@ -148,30 +148,22 @@ proc clock_insertion {clock} {
 
 # Largest distance, in ps, of a port register's clock arrival from the
 # mean arrival of all registers, over the loaded corners. Port registers
-# end a path from an input (not the clock or a case-analysis input) or
-# start a path to an output.
+# end a checked path from an input other than a clock, or start a path to
+# an output, as sign-off counts them. Bounds set by set_max_delay do not
+# count.
 proc port_register_offset {clock} {
-  global case_ports
   lassign [::clock_arrival::measure $clock] name pins means
-  set clock_pin_of {}
-  dict for {pin corners} $pins {
-    dict set clock_pin_of [get_full_name [$pin instance]] $pin
-  }
 
-  set inputs {}
-  foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ni $case_ports} {
-      lappend inputs $port
-    }
-  }
   set registers {}
-  foreach end [find_timing_paths -from $inputs -path_delay max -endpoint_path_count 1 -group_path_count 100000] {
-    set instance [get_full_name [[$end pin] instance]]
-    if {[dict exists $clock_pin_of $instance]} {
-      dict set registers [dict get $clock_pin_of $instance] 1
+  foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -endpoint_path_count 1 -group_path_count 100000] {
+    if {[$end is_path_delay] || ![$end is_check]} continue
+    set pin [[$end target_clk_path] pin]
+    if {[dict exists $pins $pin]} {
+      dict set registers $pin 1
     }
   }
   foreach end [find_timing_paths -to [all_outputs] -path_delay max -endpoint_path_count 1 -group_path_count 100000] {
+    if {[$end is_path_delay]} continue
     foreach pin [[$end path] pins] {
       if {[dict exists $pins $pin]} {
         dict set registers $pin 1

@@ -11,6 +11,16 @@ read_backend_stage $work/4_2_place.odb $repair_corners 0
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Long wires
+# ------------------------------------------------------------------------------
+# The Liberty sets no slew limit on most drivers, so a long net with a light
+# load is not broken up by slew repair alone. Nets longer than the limit get
+# repeaters before the tree is built around them.
+repair_design -max_wire_length $max_wire_length
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Macros off the tree
 # ------------------------------------------------------------------------------
 # The tree builder puts SRAMs on a macro tree of their own, clocked well
@@ -104,7 +114,7 @@ estimate_parasitics -placement
 # Setup is repaired at SS, hold at SS and FF together. Hold buffers and
 # legalization move setup slack, so the two repairs alternate until both
 # are met.
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 5} {incr round} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin

@@ -36,13 +36,13 @@ if {$route_stage eq "global"} {
   # ----------------------------------------------------------------------------
   # Repair on routed parasitics
   # ----------------------------------------------------------------------------
-  repair_design
+  repair_design -max_wire_length $max_wire_length
   reroute_moved_cells
   estimate_parasitics -global_routing
 
   # Hold buffers and the reroute after them move setup slack, so the two
   # repairs alternate until both are met
-  for {set round 0} {$round < 3} {incr round} {
+  for {set round 0} {$round < 5} {incr round} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $hold_margin

@@ -25,6 +25,9 @@ set hardened_blocks      {}
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+# Longest net between repeaters, in um
+set max_wire_length 120
+
 # Hold inside the tile reads 4 to 6 ps worse in flat timing than alone, and
 # FF hold lost another 5 ps from global-route estimates to extraction, so
 # repair keeps 11 ps on top of the 8 ps hold uncertainty

@@ -34,6 +34,9 @@ set register_tree_macros {fakeram_256x128 clk}
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+# Longest net between repeaters, in um
+set max_wire_length 120
+
 set setup_margin  10
 set hold_margin   6
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
