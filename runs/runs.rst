@@ -129,6 +129,16 @@ figure.
      - \-
      - 4,288
      - `008-top-first-route.rst`
+   * - 9
+     - tile
+     - ECO of run 4, rerouted
+     - +12.3
+     - 0
+     - +15.7 / +1.0
+     - \-
+     - 0
+     - 5,436
+     - `009-tile-eco-port-buffers.rst`
 
 2 Records
 =========
