@@ -7,8 +7,8 @@ design  = "designs/remosaic_tile.json"
 
 [files]
 synth = "build/remosaic_tile/orfs/results/asap7/remosaic_tile/base/1_2_yosys.v"
-odb   = "build/remosaic_tile/8_eco.odb"
-gds   = "build/remosaic_tile/8_eco.gds"
+odb   = "build/remosaic_tile/7_final.odb"
+gds   = "build/remosaic_tile/7_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
