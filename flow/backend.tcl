@@ -241,6 +241,11 @@ proc block_clock_offset {clock} {
   return [format "%.1f ps" $worst]
 }
 
+# Pins over the Liberty's slew or capacitance limit, at any loaded corner
+proc electrical_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
 # ------------------------------------------------------------------------------
 # Run record
 # ------------------------------------------------------------------------------
@@ -266,6 +271,7 @@ proc record_stage {stage {figures {}}} {
   lappend lines [format "%-22s %.1f um2" "cell area" [cell_area $cells]]
   lappend lines [format "%-22s %.1f %%" utilization [placed_utilization]]
   lappend lines [format "%-22s %.1f %%" "slvt cells" [slvt_share $cells]]
+  lappend lines [format "%-22s %d" "slew and cap pins" [electrical_violations]]
   dict for {key value} $figures {
     if {$key ni {overflow drc}} {
       lappend lines [format "%-22s %s" $key $value]

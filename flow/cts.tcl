@@ -16,7 +16,7 @@ estimate_parasitics -placement
 # The Liberty sets no slew limit on most drivers, so a long net with a light
 # load is not broken up by slew repair alone. Nets longer than the limit get
 # repeaters before the tree is built around them.
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 estimate_parasitics -placement
 

@@ -106,3 +106,8 @@ record_stage 7_final [list \
   "port register offset" [port_register_offset clk] \
   "block clock offset"   [block_clock_offset clk] \
   "clock slew TT"        [format "%.1f ps" $clock_slew]]
+
+# The database is written either way, so that a miss can be read
+if {[electrical_violations]} {
+  error "final: [electrical_violations] pins over the slew or capacitance limit"
+}

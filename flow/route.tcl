@@ -36,7 +36,7 @@ if {$route_stage eq "global"} {
   # ----------------------------------------------------------------------------
   # Repair on routed parasitics
   # ----------------------------------------------------------------------------
-  repair_design -max_wire_length $max_wire_length
+  repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
   reroute_moved_cells
   estimate_parasitics -global_routing
 
@@ -84,8 +84,9 @@ if {$route_stage eq "global"} {
 
   # A run that misses here is stopped ahead of detailed route, which gains
   # 20 to 40 ps of setup at most
-  if {[worst_slack_at SS max] < -$route_setup_limit || [sta::worst_slack_cmd min] < 0} {
-    error "global route: setup [worst_slack_at SS max] ps at SS, hold [picoseconds [sta::worst_slack_cmd min]] ps, not routed further"
+  if {[worst_slack_at SS max] < -$route_setup_limit || [sta::worst_slack_cmd min] < 0 || [electrical_violations]} {
+    error "global route: setup [worst_slack_at SS max] ps at SS, hold [picoseconds [sta::worst_slack_cmd min]] ps,\
+      [electrical_violations] slew and capacitance violations, not routed further"
   }
 
 } elseif {$route_stage eq "detail"} {

@@ -28,11 +28,17 @@ set hardened_blocks      {}
 # Longest net between repeaters, in um
 set max_wire_length 120
 
+# Slew and capacitance are repaired to these percentages below the Liberty
+# limits, because a high-fanout net in the window passed at global route and
+# read 444 ps at its far loads once extracted
+set slew_margin 20
+set cap_margin  10
+
 # Hold inside the tile reads 4 to 6 ps worse in flat timing than alone, and
-# FF hold lost another 5 ps from global-route estimates to extraction, so
-# repair keeps 11 ps on top of the 8 ps hold uncertainty
+# FF hold lost 4 to 11 ps from global-route estimates to extraction in two
+# runs, so repair keeps 16 ps on top of the 8 ps hold uncertainty
 set setup_margin  10
-set hold_margin   11
+set hold_margin   16
 
 # The platform bars every *xp* cell, which includes the hold buffers. They
 # are freed for hold repair alone, since a scan hop or a port input needs

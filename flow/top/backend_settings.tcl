@@ -37,6 +37,12 @@ set register_tree_macros {fakeram_256x128 clk}
 # Longest net between repeaters, in um
 set max_wire_length 120
 
+# Slew and capacitance are repaired to these percentages below the Liberty
+# limits, because a high-fanout net in the tile's window passed at global
+# route and read 444 ps at its far loads once extracted
+set slew_margin 20
+set cap_margin  10
+
 set setup_margin  10
 set hold_margin   6
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
