@@ -82,17 +82,22 @@ address    name             access  reset         fields
 0x03       HEIGHT           RW      0x00001800    bits 12:0 frame height in rows, shadowed
 0x04       PHASE            RW      0x00000000    bits 1:0 CFA_X, 3:2 CFA_Y, 4 BAYER_X, 5 BAYER_Y, shadowed
 0x05       SHIFT            RW      0x00000006    bits 3:0 curve shift ``s``, through COMMIT
-0x06       COMMIT           RW      0x00000001    bit 0 PENDING, write 1 to commit the curve, reads 1 until replayed
+0x06       COMMIT           RW      0x00000001    bit 0 PENDING, write 1 to commit curve and shift, reads 1 until replayed
 0x07       STATUS           RO/W1C  0x00000000    see below
 0x08       FRAME_COUNT      RO      0x00000000    bits 15:0 frames completed at the output, wraps
 0x09       BIST_MAP         RO      0x00000000    bits 9:0 a bit for each line buffer in which BIST found a fault
+0x0A       STRIPE           RW      0x00000000    bit 0 LEFT_OVERLAP, 1 RIGHT_OVERLAP, shadowed
 0x10-0x1F  CURVE0-CURVE15   RW      see below     bits 7:0 ``curve[i]``, through COMMIT
 =========  ===============  ======  ============  ================================================================
 
 WIDTH writes are limited to 2 to 64 (48 to 1,536 pixels), and HEIGHT
 writes to 16 to 8,191. A write outside the range stores the nearest limit,
 judged on the whole 32-bit value (a WIDTH write of 0x100 stores 64).
-Writing 0 to COMMIT.PENDING has no effect.
+Writing 0 to COMMIT.PENDING has no effect. A write of 1 copies CURVE0 to
+CURVE15 and SHIFT into the committed bank that the next start of frame
+sends to the tiles (section 6.2 of the specification). The STRIPE flags
+drop the overlap columns from the output line as section 3.4 of the
+specification states.
 
 The STATUS fields are listed in the following table. Writing 1 to a sticky
 bit clears it.
@@ -129,20 +134,26 @@ register, as listed in the following table.
 
    * - case
      - outcome
-   * - A write to WIDTH, HEIGHT or PHASE in the cycle of a start of frame.
+   * - A write to WIDTH, HEIGHT, PHASE or STRIPE in the cycle of a start of frame.
      - The frame starting then uses the old value, the next frame the new.
    * - A write to CURVEi, SHIFT or COMMIT from a start of frame until its replay ends, including the wait for the tiles and replays of PHASE alone.
      - ``reg_ack`` is held low until the replay ends, and the write then completes.
-   * - A write to CURVEi, SHIFT or COMMIT that takes effect in the cycle of a start of frame.
-     - The write is part of that frame's replay.
+   * - A write of 1 to COMMIT performed in the cycle of a start of frame.
+     - The commit is part of that frame's replay.
+   * - A write to CURVEi or SHIFT after a commit and before the next start of frame, with no commit after it.
+     - Only the live register changes, and reads return it. The next frame uses the committed curve and shift.
    * - COMMIT written twice before a start of frame.
-     - One replay, with the curve as it is at that start of frame.
+     - One replay, with the curve and shift as they were at the second commit.
+   * - A start of frame with no commit pending.
+     - Only PHASE is sent to the tiles. The tiles keep the curve of the last replay.
    * - A W1C write to STATUS in the cycle that sets the same bit.
      - The bit stays set.
    * - A read of STATUS or FRAME_COUNT.
      - The value in the cycle in which the core takes the request.
    * - A read of CURVEi or SHIFT.
-     - The written value, whether or not it is committed yet.
+     - The live value, whether or not it is committed yet.
+   * - A core reset.
+     - The live registers and the committed bank take the reset curve and shift, and COMMIT.PENDING is 1.
    * - A request held by the host across a core reset.
      - It is performed after the reset ends, on the reset register values, even if it was performed before the reset.
 
