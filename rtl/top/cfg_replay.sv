@@ -13,8 +13,8 @@ module cfg_replay (
   // Registers
   input  logic         commit_pending,
   input  logic [5:0]   phase,
-  input  logic [3:0]   curve_shift,
-  input  logic [127:0] curve,
+  input  logic [3:0]   committed_shift,
+  input  logic [127:0] committed_curve,
   output logic         replay_busy,
   output logic         replay_done,
 
@@ -40,7 +40,10 @@ module cfg_replay (
   assign replay_done = sending & last;
 
   // A replay with the curve starts at entry 0, a phase-only replay at the
-  // phase entry. A new start of frame restarts the sequence.
+  // phase entry. The choice is made when sending starts, because a commit
+  // performed in the start-of-frame cycle lands a cycle later, and a
+  // phase-only replay chosen before it would clear it unsent. A new start
+  // of frame restarts the sequence.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       waiting   <= 1'b0;
@@ -51,7 +54,7 @@ module cfg_replay (
       waiting   <= frame_start | (waiting & ~tiles_idle);
       sending   <= ~frame_start & ((waiting & tiles_idle) | (sending & ~last));
       cfg_write <= sending;
-      if (frame_start) begin
+      if (waiting & tiles_idle) begin
         index <= commit_pending ? 5'd0 : INDEX_PHASE;
       end else if (sending & ~last) begin
         index <= index + 5'd1;
@@ -68,9 +71,9 @@ module cfg_replay (
 
   // Bus data
   always_comb begin
-    entry_data = curve[8*index[3:0] +: 8];
+    entry_data = committed_curve[8*index[3:0] +: 8];
     if (index == INDEX_SHIFT) begin
-      entry_data = {4'd0, curve_shift};
+      entry_data = {4'd0, committed_shift};
     end else if (index == INDEX_PHASE) begin
       entry_data = {2'd0, phase_sampled};
     end

@@ -20,8 +20,8 @@ module reg_file (
   output logic [6:0]   ctrl_width_groups,
   output logic [12:0]  ctrl_height,
   output logic [5:0]   ctrl_phase,
-  output logic [3:0]   curve_shift,
-  output logic [127:0] curve,
+  output logic [3:0]   committed_shift,
+  output logic [127:0] committed_curve,
   output logic         commit_pending,
 
   // Replay
@@ -78,6 +78,7 @@ module reg_file (
   logic        capture_clk;
   logic        read_clk;
   logic        curve_clk;
+  logic        committed_clk;
 
   logic        select_control;
   logic        select_width;
@@ -91,6 +92,10 @@ module reg_file (
   logic        write_strobe;
   logic        curve_write;
   logic        curve_enable;
+  logic        commit_write;
+  logic        committed_enable;
+  logic [3:0]  curve_shift;
+  logic [127:0] curve;
   logic        status_clear;
   logic [6:0]  width_value;
   logic [12:0] height_value;
@@ -162,6 +167,7 @@ module reg_file (
   // --------------------------------------------------------------------------
   assign write_strobe = perform & access_we;
   assign curve_write  = write_strobe & select_curve;
+  assign commit_write = write_strobe & select_commit & access_wdata[0];
   assign status_clear = write_strobe & select_status;
 
   // Limits 2 to 64 and 16 to 8,191
@@ -230,7 +236,7 @@ module reg_file (
       commit_pending <= 1'b1;
       status_errors  <= 3'd0;
     end else begin
-      commit_pending <= (write_strobe & select_commit & access_wdata[0]) | (commit_pending & ~replay_done);
+      commit_pending <= commit_write | (commit_pending & ~replay_done);
       status_errors  <= error_events | (status_errors & ~({3{status_clear}} & access_wdata[10:8]));
     end
   end
@@ -263,6 +269,30 @@ module reg_file (
       end else if (access_addr[3:0] == 4'(entry)) begin
         curve[8*entry +: 8] <= access_wdata[7:0];
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Committed bank
+  // --------------------------------------------------------------------------
+  // The replay reads only this copy, so curve writes after a commit wait
+  // for the next commit instead of reaching the tiles half written.
+  assign committed_enable = commit_write | ~core_rst_n;
+
+  clock_gate u_committed_gate (
+    .clk         (clk),
+    .enable      (committed_enable),
+    .test_enable (scan_en),
+    .gated_clk   (committed_clk)
+  );
+
+  always_ff @(posedge committed_clk) begin
+    if (!core_rst_n) begin
+      committed_curve <= CURVE_RESET;
+      committed_shift <= SHIFT_RESET;
+    end else begin
+      committed_curve <= curve;
+      committed_shift <= curve_shift;
     end
   end
 

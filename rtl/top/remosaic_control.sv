@@ -62,8 +62,8 @@ module remosaic_control (
   logic [31:0]  request_wdata;
   logic         acknowledge;
   logic [31:0]  read_data;
-  logic [3:0]   curve_shift;
-  logic [127:0] curve;
+  logic [3:0]   committed_shift;
+  logic [127:0] committed_curve;
   logic         commit_pending;
   logic         replay_busy;
   logic         replay_done;
@@ -133,8 +133,8 @@ module remosaic_control (
     .ctrl_width_groups (ctrl_width_groups),
     .ctrl_height       (ctrl_height),
     .ctrl_phase        (ctrl_phase),
-    .curve_shift       (curve_shift),
-    .curve             (curve),
+    .committed_shift   (committed_shift),
+    .committed_curve   (committed_curve),
     .commit_pending    (commit_pending),
     .replay_busy       (replay_busy),
     .replay_done       (replay_done),
@@ -153,19 +153,19 @@ module remosaic_control (
   // Tile configuration replay
   // --------------------------------------------------------------------------
   cfg_replay u_cfg_replay (
-    .clk            (clk),
-    .core_rst_n     (core_rst_n),
-    .frame_start    (frame_start),
-    .tiles_idle     (tiles_idle),
-    .commit_pending (commit_pending),
-    .phase          (ctrl_phase),
-    .curve_shift    (curve_shift),
-    .curve          (curve),
-    .replay_busy    (replay_busy),
-    .replay_done    (replay_done),
-    .cfg_write      (cfg_write),
-    .cfg_addr       (cfg_addr),
-    .cfg_data       (cfg_data)
+    .clk             (clk),
+    .core_rst_n      (core_rst_n),
+    .frame_start     (frame_start),
+    .tiles_idle      (tiles_idle),
+    .commit_pending  (commit_pending),
+    .phase           (ctrl_phase),
+    .committed_shift (committed_shift),
+    .committed_curve (committed_curve),
+    .replay_busy     (replay_busy),
+    .replay_done     (replay_done),
+    .cfg_write       (cfg_write),
+    .cfg_addr        (cfg_addr),
+    .cfg_data        (cfg_data)
   );
 
   // --------------------------------------------------------------------------
