@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import collections
 import sys
 
 import numpy as np
@@ -18,6 +19,11 @@ COLOR_NAMES = {RED: "R", GREEN: "G", BLUE: "B"}
 SEARCH = 4
 REACH = SEARCH + 1
 
+# STRIPE register bits and the columns that an overlap flag drops
+LEFT_OVERLAP = 1
+RIGHT_OVERLAP = 2
+OVERLAP = 6
+
 # Offsets in fallback order: least dx^2 + dy^2, then least dy, then least dx
 OFFSETS = sorted(
     ((dx, dy) for dy in range(-SEARCH, SEARCH + 1) for dx in range(-SEARCH, SEARCH + 1)),
@@ -30,6 +36,10 @@ OFFSETS = sorted(
 # ------------------------------------------------------------------------------
 def split_phase(phase):
     return phase & 3, (phase >> 2) & 3, (phase >> 4) & 1, (phase >> 5) & 1
+
+
+def phase_value(cfa_x, cfa_y, bayer_x, bayer_y):
+    return cfa_x | cfa_y << 2 | bayer_x << 4 | bayer_y << 5
 
 
 def cfa_color(x, y, cfa_x, cfa_y):
@@ -96,8 +106,10 @@ def normalize(csum, wsum):
 # ------------------------------------------------------------------------------
 # Argument checks
 # ------------------------------------------------------------------------------
-def check_arguments(raw, width, height, phase, curve, shift):
-    if width % 24 or not 48 <= width <= 1536:
+def check_arguments(raw, width, height, phase, curve, shift, stripe=0, wide=False):
+    if wide and width < 2 * REACH:
+        raise ValueError(f"wide frame of {width} columns is narrower than the window")
+    if not wide and (width % 24 or not 48 <= width <= 1536):
         raise ValueError(f"width {width} is not a multiple of 24 from 48 to 1536")
     if not 16 <= height <= 8191:
         raise ValueError(f"height {height} is not from 16 to 8191")
@@ -107,6 +119,8 @@ def check_arguments(raw, width, height, phase, curve, shift):
         raise ValueError("curve must hold 16 entries of 0 to 255")
     if not 0 <= shift <= 15:
         raise ValueError(f"shift {shift} is not from 0 to 15")
+    if not 0 <= stripe <= 3:
+        raise ValueError(f"stripe {stripe} has bits above bit 1")
     if raw.size != width * height:
         raise ValueError(f"raw holds {raw.size} samples, the frame needs {width * height}")
     if raw.min() < 0 or raw.max() > 1023:
@@ -116,10 +130,12 @@ def check_arguments(raw, width, height, phase, curve, shift):
 # ==============================================================================
 # Pixel function
 # ==============================================================================
-def remosaic_frame(raw, W, H, phase, curve, shift, details=False):
-    """Output frame (H rows of W samples) for one raw frame."""
+def remosaic_frame(raw, W, H, phase, curve, shift, details=False, stripe=0, wide=False):
+    """Output frame for one raw frame: H rows of W samples less the overlap columns
+    that the STRIPE flags drop. The details cover every input column. A wide frame
+    (a whole sensor line, of any width) is the reference for its stripes."""
     raw = np.asarray(raw, dtype=np.int64)
-    check_arguments(raw, W, H, phase, curve, shift)
+    check_arguments(raw, W, H, phase, curve, shift, stripe, wide)
     raw = raw.reshape(H, W)
     cfa_x, cfa_y, bayer_x, bayer_y = split_phase(phase)
     curve = np.asarray(curve, dtype=np.int64)
@@ -160,10 +176,40 @@ def remosaic_frame(raw, W, H, phase, curve, shift, details=False):
         fallback = np.where(is_candidate & (fallback < 0), raw_at(dx, dy), fallback)
 
     output = np.where(wsum == 0, fallback, normalize(csum, wsum))
+    first, end = kept_columns(W, stripe)
+    output = output[:, first:end]
     if details:
         return output, {"white": white, "wsum": wsum, "csum": csum, "count": count,
                         "fallback": fallback}
     return output
+
+
+# ------------------------------------------------------------------------------
+# Stripes of a wide frame
+# ------------------------------------------------------------------------------
+def kept_columns(width, stripe):
+    """First and end column of the output pixels that a stripe sends."""
+    first = OVERLAP if stripe & LEFT_OVERLAP else 0
+    end = width - OVERLAP if stripe & RIGHT_OVERLAP else width
+    return first, end
+
+
+def stripe_layout(widths):
+    """First column and STRIPE value of each stripe, and the wide frame's width.
+    Neighbours overlap by twice OVERLAP columns, so every pixel is sent once."""
+    layout = []
+    first = 0
+    for index, width in enumerate(widths):
+        stripe = (LEFT_OVERLAP if index > 0 else 0) | (RIGHT_OVERLAP if index < len(widths) - 1 else 0)
+        layout.append((first, stripe))
+        first += width - 2 * OVERLAP
+    return layout, first + 2 * OVERLAP
+
+
+def phase_at_column(phase, column):
+    """PHASE of a stripe whose column 0 is the given column of the wide frame."""
+    cfa_x, cfa_y, bayer_x, bayer_y = split_phase(phase)
+    return phase_value((cfa_x + column) % 4, cfa_y, (bayer_x + column) % 2, bayer_y)
 
 
 # ------------------------------------------------------------------------------
@@ -225,6 +271,77 @@ def accept_stream(beats, W, H):
             frames.append(unpack_beats(current))
             current = None
     return frames, status
+
+
+# ------------------------------------------------------------------------------
+# Registers that shape the pixels
+# ------------------------------------------------------------------------------
+ADDRESS_WIDTH  = 0x02
+ADDRESS_HEIGHT = 0x03
+ADDRESS_PHASE  = 0x04
+ADDRESS_SHIFT  = 0x05
+ADDRESS_COMMIT = 0x06
+ADDRESS_STRIPE = 0x0A
+ADDRESS_CURVE  = 0x10
+
+FrameSettings = collections.namedtuple("FrameSettings", "width height phase stripe curve shift")
+
+
+class RegisterFile:
+    """Live registers, the committed curve bank and the tiles' copy of the curve."""
+
+    def __init__(self):
+        self.core_reset()
+
+    def core_reset(self):
+        self.width = 64
+        self.height = 0x1800
+        self.phase = RESET_PHASE
+        self.stripe = 0
+        self.shift = RESET_SHIFT
+        self.curve = list(RESET_CURVE)
+        self.committed_shift = RESET_SHIFT
+        self.committed_curve = list(RESET_CURVE)
+        self.pending = True
+        self.tile_shift = 0
+        self.tile_curve = [0] * 16
+
+    def write(self, address, value):
+        value &= 0xFFFFFFFF
+        if address == ADDRESS_WIDTH:
+            self.width = min(max(value, 2), 64)
+        elif address == ADDRESS_HEIGHT:
+            self.height = min(max(value, 16), 8191)
+        elif address == ADDRESS_PHASE:
+            self.phase = value & 0x3F
+        elif address == ADDRESS_STRIPE:
+            self.stripe = value & 3
+        elif address == ADDRESS_SHIFT:
+            self.shift = value & 0xF
+        elif address == ADDRESS_COMMIT and value & 1:
+            # The bank is copied at the commit, so later writes wait for the next one
+            self.committed_shift = self.shift
+            self.committed_curve = list(self.curve)
+            self.pending = True
+        elif ADDRESS_CURVE <= address < ADDRESS_CURVE + 16:
+            self.curve[address - ADDRESS_CURVE] = value & 0xFF
+
+    def read(self, address):
+        if ADDRESS_CURVE <= address < ADDRESS_CURVE + 16:
+            return self.curve[address - ADDRESS_CURVE]
+        return {ADDRESS_WIDTH: self.width, ADDRESS_HEIGHT: self.height, ADDRESS_PHASE: self.phase,
+                ADDRESS_STRIPE: self.stripe, ADDRESS_SHIFT: self.shift,
+                ADDRESS_COMMIT: int(self.pending)}.get(address, 0)
+
+    def start_of_frame(self):
+        """Settings of the frame that starts now. PHASE reaches the tiles at every
+        start of frame, the committed curve only after a commit."""
+        if self.pending:
+            self.tile_shift = self.committed_shift
+            self.tile_curve = list(self.committed_curve)
+            self.pending = False
+        return FrameSettings(24 * self.width, self.height, self.phase, self.stripe,
+                             tuple(self.tile_curve), self.tile_shift)
 
 
 # ==============================================================================

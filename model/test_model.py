@@ -327,3 +327,182 @@ def test_cfa_pattern_at_phase_zero():
         for cfa_y in range(4):
             colors = model.cfa_color(xs, ys, cfa_x, cfa_y)
             assert all(colors[y, x] == scalar_color(x, y, cfa_x, cfa_y) for y in range(4) for x in range(4))
+
+
+# ==============================================================================
+# Stripes of a wide frame
+# ==============================================================================
+RAMP_CURVE = [255 - 16 * entry for entry in range(16)]
+
+
+def stripe_outputs(raw, widths, phase, curve, shift):
+    layout, total = model.stripe_layout(widths)
+    assert total == raw.shape[1]
+    outputs = []
+    for (first, stripe), width in zip(layout, widths):
+        piece = raw[:, first:first + width]
+        outputs.append(model.remosaic_frame(piece, width, raw.shape[0], model.phase_at_column(phase, first),
+                                            curve, shift, stripe=stripe))
+    return outputs
+
+
+def seam_columns(raw, widths, overlap, phase, curve, shift):
+    # Stripes cut with any overlap and cropped by it, without the model's flags
+    height = raw.shape[0]
+    pieces = []
+    first = 0
+    for index, width in enumerate(widths):
+        output = model.remosaic_frame(raw[:, first:first + width], width, height,
+                                      model.phase_at_column(phase, first), curve, shift)
+        left = overlap if index > 0 else 0
+        right = width - overlap if index < len(widths) - 1 else width
+        pieces.append(output[:, left:right])
+        first += width - 2 * overlap
+    joined = np.hstack(pieces)
+    whole = model.remosaic_frame(raw, first + 2 * overlap, height, phase, curve, shift, wide=True)
+    return sorted(set(np.nonzero(joined != whole)[1].tolist()))
+
+
+@pytest.mark.parametrize("widths, phase", [
+    ((48, 72, 48), 0x2D),
+    ((96, 120, 72), 0x00),
+    ((48, 48, 48, 48), 0x1B),
+])
+def test_stripes_join_without_seam(widths, phase):
+    _, total = model.stripe_layout(widths)
+    raw = np.random.default_rng(total).integers(0, 1024, (18, total))
+    raw[:, total // 3:total // 2] = textured_frame(total // 2 - total // 3, 18, seed=phase)
+    for curve, shift in ((RAMP_CURVE, 8), (model.RESET_CURVE, 6)):
+        outputs = stripe_outputs(raw, widths, phase, curve, shift)
+        assert [output.shape[1] for output in outputs] == [
+            width - model.OVERLAP * ((index > 0) + (index < len(widths) - 1)) for index, width in enumerate(widths)]
+        whole = model.remosaic_frame(raw, total, 18, phase, curve, shift, wide=True)
+        assert (np.hstack(outputs) == whole).all()
+
+
+@pytest.mark.parametrize("overlap", [4, 5])
+def test_short_overlap_leaves_seam(overlap):
+    # Five columns are one short: the white sample at a stripe's column 0 takes
+    # its left neighbour from the right.
+    raw = np.random.default_rng(overlap).integers(0, 1024, (18, 168 - 4 * overlap))
+    columns = seam_columns(raw, (48, 72, 48), overlap, 0, RAMP_CURVE, 8)
+    assert columns != []
+    assert all(min(abs(column - seam) for seam in (48 - overlap, 120 - 3 * overlap)) < 6 for column in columns)
+
+
+def test_full_overlap_has_no_seam():
+    raw = np.random.default_rng(6).integers(0, 1024, (18, 144))
+    assert seam_columns(raw, (48, 72, 48), 6, 0, RAMP_CURVE, 8) == []
+
+
+def test_stripe_flags_drop_overlap_columns():
+    raw = textured_frame(48, 16, seed=4)
+    whole = model.remosaic_frame(raw, 48, 16, 0x26, model.RESET_CURVE, 6)
+    for stripe, (first, end) in ((0, (0, 48)), (1, (6, 48)), (2, (0, 42)), (3, (6, 42))):
+        output = model.remosaic_frame(raw, 48, 16, 0x26, model.RESET_CURVE, 6, stripe=stripe)
+        assert model.kept_columns(48, stripe) == (first, end)
+        assert (output == whole[:, first:end]).all()
+    with pytest.raises(ValueError):
+        model.remosaic_frame(raw, 48, 16, 0, model.RESET_CURVE, 6, stripe=4)
+
+
+def test_phase_at_column():
+    assert model.phase_at_column(0x2D, 0) == 0x2D
+    assert model.phase_at_column(0x2D, 36) == 0x2D
+    assert model.phase_at_column(0x2D, 3) == model.phase_value(0, 3, 1, 1)
+    assert model.phase_at_column(0x13, 1) == model.phase_value(0, 0, 0, 0)
+
+
+# ==============================================================================
+# Registers, commit and replay
+# ==============================================================================
+CURVE_A = [250, 200, 160, 120, 90, 70, 50, 35, 25, 18, 12, 8, 5, 3, 1, 0]
+CURVE_B = [100 + entry for entry in range(16)]
+
+
+def write_curve(registers, curve, shift, entries=range(16)):
+    registers.write(model.ADDRESS_SHIFT, shift)
+    for entry in entries:
+        registers.write(model.ADDRESS_CURVE + entry, curve[entry])
+
+
+def commit_problems(register_class):
+    problems = []
+    registers = register_class()
+    registers.start_of_frame()
+
+    # Commit A, then B written in part without a commit
+    write_curve(registers, CURVE_A, 7)
+    registers.write(model.ADDRESS_COMMIT, 1)
+    write_curve(registers, CURVE_B, 3, range(10))
+    settings = registers.start_of_frame()
+    if settings.curve != tuple(CURVE_A) or settings.shift != 7:
+        problems.append("frame after the commit does not use A")
+    if registers.read(model.ADDRESS_CURVE + 2) != CURVE_B[2] or registers.read(model.ADDRESS_SHIFT) != 3:
+        problems.append("reads do not return the live registers")
+
+    # No commit: A stays; then B committed
+    if registers.start_of_frame().curve != tuple(CURVE_A):
+        problems.append("frame without a commit does not keep A")
+    write_curve(registers, CURVE_B, 3)
+    registers.write(model.ADDRESS_COMMIT, 1)
+    settings = registers.start_of_frame()
+    if settings.curve != tuple(CURVE_B) or settings.shift != 3:
+        problems.append("frame after the second commit does not use B")
+
+    # Two commits: the second counts, and writes after it do not
+    write_curve(registers, CURVE_A, 9)
+    registers.write(model.ADDRESS_COMMIT, 1)
+    write_curve(registers, CURVE_B, 2)
+    registers.write(model.ADDRESS_COMMIT, 1)
+    write_curve(registers, CURVE_A, 11, range(4, 8))
+    settings = registers.start_of_frame()
+    if settings.curve != tuple(CURVE_B) or settings.shift != 2:
+        problems.append("two commits do not give the curve of the second")
+    return problems
+
+
+class LiveReplay(model.RegisterFile):
+    # The rule before the committed bank: the replay sent the live registers
+    def start_of_frame(self):
+        if self.pending:
+            self.committed_curve, self.committed_shift = list(self.curve), self.shift
+        return super().start_of_frame()
+
+
+def test_commit_copies_curve_and_shift():
+    assert commit_problems(model.RegisterFile) == []
+
+
+def test_replay_of_live_registers_is_caught():
+    assert commit_problems(LiveReplay) != []
+
+
+def test_phase_and_stripe_at_every_start_of_frame():
+    registers = model.RegisterFile()
+    registers.write(model.ADDRESS_PHASE, 0x16)
+    write_curve(registers, CURVE_A, 5)
+    registers.write(model.ADDRESS_COMMIT, 1)
+    first = registers.start_of_frame()
+    assert (first.phase, first.curve, first.shift) == (0x16, tuple(CURVE_A), 5)
+    assert registers.read(model.ADDRESS_COMMIT) == 0
+
+    registers.write(model.ADDRESS_PHASE, 0x17)
+    registers.write(model.ADDRESS_STRIPE, 0xFFFFFFFF)
+    registers.write(model.ADDRESS_WIDTH, 0x100)
+    second = registers.start_of_frame()
+    assert (second.phase, second.stripe, second.width) == (0x17, 3, 1536)
+    assert (second.curve, second.shift) == (tuple(CURVE_A), 5)
+
+
+def test_core_reset_replays_reset_curve():
+    registers = model.RegisterFile()
+    write_curve(registers, CURVE_A, 5)
+    registers.write(model.ADDRESS_COMMIT, 1)
+    registers.start_of_frame()
+    registers.core_reset()
+    assert registers.read(model.ADDRESS_COMMIT) == 1
+    assert registers.read(model.ADDRESS_STRIPE) == 0
+    registers.write(model.ADDRESS_PHASE, 0x2B)
+    settings = registers.start_of_frame()
+    assert settings == model.FrameSettings(1536, 0x1800, 0x2B, 0, model.RESET_CURVE, model.RESET_SHIFT)
