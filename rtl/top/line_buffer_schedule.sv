@@ -12,6 +12,8 @@ module line_buffer_schedule (
   input  logic [7:0]          last_word,
   input  logic [12:0]         last_row,
   input  logic                cfa_parity,
+  input  logic                left_overlap,
+  input  logic                right_overlap,
   output logic                flush_done,
 
   // Issue conditions
@@ -20,6 +22,7 @@ module line_buffer_schedule (
   input  logic                credit_ok,
   input  logic                pace_ok,
   output logic                word_pop,
+  output logic                produce,
   output logic                claim,
   output logic                launch_issue,
 
@@ -70,6 +73,8 @@ module line_buffer_schedule (
   logic         input_line;
   logic         launch_line;
   logic         producing;
+  logic         cropped;
+  logic         sending;
   logic         data_ok;
   logic         issue;
 
@@ -103,9 +108,15 @@ module line_buffer_schedule (
   assign producing   = launch_line && word != 8'd0;
   assign data_ok     = !(word_start && input_line) || (word_ready && (peek_ready || word == last_word));
 
-  assign issue        = active && data_ok && (credit_ok || !producing) && (pace_ok || !launch_line);
+  // Word 1 completes pixels 0 to 5 and R0 to R2 the last six, so a beat
+  // whose pair falls in an overlap needs no FIFO credit
+  assign cropped     = (left_overlap && word == 8'd1) || (right_overlap && (kind == KIND_R0 || kind == KIND_R1 || kind == KIND_R2));
+  assign sending     = producing && !cropped;
+
+  assign issue        = active && data_ok && (credit_ok || !sending) && (pace_ok || !launch_line);
   assign word_pop     = issue && word_start && input_line;
-  assign claim        = issue && producing;
+  assign produce      = issue && producing;
+  assign claim        = issue && sending;
   assign launch_issue = issue && launch_line;
   assign flush_done   = issue && kind == KIND_R2 && band == BAND_FLUSH && band_index == 3'd4;
 

@@ -20,6 +20,7 @@ module reg_file (
   output logic [6:0]   ctrl_width_groups,
   output logic [12:0]  ctrl_height,
   output logic [5:0]   ctrl_phase,
+  output logic [1:0]   ctrl_stripe,
   output logic [3:0]   committed_shift,
   output logic [127:0] committed_curve,
   output logic         commit_pending,
@@ -53,6 +54,7 @@ module reg_file (
   localparam logic [7:0]   ADDR_STATUS      = 8'h07;
   localparam logic [7:0]   ADDR_FRAME_COUNT = 8'h08;
   localparam logic [7:0]   ADDR_BIST_MAP    = 8'h09;
+  localparam logic [7:0]   ADDR_STRIPE      = 8'h0A;
 
   localparam logic [31:0]  BLOCK_ID         = 32'h524D_5301;
   localparam logic [6:0]   WIDTH_RESET      = 7'd64;
@@ -84,6 +86,7 @@ module reg_file (
   logic        select_width;
   logic        select_height;
   logic        select_phase;
+  logic        select_stripe;
   logic        select_shift;
   logic        select_commit;
   logic        select_status;
@@ -155,6 +158,7 @@ module reg_file (
     select_width   <= (access_addr == ADDR_WIDTH);
     select_height  <= (access_addr == ADDR_HEIGHT);
     select_phase   <= (access_addr == ADDR_PHASE);
+    select_stripe  <= (access_addr == ADDR_STRIPE);
     select_shift   <= (access_addr == ADDR_SHIFT);
     select_commit  <= (access_addr == ADDR_COMMIT);
     select_status  <= (access_addr == ADDR_STATUS);
@@ -198,6 +202,7 @@ module reg_file (
       ctrl_width_groups <= WIDTH_RESET;
       ctrl_height       <= HEIGHT_RESET;
       ctrl_phase        <= 6'd0;
+      ctrl_stripe       <= 2'd0;
       curve_shift       <= SHIFT_RESET;
     end else if (write_strobe) begin
       if (select_control) begin
@@ -211,6 +216,9 @@ module reg_file (
       end
       if (select_phase) begin
         ctrl_phase <= access_wdata[5:0];
+      end
+      if (select_stripe) begin
+        ctrl_stripe <= access_wdata[1:0];
       end
       if (select_shift) begin
         curve_shift <= access_wdata[3:0];
@@ -332,6 +340,9 @@ module reg_file (
       end
       ADDR_BIST_MAP: begin
         read_value[9:0] = bist_map;
+      end
+      ADDR_STRIPE: begin
+        read_value[1:0] = ctrl_stripe;
       end
       8'b0001_????: begin
         read_value[7:0] = curve[8*access_addr[3:0] +: 8];

@@ -27,6 +27,7 @@ module remosaic_control (
   output logic [6:0]  ctrl_width_groups,
   output logic [12:0] ctrl_height,
   output logic [5:0]  ctrl_phase,
+  output logic [1:0]  ctrl_stripe,
 
   // Stream status
   input  logic        frame_start,
@@ -133,6 +134,7 @@ module remosaic_control (
     .ctrl_width_groups (ctrl_width_groups),
     .ctrl_height       (ctrl_height),
     .ctrl_phase        (ctrl_phase),
+    .ctrl_stripe       (ctrl_stripe),
     .committed_shift   (committed_shift),
     .committed_curve   (committed_curve),
     .commit_pending    (commit_pending),

@@ -55,6 +55,7 @@ module remosaic_top (
   // verilator lint_off UNUSEDSIGNAL
   logic [5:0]          ctrl_phase;
   // verilator lint_on UNUSEDSIGNAL
+  logic [1:0]          ctrl_stripe;
   logic                frame_start;
   logic                frame_done;
   logic                frame_busy;
@@ -80,6 +81,9 @@ module remosaic_top (
   logic [9:0]          last_pair;
   logic [12:0]         last_row;
   logic                cfa_parity;
+  logic                left_overlap;
+  logic                right_overlap;
+  logic [9:0]          out_last_pair;
   logic                word_pop;
   logic                word_ready;
   logic                peek_ready;
@@ -87,6 +91,7 @@ module remosaic_top (
   logic [9:0]          peek_pixel;
   logic                credit_ok;
   logic                pace_ok;
+  logic                produce;
   logic                claim;
   logic                launch_issue;
   logic                word_first;
@@ -176,6 +181,7 @@ module remosaic_top (
     .ctrl_width_groups (ctrl_width_groups),
     .ctrl_height       (ctrl_height),
     .ctrl_phase        (ctrl_phase),
+    .ctrl_stripe       (ctrl_stripe),
     .frame_start       (frame_start),
     .frame_done        (frame_done),
     .frame_busy        (frame_busy),
@@ -217,6 +223,7 @@ module remosaic_top (
     .ctrl_width_groups (ctrl_width_groups),
     .ctrl_height       (ctrl_height),
     .ctrl_cfa_lsb      ({ctrl_phase[2], ctrl_phase[0]}),
+    .ctrl_stripe       (ctrl_stripe),
     .frame_start       (frame_start),
     .err_tlast         (err_tlast),
     .err_tuser         (err_tuser),
@@ -226,6 +233,9 @@ module remosaic_top (
     .last_pair         (last_pair),
     .last_row          (last_row),
     .cfa_parity        (cfa_parity),
+    .left_overlap      (left_overlap),
+    .right_overlap     (right_overlap),
+    .out_last_pair     (out_last_pair),
     .word_pop          (word_pop),
     .word_ready        (word_ready),
     .peek_ready        (peek_ready),
@@ -241,12 +251,15 @@ module remosaic_top (
     .last_word         (last_word),
     .last_row          (last_row),
     .cfa_parity        (cfa_parity),
+    .left_overlap      (left_overlap),
+    .right_overlap     (right_overlap),
     .flush_done        (flush_done),
     .word_ready        (word_ready),
     .peek_ready        (peek_ready),
     .credit_ok         (credit_ok),
     .pace_ok           (pace_ok),
     .word_pop          (word_pop),
+    .produce           (produce),
     .claim             (claim),
     .launch_issue      (launch_issue),
     .word_first        (word_first),
@@ -435,7 +448,10 @@ module remosaic_top (
     .pix_data          (pix_data),
     .pair_valid        (pair_valid),
     .pair_data         (pair_data),
-    .claim             (claim),
+    .last_pair         (last_pair),
+    .left_overlap      (left_overlap),
+    .right_overlap     (right_overlap),
+    .produce           (produce),
     .tiles_idle        (tiles_idle)
   );
 
@@ -458,7 +474,7 @@ module remosaic_top (
     .not_empty         (fifo_not_empty),
     .head_data         (fifo_head),
     .pop               (fifo_pop),
-    .last_pair         (last_pair),
+    .last_pair         (out_last_pair),
     .last_row          (last_row),
     .m_axis_tdata      (m_axis_tdata),
     .m_axis_tvalid     (m_axis_tvalid),

@@ -19,6 +19,7 @@ module stream_input (
   input  logic [6:0]   ctrl_width_groups,
   input  logic [12:0]  ctrl_height,
   input  logic [1:0]   ctrl_cfa_lsb,
+  input  logic [1:0]   ctrl_stripe,
 
   // Frame events
   output logic         frame_start,
@@ -32,6 +33,9 @@ module stream_input (
   output logic [9:0]   last_pair,
   output logic [12:0]  last_row,
   output logic         cfa_parity,
+  output logic         left_overlap,
+  output logic         right_overlap,
+  output logic [9:0]   out_last_pair,
 
   // Beat queue towards the schedule
   input  logic         word_pop,
@@ -67,6 +71,7 @@ module stream_input (
 
   logic [6:0]   width_groups;
   logic [12:0]  height;
+  logic [9:0]   overlap_pairs;
 
   logic [1:0]   write_slot;
   logic [1:0]   write_beat;
@@ -172,21 +177,29 @@ module stream_input (
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      width_groups <= 7'd64;
-      height       <= 13'd6144;
-      cfa_parity   <= 1'b0;
+      width_groups  <= 7'd64;
+      height        <= 13'd6144;
+      cfa_parity    <= 1'b0;
+      left_overlap  <= 1'b0;
+      right_overlap <= 1'b0;
     end else if (frame_start) begin
-      width_groups <= ctrl_width_groups;
-      height       <= ctrl_height;
-      cfa_parity   <= ^ctrl_cfa_lsb;
+      width_groups  <= ctrl_width_groups;
+      height        <= ctrl_height;
+      cfa_parity    <= ^ctrl_cfa_lsb;
+      left_overlap  <= ctrl_stripe[0];
+      right_overlap <= ctrl_stripe[1];
     end
   end
 
+  // Three pairs are cropped at each overlapped side
+  assign overlap_pairs = {8'd0, left_overlap, left_overlap} + {8'd0, right_overlap, right_overlap};
+
   // Derived limits lag the copies by a cycle, which no beat of a new frame can see
   always_ff @(posedge clk) begin
-    last_word <= 8'({width_groups, 2'b00} - 9'd1);
-    last_pair <= 10'({width_groups, 3'b000} + {width_groups, 2'b00} - 10'd1);
-    last_row  <= height - 13'd1;
+    last_word     <= 8'({width_groups, 2'b00} - 9'd1);
+    last_pair     <= 10'({width_groups, 3'b000} + {width_groups, 2'b00} - 10'd1);
+    out_last_pair <= 10'({width_groups, 3'b000} + {width_groups, 2'b00} - 10'd1) - overlap_pairs;
+    last_row      <= height - 13'd1;
   end
 
   // --------------------------------------------------------------------------
