@@ -26,43 +26,99 @@ FLUSH_HOLD    = 1 << 3   # m_axis_tready low through the flush, random in the la
 REGISTERS     = 1 << 4   # register map and shadowing exercised around the frame
 RESETS        = 1 << 5   # core and register resets in mid-traffic, then replay
 BIST_FIRST    = 1 << 6   # BIST and a core reset before the frame
+LATE_CURVE    = 1 << 7   # part of the next frame's curve written after the commit
 INJECT_TLAST  = 1 << 8   # TLAST set on line 2 beat 3, cleared on the last beat of line 5
 INJECT_TUSER  = 1 << 9   # TUSER set on line 4 beat 7 and on line 6 beat 0
 INJECT_SOF    = 1 << 10  # three beats without TUSER ahead of the first beat
+BACK_TO_BACK  = 1 << 11  # start of frame waits at the input during the flush before it
 
 FLAT_CURVE  = (255,) * 16
 ZERO_CURVE  = (0,) * 16
 EQUAL_CURVE = (255,) + (0,) * 15
 SOFT_CURVE  = (255, 240, 220, 200, 175, 150, 125, 100, 80, 60, 45, 32, 20, 12, 5, 0)
 STEEP_CURVE = (200, 120, 70, 40, 24, 14, 8, 5, 3, 2, 1, 1, 0, 0, 0, 0)
+HOLLOW_CURVE = (40, 255, 230, 200, 170, 140, 115, 95, 75, 60, 45, 35, 25, 18, 12, 8)
 
 TALL_HEIGHT = 2055
+STRIPE_WIDTHS = (48, 72, 48)
 
 
-def phase_value(cfa_x, cfa_y, bayer_x, bayer_y):
-    return cfa_x | cfa_y << 2 | bayer_x << 4 | bayer_y << 5
+phase_value = model.phase_value
+
+# Late writes: bit i for CURVEi, bit 16 for SHIFT
+LATE_SHIFT = 1 << 16
 
 
 class Frame:
     def __init__(self, raw, phase=0, curve=model.RESET_CURVE, shift=model.RESET_SHIFT,
-                 commit=False, flags=0):
+                 commit=False, flags=0, stripe=0, late=0, wide=None):
         self.raw = np.asarray(raw, dtype=np.int64)
         self.height, self.width = self.raw.shape
         self.phase = phase
         self.curve = tuple(curve)
         self.shift = shift
         self.commit = commit
-        self.flags = flags
+        self.flags = flags | (LATE_CURVE if late else 0)
+        self.stripe = stripe
+        self.late = late
+        self.wide = wide
+        self.settings = None
+
+    def output(self, phase=None, curve=None, shift=None):
+        return model.remosaic_frame(self.raw, self.width, self.height,
+                                    self.settings.phase if phase is None else phase,
+                                    self.settings.curve if curve is None else curve,
+                                    self.settings.shift if shift is None else shift,
+                                    stripe=self.settings.stripe)
 
     def expected(self):
-        return model.remosaic_frame(self.raw, self.width, self.height, self.phase,
-                                    self.curve, self.shift)
+        if self.wide is None:
+            return self.output()
+
+        # A stripe is judged against the whole wide frame
+        wide_raw, first, wide_phase = self.wide
+        whole = model.remosaic_frame(wide_raw, wide_raw.shape[1], self.height, wide_phase,
+                                     self.settings.curve, self.settings.shift, wide=True)
+        kept_first, kept_end = model.kept_columns(self.width, self.stripe)
+        return whole[:, first + kept_first:first + kept_end]
 
     def config_words(self):
         words = [self.width // 24, self.height, self.phase, self.shift, *self.curve,
-                 int(self.commit), self.flags, 0, 0]
+                 int(self.commit), self.flags, self.stripe, self.late]
         assert len(words) == 24
         return words
+
+
+def apply_registers(frames):
+    """The bench's register writes for each frame, through the register model, so
+    that every frame gets the curve that the tiles hold at its start."""
+    registers = model.RegisterFile()
+    for index, frame in enumerate(frames):
+        registers.write(model.ADDRESS_WIDTH, frame.width // 24)
+        registers.write(model.ADDRESS_HEIGHT, frame.height)
+        registers.write(model.ADDRESS_PHASE, frame.phase)
+        registers.write(model.ADDRESS_STRIPE, frame.stripe)
+        if frame.commit:
+            registers.write(model.ADDRESS_SHIFT, frame.shift)
+            for entry, value in enumerate(frame.curve):
+                registers.write(model.ADDRESS_CURVE + entry, value)
+            registers.write(model.ADDRESS_COMMIT, 1)
+        if frame.late:
+            following = frames[index + 1]
+            if frame.late & LATE_SHIFT:
+                registers.write(model.ADDRESS_SHIFT, following.shift)
+            for entry in range(16):
+                if frame.late >> entry & 1:
+                    registers.write(model.ADDRESS_CURVE + entry, following.curve[entry])
+        frame.settings = registers.start_of_frame()
+
+
+def stripe_frames(wide_raw, widths, phase, **options):
+    layout, total = model.stripe_layout(widths)
+    assert total == wide_raw.shape[1]
+    return [Frame(wide_raw[:, first:first + width], phase=model.phase_at_column(phase, first),
+                  stripe=stripe, wide=(wide_raw, first, phase), **options)
+            for (first, stripe), width in zip(layout, widths)]
 
 
 # ==============================================================================
@@ -185,12 +241,20 @@ def build_cases():
     cases["workload"] = [Frame(random_frame(rng, 1536, 16), phase=0, curve=FLAT_CURVE, shift=0,
                                commit=True, flags=MEASURE)]
 
+    # Frame 1 commits the soft curve and then takes ten entries and the shift of
+    # frame 2's curve without a commit. Frame 3 moves the CFA by one column
+    # without a commit.
     rng = np.random.default_rng(1002)
-    second_phase = phase_value(2, 1, 1, 0)
+    second_phase, third_phase, fourth_phase = (phase_value(2, 1, 1, 0), phase_value(0, 3, 0, 1),
+                                               phase_value(1, 3, 0, 1))
     cases["natural"] = [
         Frame(natural_scene(rng, 96, 24, 0), phase=0),
         Frame(natural_scene(rng, 96, 24, second_phase), phase=second_phase, curve=SOFT_CURVE,
-              shift=4, commit=True),
+              shift=4, commit=True, late=LATE_SHIFT | 0x3FF),
+        Frame(natural_scene(rng, 96, 24, third_phase), phase=third_phase, curve=STEEP_CURVE,
+              shift=2, commit=True),
+        Frame(natural_scene(rng, 96, 24, fourth_phase), phase=fourth_phase, curve=STEEP_CURVE,
+              shift=2),
     ]
 
     rng = np.random.default_rng(1003)
@@ -205,6 +269,11 @@ def build_cases():
               commit=index == 0)
         for index, ((width, height), phase) in enumerate(zip(shapes, phases))
     ]
+
+    # Three stripes of one wide frame, cut with the overlap and sent with the flags
+    wide_raw = random_with_flats(rng, model.stripe_layout(STRIPE_WIDTHS)[1], 17, 6)
+    cases["geometry"] += stripe_frames(wide_raw, STRIPE_WIDTHS, phase_value(2, 3, 1, 0),
+                                       curve=SOFT_CURVE, shift=7)
 
     rng = np.random.default_rng(1005)
     first_phase, second_phase = phase_value(2, 1, 0, 0), phase_value(1, 3, 1, 1)
@@ -239,8 +308,10 @@ def build_cases():
         for index, phase in enumerate(zero_phases)
     ]
 
+    # PHASE is set after the core reset and the reset curve kept
     rng = np.random.default_rng(1009)
-    cases["bist"] = [Frame(natural_scene(rng, 48, 16, 0), flags=BIST_FIRST)]
+    bist_phase = phase_value(3, 2, 1, 0)
+    cases["bist"] = [Frame(natural_scene(rng, 48, 16, bist_phase), phase=bist_phase, flags=BIST_FIRST)]
 
     rng = np.random.default_rng(1010)
     flush_phase = phase_value(1, 2, 1, 0)
@@ -254,15 +325,24 @@ def build_cases():
     # The flush reads the buffers from H mod 10, so these heights and those of
     # the other cases end on every buffer. The middle frame passes 2,048 rows
     # and is followed by another, whose start of frame needs the tall one ended.
+    # That frame waits at the input through the flush with a new curve and
+    # PHASE committed, which the tall frame's last pixels must not use.
     rng = np.random.default_rng(1012)
     heights = (18, 20, TALL_HEIGHT, 22, 23)
     phases = (phase_value(2, 3, 1, 1), phase_value(0, 1, 0, 0), phase_value(3, 2, 0, 1),
               phase_value(1, 0, 1, 0), phase_value(2, 2, 1, 0))
     cases["heights"] = [
         Frame(random_with_flats(rng, 48, height, max(6, height // 10)), phase=phase,
-              curve=SOFT_CURVE, shift=7, commit=index == 0)
+              curve=HOLLOW_CURVE if index >= 3 else SOFT_CURVE, shift=8 if index >= 3 else 7,
+              commit=index in (0, 3), flags=BACK_TO_BACK if index == 3 else 0)
         for index, (height, phase) in enumerate(zip(heights, phases))
     ]
+
+    # The replay's first entries reach the tiles with the tall frame's last
+    # pixels still in the lanes. A noisy flat corner puts those pixels' sads on
+    # the first entries, where the hollow curve differs most from the soft one.
+    corner = cases["heights"][2].raw[-8:, -14:]
+    corner[:] = 520 + np.random.default_rng(1013).integers(-40, 41, corner.shape)
 
     return cases, targets
 
@@ -270,7 +350,30 @@ def build_cases():
 # ------------------------------------------------------------------------------
 # Self-checks on the generated content
 # ------------------------------------------------------------------------------
-def check_content(cases, targets, expected):
+def sensitive_frames(cases):
+    """Frames of the settings cases, the rows to look at, the settings that a
+    broken rule would give them and the least share of pixels that must change."""
+    natural = cases["natural"]
+    leaked = natural[2].curve[:10] + natural[1].curve[10:]
+    tall = cases["heights"][2]
+    following = cases["heights"][3]
+    last_rows = slice(tall.height - 5, tall.height)
+    every_row = slice(None)
+    last_pixels = (slice(-1, None), slice(-8, None))
+    first_entries = following.curve[:2] + tall.curve[2:]
+    return [
+        ("natural", 1, every_row, {"curve": leaked, "shift": natural[2].shift}, 0.25),
+        ("natural", 3, every_row, {"phase": natural[2].phase}, 0.25),
+        ("bist", 0, every_row, {"phase": model.RESET_PHASE}, 0.25),
+        ("heights", 2, last_rows, {"curve": following.curve, "shift": following.shift}, 0.25),
+        ("heights", 2, last_rows, {"phase": following.phase}, 0.25),
+        ("heights", 2, last_pixels, {"curve": first_entries}, 0.5),
+        ("heights", 3, every_row, {"curve": tall.curve, "shift": tall.shift}, 0.25),
+        ("heights", 3, every_row, {"phase": tall.phase}, 0.25),
+    ]
+
+
+def check_content(cases, targets, expected, sensitivity):
     problems = []
 
     # Every output of a zero-weight frame is its fallback candidate's raw sample,
@@ -308,6 +411,34 @@ def check_content(cases, targets, expected):
         problems.append(f"heights: frames end on {len(residues)} of 10 line buffers")
     if max(frame.height for frame in cases["heights"]) <= 2048:
         problems.append("heights: no frame is taller than 2,048 rows")
+
+    # Frames state the settings that the register model gives them
+    for name, frames in cases.items():
+        for index, frame in enumerate(frames):
+            stated = (frame.phase, frame.stripe, frame.curve, frame.shift)
+            if stated != (frame.settings.phase, frame.settings.stripe, frame.settings.curve,
+                          frame.settings.shift):
+                problems.append(f"{name}: frame {index} states settings that are not in effect")
+
+    # Stripes sent with the flags join to the whole frame without a seam
+    stripes = [(frame, output) for frame, output in zip(cases["geometry"], expected["geometry"])
+               if frame.wide is not None]
+    wide_raw, _, wide_phase = stripes[0][0].wide
+    whole = model.remosaic_frame(wide_raw, wide_raw.shape[1], wide_raw.shape[0], wide_phase,
+                                 stripes[0][0].settings.curve, stripes[0][0].settings.shift, wide=True)
+    if not all((frame.output() == output).all() for frame, output in stripes):
+        problems.append("geometry: a stripe's own output differs from the whole frame")
+    if not np.array_equal(np.hstack([output for _, output in stripes]), whole):
+        problems.append("geometry: the stripes do not join to the whole frame")
+
+    # Each settings case changes most pixels when the rule is broken
+    for name, index, rows, settings, least in sensitive_frames(cases):
+        frame = cases[name][index]
+        share = (frame.output(**settings) != expected[name][index])[rows].mean()
+        sensitivity.append(f"{name} frame {index} {share:.0%}")
+        if share < least:
+            problems.append(f"{name}: frame {index} changes {share:.0%} of its pixels under the wrong"
+                            f" settings, below {least:.0%}")
 
     # Weights must vary where the case asks for it
     for name in ("natural", "geometry", "registers", "resets", "heights"):
@@ -362,8 +493,11 @@ def main(argv=None):
     arguments = parser.parse_args(argv)
 
     cases, targets = build_cases()
+    for frames in cases.values():
+        apply_registers(frames)
     expected = {name: [frame.expected() for frame in frames] for name, frames in cases.items()}
-    problems, tiles = check_content(cases, targets, expected)
+    sensitivity = []
+    problems, tiles = check_content(cases, targets, expected, sensitivity)
     for problem in problems:
         print(f"FAIL {problem}")
     if problems:
@@ -380,9 +514,10 @@ def main(argv=None):
     write_cases(arguments.output, contents)
     for name, frames in cases.items():
         shapes = ", ".join(f"{frame.width}x{frame.height}" for frame in frames)
-        pixels = sum(frame.width * frame.height for frame in frames)
+        pixels = sum(output.size for output in expected[name])
         print(f"{name:<11} {len(frames)} frames  {pixels:>6} pixels  {shapes}")
     print(f"window targets per tile: {tiles}")
+    print(f"pixels changed under broken settings rules: {', '.join(sensitivity)}")
     return 0
 
 

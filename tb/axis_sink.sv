@@ -19,14 +19,17 @@ module axis_sink #(
   localparam int READY_RANDOM = 1;
   localparam int READY_HOLD   = 2;
   localparam int SHOWN        = 40;
+  localparam int OVERLAP      = 6;
 
   logic [15:0] expected [0:SAMPLES-1];
 
-  // Frame plan
+  // Frame plan, in input columns; overlap columns give no output
   int frame_width  [FRAMES];
   int frame_height [FRAMES];
   int frame_base   [FRAMES];
   bit frame_timed  [FRAMES];
+  int frame_first  [FRAMES];
+  int frame_kept   [FRAMES];
   int frames_planned = 0;
 
   // Progress
@@ -41,6 +44,7 @@ module axis_sink #(
   int errors         = 0;
   int mismatches     = 0;
   int tile_mismatches [8];
+  int frame_mismatches [FRAMES];
   int shown          = 0;
 
   // Stream stop after reset or BIST entry
@@ -80,8 +84,10 @@ module axis_sink #(
     m_axis_tready = 1'b1;
     for (int tile = 0; tile < 8; tile++)
       tile_mismatches[tile] = 0;
-    for (int frame = 0; frame < FRAMES; frame++)
-      steady_complete[frame] = 1'b0;
+    for (int frame = 0; frame < FRAMES; frame++) begin
+      steady_complete[frame]  = 1'b0;
+      frame_mismatches[frame] = 0;
+    end
   end
 
   function automatic int unsigned next_random();
@@ -96,12 +102,18 @@ module axis_sink #(
     $display("ERROR output stream: %s (cycle %0d, %0.3f ns)", message, cycle, $realtime);
   endfunction
 
+  function automatic int kept_width(int width, int stripe);
+    return width - OVERLAP * (stripe & 1) - OVERLAP * ((stripe >> 1) & 1);
+  endfunction
+
   // A frame sent with input gaps has no line time to check
-  function automatic void plan(int index, int width, int height, int base, bit timed = 1'b1);
+  function automatic void plan(int index, int width, int height, int base, bit timed = 1'b1, int stripe = 0);
     frame_width[index]  = width;
     frame_height[index] = height;
     frame_base[index]   = base;
     frame_timed[index]  = timed;
+    frame_first[index]  = OVERLAP * (stripe & 1);
+    frame_kept[index]   = kept_width(width, stripe);
     if (index + 1 > frames_planned)
       frames_planned = index + 1;
   endfunction
@@ -147,6 +159,8 @@ module axis_sink #(
   // ---------------------------------------------------------------------------
   function automatic void take_beat();
     int          width;
+    int          kept;
+    int          column;
     int          height;
     int          beats_per_line;
     int          x;
@@ -166,25 +180,29 @@ module axis_sink #(
       return;
     end
 
+    // x counts output pixels, column counts input columns of the stripe
     width          = frame_width[frame_index];
+    kept           = frame_kept[frame_index];
     height         = frame_height[frame_index];
-    beats_per_line = width / 2;
+    beats_per_line = kept / 2;
     y              = beat_index / beats_per_line;
     x              = 2 * (beat_index % beats_per_line);
+    column         = frame_first[frame_index] + x;
 
-    want[0] = expected[frame_base[frame_index] + y * width + x][9:0];
-    want[1] = expected[frame_base[frame_index] + y * width + x + 1][9:0];
+    want[0] = expected[frame_base[frame_index] + y * kept + x][9:0];
+    want[1] = expected[frame_base[frame_index] + y * kept + x + 1][9:0];
     got[0]  = m_axis_tdata[9:0];
     got[1]  = m_axis_tdata[25:16];
 
     for (int side = 0; side < 2; side++) begin
       if (got[side] !== want[side]) begin
         mismatches++;
-        tile_mismatches[(x + side) % 8]++;
+        tile_mismatches[(column + side) % 8]++;
+        frame_mismatches[frame_index]++;
         if (shown < SHOWN) begin
           shown++;
-          $display("ERROR pixel: frame %0d x %0d y %0d (tile %0d) expected 0x%03h got 0x%03h (cycle %0d)",
-                   frame_index, x + side, y, (x + side) % 8, want[side], got[side], cycle);
+          $display("ERROR pixel: frame %0d x %0d y %0d (column %0d, tile %0d) expected 0x%03h got 0x%03h (cycle %0d)",
+                   frame_index, x + side, y, column + side, (column + side) % 8, want[side], got[side], cycle);
         end
       end
     end
@@ -193,15 +211,15 @@ module axis_sink #(
                        frame_index, x, y, m_axis_tdata));
     if (m_axis_tuser !== (beat_index == 0))
       report($sformatf("frame %0d x %0d y %0d: TUSER %b", frame_index, x, y, m_axis_tuser));
-    if (m_axis_tlast !== (x == width - 2))
+    if (m_axis_tlast !== (x == kept - 2))
       report($sformatf("frame %0d x %0d y %0d: TLAST %b", frame_index, x, y, m_axis_tlast));
 
     // Rows 1 to H - 6 run in steady state; each takes at most W / 2 + 5 cycles
-    if (x == width - 2) begin
+    if (x == kept - 2) begin
       rows_done = y + 1;
       if (line_check && frame_timed[frame_index] && line_reference && !line_stalled && y >= 1 &&
           y <= height - 6) begin
-        limit = beats_per_line + 5;
+        limit = width / 2 + 5;
         spent = int'(cycle - line_end_cycle);
         lines_measured++;
         if (spent - limit > worst_line_excess)
@@ -232,7 +250,7 @@ module axis_sink #(
     end
 
     beat_index++;
-    if (beat_index == width * height / 2) begin
+    if (beat_index == kept * height / 2) begin
       frames_done++;
       frame_index++;
       beat_index     = 0;

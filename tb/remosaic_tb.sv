@@ -5,7 +5,7 @@
 module remosaic_tb;
 
   localparam int  SAMPLES       = 131072;
-  localparam int  FRAMES        = 5;
+  localparam int  FRAMES        = 8;
   localparam int  CONFIG_WORDS  = 1 + 24 * FRAMES;
   localparam real REG_PERIOD_NS = 5.0;
 
@@ -20,6 +20,7 @@ module remosaic_tb;
   localparam logic [7:0] ADDR_STATUS      = 8'h07;
   localparam logic [7:0] ADDR_FRAME_COUNT = 8'h08;
   localparam logic [7:0] ADDR_BIST_MAP    = 8'h09;
+  localparam logic [7:0] ADDR_STRIPE      = 8'h0a;
   localparam logic [7:0] ADDR_CURVE       = 8'h10;
 
   localparam logic [31:0] ID_VALUE    = 32'h524D_5301;
@@ -43,9 +44,11 @@ module remosaic_tb;
   localparam int REGISTERS     = 1 << 4;
   localparam int RESETS        = 1 << 5;
   localparam int BIST_FIRST    = 1 << 6;
+  localparam int LATE_CURVE    = 1 << 7;
   localparam int INJECT_TLAST  = 1 << 8;
   localparam int INJECT_TUSER  = 1 << 9;
   localparam int INJECT_SOF    = 1 << 10;
+  localparam int BACK_TO_BACK  = 1 << 11;
 
   localparam int INJECT_NONE       = 0;
   localparam int INJECT_FLIP_TLAST = 1;
@@ -193,12 +196,15 @@ module remosaic_tb;
   int frame_curve  [FRAMES][16];
   int frame_commit [FRAMES];
   int frame_flags  [FRAMES];
+  int frame_stripe [FRAMES];
+  int frame_late   [FRAMES];
   int frame_base   [FRAMES];
   int frame_beats  [FRAMES];
   int used_shift   [FRAMES];
   int used_curve   [FRAMES][16];
-  int samples_total = 0;
-  int case_flags    = 0;
+  int samples_total  = 0;
+  int expected_total = 0;
+  int case_flags     = 0;
 
   function automatic logic [7:0] curve_address(int entry);
     return ADDR_CURVE + 8'(entry);
@@ -233,7 +239,8 @@ module remosaic_tb;
 
     shift = RESET_SHIFT;
     curve = RESET_CURVE;
-    samples_total = 0;
+    samples_total  = 0;
+    expected_total = 0;
     for (int frame = 0; frame < frames; frame++) begin
       frame_width[frame]  = 24 * word(frame, 0);
       frame_height[frame] = word(frame, 1);
@@ -243,6 +250,8 @@ module remosaic_tb;
         frame_curve[frame][entry] = word(frame, 4 + entry);
       frame_commit[frame] = word(frame, 20);
       frame_flags[frame]  = word(frame, 21);
+      frame_stripe[frame] = word(frame, 22);
+      frame_late[frame]   = word(frame, 23);
       frame_base[frame]   = samples_total;
       frame_beats[frame]  = frame_width[frame] * frame_height[frame] / 2;
       if (frame_commit[frame] != 0) begin
@@ -253,14 +262,17 @@ module remosaic_tb;
       used_shift[frame] = shift;
       used_curve[frame] = curve;
       samples_total += frame_width[frame] * frame_height[frame];
-      sink.plan(frame, frame_width[frame], frame_height[frame], frame_base[frame],
-                (frame_flags[frame] & INPUT_GAPS) == 0);
-      $display("case %s frame %0d: W %0d H %0d PHASE 0x%02h SHIFT %0d commit %0d flags 0x%08h", test_name,
-               frame, frame_width[frame], frame_height[frame], frame_phase[frame], frame_shift[frame],
-               frame_commit[frame], frame_flags[frame]);
+      sink.plan(frame, frame_width[frame], frame_height[frame], expected_total,
+                (frame_flags[frame] & INPUT_GAPS) == 0, frame_stripe[frame]);
+      expected_total += sink.kept_width(frame_width[frame], frame_stripe[frame]) * frame_height[frame];
+      $display("case %s frame %0d: W %0d H %0d PHASE 0x%02h STRIPE %0d SHIFT %0d commit %0d flags 0x%08h",
+               test_name, frame, frame_width[frame], frame_height[frame], frame_phase[frame], frame_stripe[frame],
+               frame_shift[frame], frame_commit[frame], frame_flags[frame]);
       if (frame_width[frame] < 48 || frame_width[frame] > 1536 || frame_height[frame] < 16 ||
-          frame_height[frame] > 8191)
+          frame_height[frame] > 8191 || frame_stripe[frame] > 3)
         report($sformatf("frame %0d geometry out of range", frame));
+      if ((frame_flags[frame] & LATE_CURVE) != 0 && (frame + 1 >= frames || word(frame + 1, 20) == 0))
+        report($sformatf("frame %0d writes the next frame's curve late, but no next frame commits one", frame));
     end
 
     if (samples_total >= SAMPLES) begin
@@ -269,14 +281,23 @@ module remosaic_tb;
       return;
     end
     for (int index = 0; index < samples_total; index++) begin
-      if (source.samples[index] > 16'h03ff || sink.expected[index] > 16'h03ff) begin
-        report($sformatf("%s.in.hex or .exp.hex ends before sample %0d of %0d", path, index, samples_total));
+      if (source.samples[index] > 16'h03ff) begin
+        report($sformatf("%s.in.hex ends before sample %0d of %0d", path, index, samples_total));
         frames = 0;
         return;
       end
     end
-    if (source.samples[samples_total] !== 16'hffff || sink.expected[samples_total] !== 16'hffff)
-      report($sformatf("%s.in.hex or .exp.hex holds more than %0d samples", path, samples_total));
+    for (int index = 0; index < expected_total; index++) begin
+      if (sink.expected[index] > 16'h03ff) begin
+        report($sformatf("%s.exp.hex ends before sample %0d of %0d", path, index, expected_total));
+        frames = 0;
+        return;
+      end
+    end
+    if (source.samples[samples_total] !== 16'hffff)
+      report($sformatf("%s.in.hex holds more than %0d samples", path, samples_total));
+    if (sink.expected[expected_total] !== 16'hffff)
+      report($sformatf("%s.exp.hex holds more than %0d samples", path, expected_total));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -403,6 +424,20 @@ module remosaic_tb;
       host.write(curve_address(entry), curve[entry], bounded);
   endtask
 
+  // Late writes put part of the next frame's curve into the registers after
+  // the commit, which must not reach this frame (word 23: bit i for CURVEi,
+  // bit 16 for SHIFT).
+  task automatic write_late_curve(input int frame);
+    int own_pass;
+
+    own_pass = pass;
+    if ((frame_late[frame] & (1 << 16)) != 0)
+      host.write(ADDR_SHIFT, word(frame + 1, 3));
+    for (int entry = 0; entry < 16 && pass == own_pass; entry++)
+      if ((frame_late[frame] & (1 << entry)) != 0)
+        host.write(curve_address(entry), word(frame + 1, 4 + entry));
+  endtask
+
   task automatic configure_frame(input int frame);
     int own_pass;
 
@@ -410,11 +445,14 @@ module remosaic_tb;
     host.write(ADDR_WIDTH, frame_width[frame] / 24);
     host.write(ADDR_HEIGHT, frame_height[frame]);
     host.write(ADDR_PHASE, frame_phase[frame]);
+    host.write(ADDR_STRIPE, frame_stripe[frame]);
     if (frame_commit[frame] != 0 && pass == own_pass) begin
       write_curve(frame_shift[frame], frame_curve[frame], 1'b1);
       if (pass == own_pass)
         host.write(ADDR_COMMIT, 1);
     end
+    if ((frame_flags[frame] & LATE_CURVE) != 0 && pass == own_pass)
+      write_late_curve(frame);
   endtask
 
   task automatic enable_input();
@@ -433,9 +471,19 @@ module remosaic_tb;
   localparam int PLAIN_GAP_LONGEST = 4;
 
   task automatic feed(input int count);
-    bit complete;
+    bit     complete;
+    longint last_beats;
 
     for (int frame = 0; frame < count; frame++) begin
+      // The start of frame must already wait at the input when the last beat
+      // of the frame before is taken, so that it meets that frame's flush.
+      if (frame > 0 && (frame_flags[frame] & BACK_TO_BACK) != 0 && configured_frames <= frame)
+        report($sformatf("frame %0d was not set up before the last input beat of frame %0d", frame, frame - 1));
+      last_beats = source.beats_accepted;
+      if (frame > 0 && (frame_flags[frame] & BACK_TO_BACK) != 0)
+        fork
+          watch_start(frame, last_beats);
+        join_none
       while (frame > 0 && configured_frames <= frame)
         @(posedge clk);
       source.gap_percent   = ((frame_flags[frame] & INPUT_GAPS) != 0) ? PLAIN_GAP_PERCENT : 0;
@@ -449,6 +497,16 @@ module remosaic_tb;
 
   // A core reset ends the pass, and with it a configuration still under way
   int pass = 0;
+
+  task automatic watch_start(input int frame, input longint beats_before);
+    longint offered;
+
+    offered = cycle;
+    while (source.beats_accepted == beats_before)
+      @(posedge clk);
+    $display("frame %0d: start of frame offered back to back, taken %0d cycles after the last beat of frame %0d",
+             frame, cycle - offered, frame - 1);
+  endtask
 
   task automatic configure_following(input int count);
     int own_pass;
@@ -484,6 +542,7 @@ module remosaic_tb;
     host.expect_read(ADDR_STATUS, 32'h0, when);
     host.expect_read(ADDR_FRAME_COUNT, 32'h0, when);
     host.expect_read(ADDR_BIST_MAP, 32'h0, when);
+    host.expect_read(ADDR_STRIPE, 32'h0, when);
     for (int entry = 0; entry < 16; entry++)
       host.expect_read(curve_address(entry), RESET_CURVE[entry], when);
   endtask
@@ -549,6 +608,10 @@ module remosaic_tb;
       $display("pixel mismatches by tile: %0d %0d %0d %0d %0d %0d %0d %0d", sink.tile_mismatches[0],
                sink.tile_mismatches[1], sink.tile_mismatches[2], sink.tile_mismatches[3], sink.tile_mismatches[4],
                sink.tile_mismatches[5], sink.tile_mismatches[6], sink.tile_mismatches[7]);
+    for (int frame = 0; frame < frames; frame++)
+      if (sink.frame_mismatches[frame] > 0)
+        $display("pixel mismatches in frame %0d: %0d of %0d", frame, sink.frame_mismatches[frame],
+                 sink.frame_kept[frame] * frame_height[frame]);
     $display("FIGURE cycles %0d", cycle);
     if (total_errors() == 0)
       $display("BENCH PASS");
@@ -648,7 +711,7 @@ module remosaic_tb;
   // Register map, clamping, shadowing and the curve commit
   // ---------------------------------------------------------------------------
   function automatic bit mapped(int address);
-    return address <= 9 || (address >= 16 && address <= 31);
+    return address <= 10 || (address >= 16 && address <= 31);
   endfunction
 
   task automatic rw_check(input logic [7:0] addr, input logic [31:0] data, input logic [31:0] expected);
@@ -703,6 +766,10 @@ module remosaic_tb;
     rw_check(ADDR_SHIFT, 32'hffff_ffff, 32'hf);
     rw_check(ADDR_SHIFT, 32'h5, 32'h5);
     rw_check(ADDR_SHIFT, 32'hffff_fffa, 32'ha);
+    rw_check(ADDR_STRIPE, 32'hffff_ffff, 32'h3);
+    rw_check(ADDR_STRIPE, 32'h0, 32'h0);
+    rw_check(ADDR_STRIPE, 32'hffff_fffe, 32'h2);
+    rw_check(ADDR_STRIPE, 32'h0000_0005, 32'h1);
     for (int entry = 0; entry < 16; entry++) begin
       curve_test[entry] = (entry * 37 + 11) & 255;
       host.write(curve_address(entry), 32'h5a5a_5a00 | curve_test[entry]);
@@ -722,6 +789,7 @@ module remosaic_tb;
     host.write(ADDR_WIDTH, 5);
     host.write(ADDR_HEIGHT, 300);
     host.write(ADDR_PHASE, 32'h21);
+    host.write(ADDR_STRIPE, 32'h2);
     for (int address = 0; address < 256; address++)
       if (!mapped(address))
         host.write(8'(address), 32'hffff_ffff);
@@ -738,6 +806,7 @@ module remosaic_tb;
     host.expect_read(ADDR_STATUS, 32'h0, "after unmapped writes");
     host.expect_read(ADDR_FRAME_COUNT, 32'h0, "after unmapped writes");
     host.expect_read(ADDR_BIST_MAP, 32'h0, "after unmapped writes");
+    host.expect_read(ADDR_STRIPE, 32'h2, "after unmapped writes");
     for (int entry = 0; entry < 16; entry++)
       host.expect_read(curve_address(entry), curve_test[entry], "after unmapped writes");
 
@@ -746,6 +815,7 @@ module remosaic_tb;
     write_curve(used_shift[0], used_curve[0], 1'b1);
     host.write(ADDR_WIDTH, frame_width[0] / 24);
     host.write(ADDR_HEIGHT, frame_height[0]);
+    host.write(ADDR_STRIPE, frame_stripe[0]);
     // The value at the start of frame counts, not the one at the commit
     host.write(ADDR_PHASE, frame_phase[0] ^ 32'h01);
     if (frame_commit[0] != 0)
@@ -778,16 +848,23 @@ module remosaic_tb;
         rw_check(ADDR_WIDTH, 64, 64);
         rw_check(ADDR_HEIGHT, 8191, 8191);
         rw_check(ADDR_PHASE, frame_phase[0] ^ 32'h01, frame_phase[0] ^ 32'h01);
+        rw_check(ADDR_STRIPE, frame_stripe[0] ^ 32'h3, frame_stripe[0] ^ 32'h3);
         rw_check(ADDR_WIDTH, frame_width[1] / 24, frame_width[1] / 24);
         rw_check(ADDR_HEIGHT, frame_height[1], frame_height[1]);
         rw_check(ADDR_PHASE, frame_phase[1], frame_phase[1]);
+        rw_check(ADDR_STRIPE, frame_stripe[1], frame_stripe[1]);
 
-        // Two commits before the start of frame; the curve at the start counts
+        // Two commits before the start of frame; the curve of the second counts,
+        // and writes after it wait for a later commit
         write_curve(used_shift[1], wrong_curve, 1'b1);
         host.write(ADDR_COMMIT, 1);
         host.expect_read(ADDR_COMMIT, 1, "COMMIT after a commit");
         write_curve(used_shift[1], used_curve[1], 1'b1);
         host.write(ADDR_COMMIT, 1);
+        host.write(ADDR_SHIFT, poison_shift);
+        for (int entry = 0; entry < 16; entry += 3)
+          host.write(curve_address(entry), wrong_curve[entry]);
+        host.expect_read(ADDR_COMMIT, 1, "COMMIT after curve writes that follow a commit");
         configured = 1'b1;
       end
 
@@ -815,6 +892,7 @@ module remosaic_tb;
         rw_check(ADDR_WIDTH, 3, 3);
         rw_check(ADDR_HEIGHT, 40, 40);
         rw_check(ADDR_PHASE, frame_phase[1] ^ 32'h01, frame_phase[1] ^ 32'h01);
+        rw_check(ADDR_STRIPE, frame_stripe[1] ^ 32'h3, frame_stripe[1] ^ 32'h3);
       end
     join
 
@@ -825,6 +903,7 @@ module remosaic_tb;
     host.expect_read(ADDR_FRAME_COUNT, 2, "FRAME_COUNT after frame 1");
     host.expect_read(ADDR_COMMIT, 0, "COMMIT after the replay");
     host.expect_read(ADDR_PHASE, frame_phase[1] ^ 32'h01, "PHASE written during frame 1");
+    host.expect_read(ADDR_STRIPE, frame_stripe[1] ^ 32'h3, "STRIPE written during frame 1");
     host.expect_read(ADDR_SHIFT, poison_shift, "SHIFT written after the start of frame");
     for (int entry = 0; entry < 16; entry++)
       host.expect_read(curve_address(entry), poison[entry], "curve written after the start of frame");
