@@ -11,11 +11,14 @@ Remosaic engine verification
 
 The bit-exact reference model is ``model/remosaic_model.py``, written in
 Python 3 with numpy from section 2 of the specification. The function
-``remosaic_frame(raw, W, H, phase, curve, shift)`` takes a frame of
-``W x H`` raw samples (``W`` in pixels), the PHASE register value, the 16
-curve entries and the shift, and returns the ``H x W`` output frame. It
-works on whole planes, one candidate offset at a time, and computes a
-1,536 x 16 frame in about 0.1 s.
+``remosaic_frame(raw, W, H, phase, curve, shift, stripe=0)`` takes a frame
+of ``W x H`` raw samples (``W`` in pixels), the PHASE register value, the
+16 curve entries, the shift and the STRIPE register value, and returns the
+output frame of ``H`` rows and ``W_out`` columns (specification, section
+3.4). It works on whole planes, one candidate offset at a time, and
+computes a 1,536 x 16 frame in about 0.1 s. With ``wide=True`` it takes a
+frame of any width, which stands for a whole sensor line and is the
+reference for the stripes cut from it.
 
 The model also holds the stream rules that the cases need. The functions
 are listed in the following table.
@@ -30,7 +33,19 @@ function                   content
 ``fallback_table``         zero-weight offsets, section 2.7
 ``pack_beats``             TDATA of an output or input frame, section 2.8
 ``accept_stream``          framing by beat count and the STATUS error bits, section 3.1
+``kept_columns``           output columns of a stripe under its STRIPE flags, section 3.4
+``stripe_layout``          first column and STRIPE value of each stripe of a wide frame
+``phase_at_column``        PHASE of a stripe from the wide frame's PHASE and its first column
+``RegisterFile``           live registers, committed curve bank and the tiles' copy, with
+                           the settings of each start of frame, section 6.2
 =========================  ==========================================================
+
+``RegisterFile.start_of_frame`` returns the active WIDTH, HEIGHT, PHASE
+and STRIPE, and the curve and shift that the tiles hold for the frame.
+PHASE is taken at every start of frame. The curve and shift are those of
+the last commit before the start of frame, copied at the commit, and they
+reach the tiles only when a commit is pending. A core reset puts the reset
+curve into the live registers and the committed bank and sets PENDING.
 
 ``python3 model/remosaic_model.py --fallback-table`` prints the table of
 section 2.7 in the layout of the specification. The printed table and the
@@ -40,7 +55,7 @@ specification's table are identical line by line.
 ---------------
 
 ``model/test_model.py`` holds the model's own checks. It runs with
-``python3 -m pytest model/test_model.py`` and gave 27 passed in 0.6 s
+``python3 -m pytest model/test_model.py`` and gave 39 passed in 1.0 s
 (Python 3.11, numpy 2.4, pytest 9.2). The checks are listed in the
 following table.
 
@@ -67,6 +82,21 @@ check                                      what it covers
                                            quotient or one less
 ``packing_and_framing_by_count``           TDATA packing, TLAST, TUSER and start-of-frame errors
 ``cfa_pattern_at_phase_zero``              the CFA pattern of section 2.1 at every phase
+``stripes_join_without_seam``              three or four stripes with the overlap flags, joined, equal the
+                                           whole wide frame exactly, two curves, three phases
+``short_overlap_leaves_seam``              negative test, stripes that overlap and drop 4 or 5 columns
+                                           differ from the whole frame, and only beside the seams
+``full_overlap_has_no_seam``               the same cut with 6 columns gives no difference
+``stripe_flags_drop_overlap_columns``      each STRIPE value crops exactly the columns of section 3.4
+``phase_at_column``                        CFA_X and BAYER_X follow the stripe's first column
+``commit_copies_curve_and_shift``          curve A committed and B written in part gives A, then B after
+                                           its commit, and of two commits the second counts
+``replay_of_live_registers_is_caught``     negative test, a register file that replays the live registers
+                                           fails the commit check
+``phase_and_stripe_at_every_start_...``    PHASE and STRIPE change at a start of frame without a commit,
+                                           and the curve stays
+``core_reset_replays_reset_curve``         after a core reset the first frame gets the reset curve and the
+                                           PHASE written after the reset
 =========================================  ================================================================
 
 The scalar reference in the test file is written separately from the
@@ -74,7 +104,10 @@ model, with the padding table and the formulas taken one row at a time.
 Three faults were put into a scratch copy of the model to see the checks
 fail. Rounding dropped from the row 0 rule failed 6 checks, the fallback
 tie order changed from ``dy`` first to ``dx`` first failed 3, and a wrong
-raw source for ``x = -5`` failed the 4 padding index checks only.
+raw source for ``x = -5`` failed the 4 padding index checks only. With the
+overlap set to 4 columns in a scratch copy, the three seam checks failed
+on the pixel comparison (``assert np.False_`` on wide frames of 152, 272
+and 168 columns), and the crop check failed on ``(4, 48) == (6, 48)``.
 
 1.2 Findings
 ------------
@@ -83,9 +116,16 @@ The reciprocal of section 2.6 leaves the scaled product below the exact
 quotient by at most 0.319 LSB (at ``wsum = 5,316``). The 0.37 LSB of the
 specification is the same bound taken at 24 slots of full weight
 (1023 x 6120 / 2^24). The output is therefore the rounded quotient or one
-less. In the generated cases 2,287 of 39,672 pixels with a nonzero
+less. In the generated cases 4,561 of 136,243 sent pixels with a nonzero
 ``wsum`` are one less, so the cases tell the specified reciprocal from an
 exact divider.
+
+Six overlap columns are the least that joins stripes without a seam. Cut
+with five, the stripes differ from the whole frame only in the last kept
+column of one stripe and the first of the next (columns 42 and 43, and
+104 and 105, of a 148-column frame), because those pixels read the white
+sample of a stripe's edge column, which is formed from one neighbour. Cut
+with four, two columns on each side of every seam differ.
 
 Raw samples padded at distance five (``x = -5``, ``x = W + 4``,
 ``y = -5``, ``y = H + 4``) are carried in the column stream, but no
@@ -110,7 +150,8 @@ file               content
 =================  ========================================================================
 ``NAME.cfg.hex``   32-bit words, 8 hex digits a line: the frame count, then 24 words a frame
 ``NAME.in.hex``    raw input samples, 3 hex digits a line, all frames in raster order
-``NAME.exp.hex``   expected output samples, 3 hex digits a line, all frames in raster order
+``NAME.exp.hex``   expected output samples, 3 hex digits a line, all frames in raster order,
+                   only the pixels that the STRIPE flags keep
 =================  ========================================================================
 
 The words of frame ``f`` start at word ``1 + 24 f`` and are listed in the
@@ -127,7 +168,9 @@ word     content
 20       1: write SHIFT and CURVE0 to CURVE15 and COMMIT before this frame.
          0: leave the curve as it is. Words 3 to 19 then hold the curve in effect.
 21       flag word
-22..23   zero
+22       STRIPE register value
+23       late writes with LATE_CURVE: bit ``i`` for CURVE\ ``i``, bit 16 for SHIFT, each
+         written with the value in the next frame's words
 =======  ===============================================================================
 
 The flag word tells the testbench what to do around the frame. Its bits
@@ -143,9 +186,12 @@ bit    name             bench action
 4      REGISTERS        register map and shadowing exercised around the frame
 5      RESETS           core and register resets in mid-traffic, then the frames replayed
 6      BIST_FIRST       BIST and a core reset before the frame
+7      LATE_CURVE       after the frame's commit, write the entries of word 23 without a commit
 8      INJECT_TLAST     TLAST set on line 2 beat 3, cleared on the last beat of line 5
 9      INJECT_TUSER     TUSER set on line 4 beat 7 and on line 6 beat 0
 10     INJECT_SOF       three beats without TUSER ahead of the frame's first beat
+11     BACK_TO_BACK     fail unless the frame is set up before the last input beat of the frame
+                        before, so that its start of frame waits at the input through the flush
 =====  ===============  ==================================================================
 
 Lines and beats count from 0. Bits 8 to 10 are the STATUS bits that the
@@ -159,35 +205,42 @@ beat stream of the ``errors`` case to exactly the samples in
 
 The cases are listed in the following table. PHASE is given in hex. The
 soft curve is 255, 240, 220, 200, 175, 150, 125, 100, 80, 60, 45, 32, 20,
-12, 5, 0 and the steep curve 200, 120, 70, 40, 24, 14, 8, 5, 3, 2, 1, 1,
-0, 0, 0, 0. A commit of 0 with the reset curve relies on the curve that a
-core reset restores.
+12, 5, 0, the steep curve 200, 120, 70, 40, 24, 14, 8, 5, 3, 2, 1, 1,
+0, 0, 0, 0, and the hollow curve 40, 255, 230, 200, 170, 140, 115, 95, 75,
+60, 45, 35, 25, 18, 12, 8. A commit of 0 with the reset curve relies on
+the curve that a core reset restores.
 
 ============  ======  ====================  =============  ==================  ========  ======  =========================================================
 case          frames  W x H                 PHASE          curve, shift        commit    flags   covers
 ============  ======  ====================  =============  ==================  ========  ======  =========================================================
 workload      1       1536x16               00             all 255, 0          1         0x001   power virus, full-scale random raw, throughput figure
-natural       2       96x24, 96x24          00, 16         reset 6, soft 4     0, 1      0       synthetic scene with gradients, edges, texture and
-                                                                                                 noise, reset curve then a committed one
+natural       4       96x24 each            00, 16, 2C,    reset 6, soft 4,    0, 1,     0,      synthetic scene with gradients, edges, texture and
+                                            2D             steep 2, steep 2    1, 0      0x080,  noise, reset curve then committed ones, curve entries
+                                                                                         0, 0    written after a commit, PHASE changed without a commit
 stalls        1       48x16                 00             reset, 6            0         0x006   random raw under gaps on both streams
-geometry      4       48x16, 72x17,         08, 1D, 22,    soft, 7             1, 0,     0       stripe widths and heights, every CFA_X, every CFA_Y,
-                      120x19, 48x31         37                                 0, 0              both Bayer bits, random raw with flat patches
+geometry      7       48x16, 72x17,         08, 1D, 22,    soft, 7             1, 0,     0       stripe widths and heights, every CFA_X, every CFA_Y,
+                      120x19, 48x31,        37, 1E, 1E,                        0, 0,             both Bayer bits, random raw with flat patches, three
+                      48x17, 72x17,         1E                                 0, 0, 0           stripes of a 144 x 17 frame with STRIPE 2, 3 and 1
+                      48x17
 registers     2       48x16, 48x16          06, 3D         steep 4, soft 5     1, 1      0x010   register map and shadowing, two phases and curves
 resets        2       48x16, 48x16          23, 11         soft 7, steep 3     1, 1      0x020   frames replayed after each reset alone
 errors        1       48x16                 00             reset, 6            0         0x700   framing by beat count under protocol errors
 zeroweight    4       48x16 each            0D, 12, 24,    all 0, 0            1, 0,     0x002,  every output is its fallback sample, all four
                                             3B                                 0, 0      0x002,  BAYER_X and BAYER_Y values, all 48 table entries,
                                                                                          0, 0    input gaps in the first two frames
-bist          1       48x16                 00             reset, 6            0         0x040   frame after BIST and a core reset, reset curve
+bist          1       48x16                 1B             reset, 6            0         0x040   frame after BIST and a core reset, reset curve with
+                                                                                                 PHASE set after the reset
 flush         1       48x16                 19             reset, 6            0         0x008   output held through the end-of-frame flush
 window        1       96x16                 00             255 then 0, 0       1         0       one equal patch at ``dx = -4``, 87 targets on all
                                                                                                  eight tiles
-heights       5       48x18, 48x20,         3E, 04, 2B,    soft, 7             1, 0,     0       frame ends on every line buffer, a frame of more than
-                      48x2055, 48x22,       11, 1A                             0, 0, 0           2,048 rows followed by another, random raw with flat
-                      48x23                                                                      patches
+heights       5       48x18, 48x20,         3E, 04, 2B,    soft 7 three        1, 0,     0,      frame ends on every line buffer, a frame of more than
+                      48x2055, 48x22,       11, 1A         times, hollow 8     0, 1, 0   0, 0,   2,048 rows followed back to back by one with a new
+                      48x23                                twice                         0x800,  curve and PHASE, random raw with flat patches
+                                                                                         0
 ============  ======  ====================  =============  ==================  ========  ======  =========================================================
 
-The twelve cases hold 148,320 pixels. The ``heights`` case holds 102,624
+The twelve cases hold 155,376 output pixels, and 408 more input samples
+in the overlap columns of the stripes. The ``heights`` case holds 102,624
 of them and the ``workload`` case 24,576.
 
 2.3 Content
@@ -219,7 +272,20 @@ the ten buffers (``H`` of 16, 17, 19, 24 and 31), and the heights 18, 20,
 22, 23 and 2,055 add the other five. The frame of 2,055 rows takes the
 input row count past 11 bits, and the frame after it can only start once
 the tall frame has ended by count. The patches in each frame number a
-tenth of its rows, at least six.
+tenth of its rows, at least six. The last 8 rows and 14 columns of the
+tall frame are one flat patch at 520 with noise of 40 LSB. The pixels
+that are still in the tiles when the next frame starts then have sads on
+the curve's first entries, where the hollow curve of the next frame
+differs most from the soft one.
+
+The stripes of the ``geometry`` case are cut from one random 144 x 17
+frame with flat patches, as the host sends them (specification, section
+3.4). The stripes are 48, 72 and 48 columns wide, start at columns 0, 36
+and 96, and send columns 0 to 41, 42 to 101 and 102 to 143 of the wide
+frame. Every stripe starts on a multiple of 12 columns, so its PHASE is
+that of the wide frame. The expected output of each stripe is cut from
+the model's output of the whole 144-column frame, and not computed from
+the stripe.
 
 The first two ``zeroweight`` frames are sent with input gaps. Pixels then
 also start on beats that follow an idle cycle, and in every tile these two
@@ -243,6 +309,30 @@ all cases together cover every value of ``H mod 10`` and that a
 zero-weight phases reached only 32 table entries and was refused by the
 generator. With the tall frame set to 2,040 rows in a scratch run, both
 height checks were reported.
+
+The cases of configuration timing are checked further. The generator
+sends each case's register writes, in the bench's order, through the
+model's ``RegisterFile``, and refuses when a frame's PHASE, STRIPE, curve
+or shift in the case file differs from the settings that the register
+model gives it. It refuses when the stripes, each computed on its own
+with its flags, differ from the whole frame's output or do not join to
+its full width. It also computes each frame of these cases under the
+setting that a broken rule would give it and refuses unless enough pixels
+change, so that the bench can tell the two. The shares are listed in the
+following table.
+
+==============================  ==========================================  ========  ========
+frame                           setting under the broken rule               changed   least
+==============================  ==========================================  ========  ========
+``natural`` 1                   curve entries 0 to 9 and shift of frame 2   84%       25%
+``natural`` 3                   PHASE of frame 2                            100%      25%
+``bist`` 0                      PHASE 0, the tiles' value after reset       100%      25%
+``heights`` 2, last 5 rows      curve and shift of frame 3                  78%       25%
+``heights`` 2, last 5 rows      PHASE of frame 3                            48%       25%
+``heights`` 2, last 8 pixels    entries 0 and 1 of frame 3's curve          50%       50%
+``heights`` 3                   curve and shift of frame 2                  98%       25%
+``heights`` 3                   PHASE of frame 2                            49%       25%
+==============================  ==========================================  ========  ========
 
 3 Testbench
 ===========
@@ -279,9 +369,12 @@ each have their own procedure, OUTPUT_STALLS selects the stall procedure,
 and a case without these flags streams its frames in a row on free
 streams. Outside the stall procedure, INPUT_GAPS puts gaps of 1 to 4
 cycles ahead of 30% of the frame's input beats, and the frame's rows are
-not timed. The registers of frame ``f + 1`` are written while
-frame ``f`` streams, after its first output row, and frame ``f + 1`` is
-sent once they are written.
+not timed. The registers of frame ``f + 1`` (WIDTH, HEIGHT, PHASE,
+STRIPE and, with a commit, SHIFT, the curve and COMMIT, then any late
+writes) are written while frame ``f`` streams, after its first output
+row, and frame ``f + 1`` is sent once they are written. A frame with
+BACK_TO_BACK prints how many cycles its start of frame waited at the
+input after the last beat of the frame before.
 
 Stream inputs change 20% of a ``clk`` period after an edge, and register
 port inputs 0.5 ns after a ``reg_clk`` edge. Verilator lets a value that a
@@ -300,9 +393,10 @@ Every run applies the checks listed in the following table.
 check              rule
 =================  ===================================================================================
 pixels             each output sample equals ``NAME.exp.hex``, placed by beat count; a mismatch is
-                   printed with frame, ``x``, ``y`` and tile, and the end of the run counts them by tile
-framing            TUSER on the first beat of each frame only, TLAST on the last beat of each line
-                   only, TDATA bits 15:10 and 31:26 zero
+                   printed with frame, output ``x``, ``y``, input column and tile, and the end of the
+                   run counts them by tile and by frame
+framing            ``W_out / 2`` beats a line, TUSER on the first beat of each frame only, TLAST on
+                   the last beat of each line only, TDATA bits 15:10 and 31:26 zero
 stability          a beat offered while TREADY is low is offered again unchanged (TVALID, TDATA,
                    TUSER, TLAST)
 beat count         no beat beyond the planned frames, and none in the 300 cycles after the last
@@ -318,7 +412,7 @@ access time        at most 14 ``clk`` plus 4 ``reg_clk`` cycles (33.2 ns) from `
                    ``reg_ack``, except for the writes that the interface lets wait for a replay
                    and requests held through a core reset
 line time          on free streams, each of a frame's rows 1 to ``H - 6`` takes at most ``W / 2 + 5``
-                   cycles, counted between the TLAST beats at the output
+                   cycles (``W`` the input width), counted between the TLAST beats at the output
 input closed       ``s_axis_tready`` low for ``5 x (W / 2 + 5)`` cycles after the last beat of a frame is
                    taken, the least time in which its five flush rows can be launched
 end state          FRAME_COUNT equals the frames delivered and STATUS reads 0
@@ -339,9 +433,9 @@ The twelve runs are listed in the following table.
 run             case flags                        procedure
 ==============  ================================  =====================================================================
 ``workload``    MEASURE                           one 1,536 x 16 frame on free streams; prints the throughput figures
-``natural``     none                              two frames, the second with a committed curve written during the first
+``natural``     LATE_CURVE in frame 1             four frames, curve entries written after a commit, PHASE moved alone
 ``stalls``      INPUT_GAPS, OUTPUT_STALLS         the frame four times under four mixes of gaps and back-pressure
-``geometry``    none                              four frames of different width, height and PHASE in a row
+``geometry``    none                              four frames of different width, height and PHASE, then three stripes
 ``registers``   REGISTERS                         register map, clamping, shadowing, commit and replay, ENABLE, STATUS
 ``resets``      RESETS                            three core resets and one register-port reset in mid-traffic
 ``errors``      INJECT_TLAST, _TUSER, _SOF        protocol errors on the input, STATUS after each
@@ -349,7 +443,7 @@ run             case flags                        procedure
 ``bist``        BIST_FIRST                        BIST entered in mid-frame, core reset, then the frame
 ``flush``       FLUSH_HOLD                        TREADY held low through the end-of-frame flush
 ``window``      none                              one frame of equal patches at ``dx = -4`` on every tile
-``heights``     none                              five frames in a row ending on five more line buffers, one of 2,055 rows
+``heights``     BACK_TO_BACK in frame 3           five frames ending on five more line buffers, one of 2,055 rows
 ==============  ================================  =====================================================================
 
 The ``workload`` run prints ``FIGURE pixels_per_kilocycle`` over output
@@ -386,14 +480,16 @@ WIDTH and HEIGHT on the whole 32-bit word (for example 0x100 stores 64 and
 0xFFFF_FFFF to every unmapped address, reads each back as 0, and reads
 every mapped register again for aliasing. Frame 0 gets a PHASE that is
 wrong at its COMMIT and right at its start of frame. During frame 0 the run
-writes WIDTH 64, HEIGHT 8,191 and another PHASE, which would break the
-frame if they acted at once, and then the registers of frame 1. Frame 1's
-curve is committed twice, first with a wrong curve, so only the curve at
-the start of frame counts. The output is then held near the end of frame 0
+writes WIDTH 64, HEIGHT 8,191, another PHASE and STRIPE 3, which would
+break the frame if they acted at once, and then the registers of frame 1.
+Frame 1's curve is committed twice, first with a wrong curve, so only the
+curve of the second commit counts. SHIFT and six curve entries are then
+written with wrong values and no commit, and frame 1 must not use them.
+The output is then held near the end of frame 0
 until frame 1 is set up, so that frame 1 starts while frame 0 still has
 pixels in the tiles. In the first ``reg_clk`` cycle after the start of
 frame 1 the run writes a different SHIFT, then all 16 curve entries and
-another PHASE, WIDTH and HEIGHT. None of these may change frame 1, and
+another PHASE, WIDTH, HEIGHT and STRIPE. None of these may change frame 1, and
 frame 1 checks against the case's curve. ENABLE is cleared during frame 1,
 which must still finish, after which TREADY must stay low with beats
 offered. With ENABLE set again, stray beats set ERR_SOF in every cycle
@@ -494,39 +590,107 @@ of the run flipped all six PHASE bits as its wrong value, which maps R and
 B onto each other and leaves the output of that frame unchanged, so the
 run now flips CFA_X alone.
 
+The checks of the stripe and configuration cases were seen to fail on the
+RTL of ``a97fde6`` or on scratch copies of it with one fault, as section
+3.8 states.
+
 3.7 Results
 -----------
 
 The bench was run by ``signoff run signoff/remosaic_top.toml --only
-design,bench`` on the RTL as committed at ``aba1f86``, with the bench of
-``3aa1c90``. Both checks passed. The runs are listed in the following
-table, with the wall time of each as Verilator reports it, on a loaded
-machine.
+design,bench -j 3`` on the RTL as committed at ``f8c9392``, with the
+bench and cases of ``11ca42b``. Both checks passed. The runs are listed in
+the following table, with the wall time of each as Verilator reports it.
 
 ==============  ======  ===========  ========  ================================================
 run             result  clk cycles   time (s)  notes
 ==============  ======  ===========  ========  ================================================
-``workload``    pass    17,623       2.0       1,987 pixels per 1,000 cycles, 773 cycles a row
-``natural``     pass    3,705        0.5
-``stalls``      pass    9,209        0.5       four rounds of one frame
-``geometry``    pass    5,524        0.5
-``registers``   pass    33,021       1.4       744 register accesses, slowest 19.5 ns
-``resets``      pass    10,237       0.7       longest input hold-off 3 cycles in the pulse
-``errors``      pass    2,597        0.3
-``zeroweight``  pass    4,235        0.5       input gaps in frames 0 and 1
-``bist``        pass    5,147        0.3       ``bist_done`` 2,565 cycles after ``bist_mode``
-``flush``       pass    2,061        0.1
-``window``      pass    2,501        0.2
-``heights``     pass    64,140       5.9       2,108 rows timed, none slower than its limit
+``workload``    pass    17,666       1.3       1,987 pixels per 1,000 cycles, 773 cycles a row
+``natural``     pass    7,051        0.6       four frames
+``stalls``      pass    8,938        0.4       four rounds of one frame
+``geometry``    pass    7,761        0.5       three stripes, 92 rows timed
+``registers``   pass    34,082       0.8       769 register accesses, slowest 19.5 ns
+``resets``      pass    10,577       0.4       longest input hold-off 3 cycles in the pulse
+``errors``      pass    2,634        0.1
+``zeroweight``  pass    4,278        0.3       input gaps in frames 0 and 1
+``bist``        pass    5,232        0.2       ``bist_done`` 2,565 cycles after ``bist_mode``
+``flush``       pass    2,104        0.1
+``window``      pass    2,544        0.1
+``heights``     pass    64,182       5.3       start of frame 3 taken 161 cycles after the
+                                               last beat of frame 2, 2,108 rows timed
 ==============  ======  ===========  ========  ================================================
 
-The twelve runs took 12.9 s of simulation together, of which the
-``heights`` run takes nearly half. On a quieter machine the same runs took
-10.1 s. Earlier RTL failed the
-line-time check, with 794 cycles a 1,536-pixel row and 54 cycles a 96-pixel
-row, and the ``resets`` run caught a stale configuration of the bench
-itself, which a core reset now ends. The mutant check was not run with
-the bench here.
+The twelve runs took 10.0 s of simulation together, of which the
+``heights`` run takes half. Before the cases of section 3.8 the same runs
+took between 9.3 s and 12.9 s, depending on the load of the machine.
+Earlier RTL failed the line-time check, with 794 cycles a 1,536-pixel row
+and 54 cycles a 96-pixel row, and the ``resets`` run caught a stale
+configuration of the bench itself, which a core reset now ends.
+
+3.8 Stripe overlap and configuration timing
+-------------------------------------------
+
+Four cases were added for the stripe overlap and for the timing of the
+configuration replay. Each is a set of frames in an existing case, so
+the bench still has twelve runs. Each was run on the RTL of ``a97fde6``,
+before the STRIPE register and the committed curve bank, and on the RTL
+of ``f8c9392``. The old RTL was built with the same bench and cases from
+a copy of its sources in the build folder. The results are listed in the
+following table.
+
+====  ===========================  ================  ===============================================  ========
+case  test                         run, frames       RTL of ``a97fde6``                               RTL of
+                                                                                                      ``f8c9392``
+====  ===========================  ================  ===============================================  ========
+1     stripes with overlap flags   ``geometry`` 4-6  fail, 2,401 pixel mismatches, 87 TLAST and 4     pass
+                                                     TUSER errors, 204 beats beyond the frames
+2     PHASE without a commit       ``natural`` 3     pass                                             pass
+2     PHASE after a core reset     ``bist`` 0        pass                                             pass
+3     curve written after commit   ``natural`` 1     fail, 1,929 of 2,304 pixels                      pass
+3     same, after two commits      ``registers`` 1   fail, 751 of 768 pixels, 7 STRIPE read errors    pass
+4     start of frame in the flush  ``heights`` 2-3   pass                                             pass
+====  ===========================  ================  ===============================================  ========
+
+Case 1 cuts a 144 x 17 frame into stripes of 48, 72 and 48 columns that
+overlap by 12, sent with STRIPE 2, 3 and 1 (section 2.3). Every kept
+pixel is checked against the model's output of the whole frame, and the
+sink checks ``W_out / 2`` beats a line (21, 30 and 21), TLAST on the last
+kept beat and TUSER on the first. The old RTL has no STRIPE register. It
+sends all 48 or 72 pixels of every line, so the sink saw TLAST late, every
+line after the first out of place, and more beats than the frames hold. The ``registers`` run also writes and reads STRIPE
+and checks that it is shadowed.
+
+Case 2 is covered twice. In ``natural`` frame 3 PHASE moves by one CFA
+column from frame 2 with no commit, and in ``bist`` a PHASE of 0x1B is
+written after the core reset and the reset curve is kept. Both passed on
+the old RTL, which already sent PHASE to the tiles at every start of frame.
+Frames 1 to 3 of ``geometry`` and ``heights``, which change PHASE without
+a commit, passed before as well. To see that the check works, the old
+replay was changed in a scratch copy to send PHASE only with a commit.
+``natural`` then failed on all 2,304 pixels of frame 3 (and on frame 1,
+as on the old RTL), ``geometry`` on
+frames 1 to 6 and ``heights`` on frames 1, 2 and 4. The ``bist`` frame
+still passed, because COMMIT.PENDING is 1 after a core reset, so the
+first frame replays PHASE with the curve.
+
+Case 3 is ``natural`` frame 1. While frame 0 streams, the soft curve is
+committed, and then SHIFT and CURVE0 to CURVE9 are written with the values
+of frame 2's curve (steep, shift 2) and no commit. Frame 1 must use the
+soft curve and frame 2, after its own commit, the steep one. The old RTL
+replayed the live registers, so frame 1 came out with the mixed curve.
+The ``registers`` run adds the same writes after a double commit.
+
+Case 4 is the step from ``heights`` frame 2, of 2,055 rows, to frame 3.
+Frame 3 is set up, with a commit of the hollow curve and a new PHASE,
+long before the last input beat of frame 2, so its start of frame waits
+at the input while frame 2's flush rows are launched, and TREADY stays
+high. BACK_TO_BACK makes the run fail if the set-up were late. Both
+frames are checked on every pixel. The old RTL already waited for the
+tiles to empty before the replay and passed. With that wait taken out of
+the old replay in a scratch copy, the run failed on the last four pixels
+of frame 2 (``x`` 44 to 47 of row 2,054, tiles 4 to 7), which were still
+in the lanes when the first curve entries arrived. Before the flat corner
+of section 2.3 was added, the same fault showed on one pixel only.
 
 4 Mutants and coverage
 ======================
