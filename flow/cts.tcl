@@ -52,6 +52,10 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
+# A leaf whose sinks are spread out reached 69 ps of clock slew at TT once
+# extracted, over the 60 ps limit, so long clock nets are split once more
+repair_clock_nets -max_wire_length $clock_wire_length
+
 # ------------------------------------------------------------------------------
 # Macros on the register tree
 # ------------------------------------------------------------------------------

@@ -1,14 +1,15 @@
 # ==============================================================================
-# views.tcl : tile abstract and timing view of one corner
+# views.tcl : abstract and timing view of one corner
 # ==============================================================================
 
 source flow/common.tcl
 source flow/backend.tcl
-source flow/tile/settings.tcl
-source flow/tile/backend_settings.tcl
+source flow/$::env(LEVEL)/settings.tcl
+source flow/$::env(LEVEL)/backend_settings.tcl
 
 # One corner a session, because with several loaded every view gets the
 # slow corner's clock-to-output
+set design remosaic_$::env(LEVEL)
 set corner $::env(CORNER)
 set role   [dict get {SS slow TT typical FF fast} $corner]
 set views  $work/views
@@ -23,7 +24,7 @@ read_db $work/7_final.odb
 # The view is written without the port drivers, because write_timing_model
 # adds the clock port's driver to every arc
 set source [open $constraints]
-set filtered [open $views/remosaic_tile_views_$corner.sdc w]
+set filtered [open $views/${design}_views_$corner.sdc w]
 foreach line [split [read $source] \n] {
   if {![string match set_driving_cell* $line]} {
     puts $filtered $line
@@ -34,19 +35,19 @@ close $filtered
 
 set ::clock_tree_built 1
 read_spef $work/7_final.spef
-read_constraints $views/remosaic_tile_views_$corner.sdc
+read_constraints $views/${design}_views_$corner.sdc
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
-write_timing_model -library_name remosaic_tile_$role $views/remosaic_tile_$role.lib
+write_timing_model -library_name ${design}_$role $views/${design}_$role.lib
 
-# The top reaches the tile's clock pin early by this much
-set insertion [open $views/remosaic_tile_$role.insertion w]
+# The level above reaches the clock pin early by this much
+set insertion [open $views/${design}_$role.insertion w]
 puts $insertion [format "%.1f" [mean_clock_arrival clk]]
 close $insertion
 
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/remosaic_tile.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
