@@ -96,8 +96,8 @@ pdn-top: floorplan-top
 
 globalplace-top: pdn-top
 	$(STAGE) $(TOP)/4_1_global.odb $(TOP)/3_pdn.odb.sha256 $(TOP_SHARED) flow/common/scan_stitch.tcl \
-	  flow/top/pins.tcl flow/globalplace.tcl -- \
-	  $(call stage,top,flow/globalplace.tcl,4_1_global)
+	  flow/top/pins.tcl flow/top/globalplace.tcl -- \
+	  $(call stage,top,flow/top/globalplace.tcl,4_1_global)
 
 place-top: globalplace-top
 	$(STAGE) $(TOP)/4_2_place.odb $(TOP)/4_1_global.odb.sha256 $(TOP_SHARED) flow/place.tcl -- \
@@ -126,6 +126,12 @@ include flow/backend.mk
 # ==============================================================================
 ci:
 	bash scripts/ci.sh
+
+# Every level from a clean checkout to GDS, sign-off and the own checks.
+# Takes hours, so it runs outside CI.
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
 
 # ==============================================================================
 # ECO

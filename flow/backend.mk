@@ -87,3 +87,27 @@ gds-top: final-top gds-tile
 	$(call lyt,remosaic_top,$(TILE)/views/remosaic_tile.lef $(BUFFER_LEF))
 	$(STAGE) $(TOP)/7_final.gds $(TOP)/7_final.odb.sha256 $(TILE)/7_final.gds.sha256 -- \
 	  env GDS_ALLOW_EMPTY=fakeram_256x128 $(call gds,remosaic_top,remosaic_top,$(TILE)/7_final.gds)
+
+# Hand-off views of the top, one session a corner
+.PHONY: views-top flat-timing
+views-top: final-top
+	$(STAGE) $(TOP)/views/remosaic_top_slow.lib $(TOP)/7_final.odb.sha256 $(TOP_BACKEND) flow/views.tcl -- \
+	  env CORNER=SS $(call stage,top,flow/views.tcl,views_slow)
+	$(STAGE) $(TOP)/views/remosaic_top_typical.lib $(TOP)/7_final.odb.sha256 $(TOP_BACKEND) flow/views.tcl -- \
+	  env CORNER=TT $(call stage,top,flow/views.tcl,views_typical)
+	$(STAGE) $(TOP)/views/remosaic_top_fast.lib $(TOP)/7_final.odb.sha256 $(TOP_BACKEND) flow/views.tcl -- \
+	  env CORNER=FF $(call stage,top,flow/views.tcl,views_fast)
+
+# ==============================================================================
+# Flat timing
+# ==============================================================================
+# Both final netlists, each tile's parasitics by path, every mode and corner
+FLAT := $(BUILD)/flat
+flat-timing: final-top
+	@mkdir -p $(FLAT)
+	@status=0; for mode in func shift bist; do for corner in SS FF; do \
+	  MODE=$$mode CORNER=$$corner TOP_NET=$(TOP)/7_final.v TILE_NET=$(TILE)/7_final.v \
+	    TOP_SPEF=$(TOP)/7_final.spef TILE_SPEF=$(TILE)/7_final.spef \
+	    sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -h "^flat_timing:" $(FLAT)/$${mode}_$$corner.log || { echo "flat_timing: $$mode $$corner gave no result"; status=1; }; \
+	done; done; exit $$status

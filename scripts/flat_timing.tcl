@@ -24,14 +24,13 @@ set corner $env(CORNER)
 # ------------------------------------------------------------------------------
 # Libraries of the corner
 # ------------------------------------------------------------------------------
+# The FF corner has a second SIMPLE RVT file with the same library name, so
+# the files are named as the back end names them
 set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set parts {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
 foreach vt {L R SL} {
-  set flavour [dict get {L LVT R RVT SL SLVT} $vt]
-  foreach file [glob $lib_dir/asap7sc7p5t_*_${flavour}_${corner}_nldm*.lib*] {
-    if {[string match *FAKE* $file]} {
-      continue
-    }
-    read_liberty $file
+  foreach {part date} $parts {
+    read_liberty $lib_dir/asap7sc7p5t_${part}_${vt}VT_${corner}_nldm_$date
   }
 }
 read_liberty $lib_dir/fakeram_256x128.lib

@@ -1,0 +1,51 @@
+# ==============================================================================
+# globalplace.tcl : top port buffers, placement among macros, scan
+# ==============================================================================
+
+source flow/common.tcl
+source flow/top/settings.tcl
+source flow/top/pins.tcl
+
+read_stage $work/3_pdn.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFASR*}
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+# The test inputs are constant under the functional case analysis, which
+# buffer_ports skips. The analysis is lifted while the ports are buffered.
+set test_ports [get_ports $case_ports]
+unset_case_analysis $test_ports
+remove_buffers
+buffer_ports
+set_case_analysis 0 $test_ports
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+# A first pass without pins, then pins placed against it, then the full pass.
+# The timing-driven pass keeps none of its trial buffering, so the netlist
+# stays as synthesized until the chains are stitched, and repair follows in
+# the next stage.
+#
+# The top places without the routability mode. Its congestion estimate
+# counts the tracks over the tiles and line buffers as full, so it saw 38%
+# of the bins overflowed, doubled the cell area and diverged (GPL-0305),
+# while global route of the same floorplan used 8.3% of the tracks with no
+# overflow.
+global_placement -skip_io -density $place_density
+place_level_pins
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+source flow/common/scan_stitch.tcl
+estimate_parasitics -placement
+
+connect_supplies
+check_supplies 0
+check_constraints
+write_stage $work/4_1_global.odb
+report_stage globalplace
