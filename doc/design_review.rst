@@ -135,3 +135,65 @@ table.
    * - DR-14
      - top power
      - Not measured, since the top has no final database.
+
+3 Cases of a second reading
+===========================
+
+A second reading of the plan against the requirements named four more
+cases. Each was given a directed test in the bench, run first on the RTL
+as it stood (commit a97fde6). The cases and their outcome are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - id
+     - case
+     - outcome
+     - fix
+     - cover
+   * - SR-1
+     - A frame sent as 1,536-pixel stripes is padded at every interior
+       stripe edge, so each boundary shows a seam, and overlapping stripes
+       would be sent out twice.
+     - fixed
+     - STRIPE register (0x0A) with a flag a side. Stripes overlap by six
+       columns a side, the overlap pixels are computed and dropped before
+       the output FIFO, spec 3.4 derives why six columns are enough.
+     - bench run ``geometry`` (three stripes of a 144-column frame against
+       the whole-frame model), ``registers``, model unit checks. Failed on
+       the old RTL.
+   * - SR-2
+     - A PHASE change without a curve commit reaches the top's white
+       interpolation but not the tiles.
+     - already handled
+     - None. The replay sends PHASE at every start of frame.
+     - bench runs ``natural`` (frame 3) and ``bist`` (PHASE after a core
+       reset). Passed on the old RTL, failed on a scratch copy that sent
+       PHASE only with a commit.
+   * - SR-3
+     - Curve writes after a commit and before the next start of frame are
+       replayed with the committed curve.
+     - fixed
+     - A COMMIT write copies CURVE0 to CURVE15 and SHIFT into a committed
+       bank, which alone feeds the replay, spec 6.2. A commit in the
+       start-of-frame cycle was also lost by a PHASE-only replay, and is
+       now kept.
+     - bench runs ``natural`` (frame 1) and ``registers``. Failed on the
+       old RTL.
+   * - SR-4
+     - The replay changes the curve and PHASE under the previous frame's
+       last pixels.
+     - already handled
+     - None. The replay starts once no pixel is left in the tiles.
+     - bench run ``heights`` (frame 2 to frame 3, start of frame waiting
+       through the flush). Passed on the old RTL, failed on a scratch copy
+       without the wait.
+
+An interior stripe gives 1,524 output pixels in a line of 773 cycles, so
+its output rate is 1.972 pixels per cycle in steady state, below the
+1.981 of the throughput target, which the ``workload`` run measures on
+stripes without overlap. A 50 MP frame (8,192 x 6,144) in six stripes
+still takes about 25.6 million cycles, or 24 ms at 1.06 GHz, within a
+30 fps frame time.
