@@ -506,6 +506,9 @@ module remosaic_tb;
       @(posedge clk);
     $display("frame %0d: start of frame offered back to back, taken %0d cycles after the last beat of frame %0d",
              frame, cycle - offered, frame - 1);
+
+    // The replay that starts now holds only curve writes, not a read
+    host.expect_read(ADDR_ID, ID_VALUE, $sformatf("read raised at the start of frame %0d, in its replay", frame));
   endtask
 
   task automatic configure_following(input int count);
