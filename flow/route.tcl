@@ -54,6 +54,15 @@ if {$route_stage eq "global"} {
     }
   }
 
+  # Timing repair can remove or clone buffers on the scan enable tree, which
+  # no timing check protects (35 scan enable pins of the top's register file
+  # reached 430 ps). The electrical repair then runs once more.
+  if {[electrical_violations]} {
+    repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
+    reroute_moved_cells
+    estimate_parasitics -global_routing
+  }
+
   # ----------------------------------------------------------------------------
   # Antennas
   # ----------------------------------------------------------------------------
