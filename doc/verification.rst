@@ -599,28 +599,28 @@ RTL of ``a97fde6`` or on scratch copies of it with one fault, as section
 
 The bench was run by ``signoff run signoff/remosaic_top.toml --only
 design,bench -j 3`` on the RTL as committed at ``f8c9392``, with the
-bench and cases of ``11ca42b``. Both checks passed. The runs are listed in
+bench of ``b317db2`` and the cases of ``11ca42b``. Both checks passed. The runs are listed in
 the following table, with the wall time of each as Verilator reports it.
 
 ==============  ======  ===========  ========  ================================================
 run             result  clk cycles   time (s)  notes
 ==============  ======  ===========  ========  ================================================
-``workload``    pass    17,666       1.3       1,987 pixels per 1,000 cycles, 773 cycles a row
-``natural``     pass    7,051        0.6       four frames
-``stalls``      pass    8,938        0.4       four rounds of one frame
+``workload``    pass    17,666       1.2       1,987 pixels per 1,000 cycles, 773 cycles a row
+``natural``     pass    7,051        0.7       four frames
+``stalls``      pass    8,938        0.3       four rounds of one frame
 ``geometry``    pass    7,761        0.5       three stripes, 92 rows timed
 ``registers``   pass    34,082       0.8       769 register accesses, slowest 19.5 ns
-``resets``      pass    10,577       0.4       longest input hold-off 3 cycles in the pulse
+``resets``      pass    10,577       0.3       longest input hold-off 3 cycles in the pulse
 ``errors``      pass    2,634        0.1
-``zeroweight``  pass    4,278        0.3       input gaps in frames 0 and 1
+``zeroweight``  pass    4,278        0.4       input gaps in frames 0 and 1
 ``bist``        pass    5,232        0.2       ``bist_done`` 2,565 cycles after ``bist_mode``
 ``flush``       pass    2,104        0.1
-``window``      pass    2,544        0.1
-``heights``     pass    64,182       5.3       start of frame 3 taken 161 cycles after the
+``window``      pass    2,544        0.2
+``heights``     pass    64,182       5.5       start of frame 3 taken 161 cycles after the
                                                last beat of frame 2, 2,108 rows timed
 ==============  ======  ===========  ========  ================================================
 
-The twelve runs took 10.0 s of simulation together, of which the
+The twelve runs took 10.3 s of simulation together, of which the
 ``heights`` run takes half. Before the cases of section 3.8 the same runs
 took between 9.3 s and 12.9 s, depending on the load of the machine.
 Earlier RTL failed the line-time check, with 794 cycles a 1,536-pixel row
@@ -685,7 +685,9 @@ Frame 3 is set up, with a commit of the hollow curve and a new PHASE,
 long before the last input beat of frame 2, so its start of frame waits
 at the input while frame 2's flush rows are launched, and TREADY stays
 high. BACK_TO_BACK makes the run fail if the set-up were late. Both
-frames are checked on every pixel. The old RTL already waited for the
+frames are checked on every pixel. A register read is raised as soon as
+the start of frame is taken. It lands in the replay and must still meet
+the access bound, because only curve writes wait for a replay. The old RTL already waited for the
 tiles to empty before the replay and passed. With that wait taken out of
 the old replay in a scratch copy, the run failed on the last four pixels
 of frame 2 (``x`` 44 to 47 of row 2,054, tiles 4 to 7), which were still
@@ -794,6 +796,62 @@ cycle. It loads three times the divisor, which changes only at a pixel's
 entry and is loaded one cycle before the gate would open, so the extra
 loads store the same value and no output changes. The proof did not end in its
 time in either run.
+
+On the RTL of ``f8c9392``, with the STRIPE register and the committed
+curve bank, the top's check was run by ``signoff run
+signoff/remosaic_top.toml --only mutants -j 2``, once with the usual draw
+and once with ``--seed 2``. A run took 19 to 24 minutes. The results are
+listed in the following table.
+
+=====  =============  ===================  ===================  ===================
+level  draw           usual, ``b317db2``   seed 2, ``11ca42b``  seed 2, ``b317db2``
+=====  =============  ===================  ===================  ===================
+top    all modules    26 of 30 (86.7%)     28 of 30 (93.3%)     28 of 30 (93.3%)
+top    control        19 of 20 (95%)       18 of 20 (90%)       19 of 20 (95%)
+=====  =============  ===================  ===================  ===================
+
+The usual draw gave the same figures with the benches of ``11ca42b`` and
+``b317db2``, and it left the five survivors of the table above that cannot
+be seen at the ports. One of its mutants fell in the new STRIPE register
+(its select stuck at 1) and was caught by the ``errors`` run. The draw of
+seed 2 put three mutants into the committed bank and the replay (a reset
+bit of the bank, the index increment and the PHASE sample), and the
+``flush`` run caught all three. It left four survivors with the bench of
+``11ca42b``, which are listed in the following table.
+
+============================  =================================================  ===========================
+place                         change                                             result
+============================  =================================================  ===========================
+``reg_file:122``              every access held off during a replay, not only    caught by ``heights`` with
+                              curve writes                                       the read at start of frame
+``beat_pacer:23``             bit 1 of the beat count stuck at 1                 cannot be seen at six lanes
+``pixel_sequencer:73``        tile 3, group selection decoded one cycle past     cannot be seen at the ports
+                              the fourth group
+``tile_config:47``            tile 3, CFA_X loaded when ``cfg_write`` is 0       cannot be seen at the ports
+                              instead of 1
+============================  =================================================  ===========================
+
+The hold-off mutant delays a read that reaches the core during a replay
+until the replay ends. No run had raised a read then, so the ``heights``
+run now reads ID as soon as frame 3's start of frame is taken. On a
+scratch copy of the RTL with this mutant the read took 54.5 ns against
+the bound of 33.2 ns, and the check of seed 2 then caught it. The other
+three change nothing that can be seen at the ports, for the reasons
+below. The design was not changed for any of them.
+
+* ``beat_pacer`` count. At six lanes the pacer adds the beats of three
+  cycles, and with bit 1 stuck the sum is still at most 3, so ``pace_ok``
+  stays 1, as for the history survivor above.
+* ``pixel_sequencer`` of tile 3. The mutant reaches only the decode that
+  feeds the lanes' selection. In the cycle after the fourth group the
+  selection register then holds group 0's positions instead of none, but
+  the lanes' results of that cycle are not accumulated.
+* ``tile_config`` of tile 3. CFA_X is loaded in the idle cycle after the
+  PHASE write instead of with it, from the bus that still holds the PHASE
+  entry, and during the wait for the tiles it takes the new frame's PHASE
+  early. The slot table loads CFA_X only on a column beat, and no beat
+  reaches the tiles between the last flush beat of a frame and the end of
+  its replay, so no pixel uses the early value.
 
 4.2 Coverage
 ------------
