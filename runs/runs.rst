@@ -139,6 +139,16 @@ figure.
      - 0
      - 5,436
      - `009-tile-eco-port-buffers.rst`
+   * - 10
+     - tile
+     - sign-off, second clock-net split
+     - +17.9
+     - 0
+     - +9.7 at FF
+     - 0
+     - 0
+     - 5,649
+     - `010-tile-clock-split.rst`
 
 2 Records
 =========
