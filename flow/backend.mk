@@ -103,11 +103,16 @@ views-top: final-top
 # ==============================================================================
 # Both final netlists, each tile's parasitics by path, every mode and corner
 FLAT := $(BUILD)/flat
+FLAT_RUNS := $(foreach mode,func shift bist,$(foreach corner,SS FF,$(mode)_$(corner)))
 flat-timing: final-top
 	@mkdir -p $(FLAT)
-	@status=0; for mode in func shift bist; do for corner in SS FF; do \
-	  MODE=$$mode CORNER=$$corner TOP_NET=$(TOP)/7_final.v TILE_NET=$(TILE)/7_final.v \
-	    TOP_SPEF=$(TOP)/7_final.spef TILE_SPEF=$(TILE)/7_final.spef \
-	    sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep -h "^flat_timing:" $(FLAT)/$${mode}_$$corner.log || { echo "flat_timing: $$mode $$corner gave no result"; status=1; }; \
-	done; done; exit $$status
+	@for run in $(FLAT_RUNS); do \
+	  ( MODE=$${run%_*} CORNER=$${run#*_} TOP_NET=$(TOP)/7_final.v TILE_NET=$(TILE)/7_final.v \
+	      TOP_SPEF=$(TOP)/7_final.spef TILE_SPEF=$(TILE)/7_final.spef \
+	      sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$$run.log 2>&1; \
+	    echo $$? > $(FLAT)/$$run.status ) & \
+	done; wait
+	@status=0; for run in $(FLAT_RUNS); do \
+	  grep -h "^flat_timing:" $(FLAT)/$$run.log | sed "s/^/$$run /"; \
+	  [ "$$(cat $(FLAT)/$$run.status)" = 0 ] || { echo "$$run: FAIL, see $(FLAT)/$$run.log"; status=1; }; \
+	done; exit $$status

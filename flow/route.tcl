@@ -11,6 +11,90 @@ source flow/$::env(LEVEL)/backend_settings.tcl
 set route_stage $::env(ROUTE_STAGE)
 file mkdir $work/reports
 
+# Pins over their slew limit, read from the report
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report \n] {
+    if {[string match "*(VIOLATED)" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return $pins
+}
+
+# On each net with a slew violation, the loads farther than reach (um)
+# from the driver are moved behind a buffer half way to their centre
+proc split_far_loads {reach buffer} {
+  set block  [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer]
+  set nets {}
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+
+  set inserted 0
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found x0 y0
+
+    # Far loads grouped by the side of the driver that they lie on
+    set groups {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      set dx [expr {$x - $x0}]
+      set dy [expr {$y - $y0}]
+      if {abs($dx) + abs($dy) <= $reach * $micron} continue
+      if {abs($dx) >= abs($dy)} {
+        set side [expr {$dx < 0 ? "west" : "east"}]
+      } else {
+        set side [expr {$dy < 0 ? "south" : "north"}]
+      }
+      dict lappend groups $side [list $iterm $x $y]
+    }
+
+    dict for {side loads} $groups {
+      set index [incr ::split_count]
+      set split [odb::dbInst_create $block $master split_buffer_$index]
+      set branch [odb::dbNet_create $block split_net_$index]
+      $branch setSigType SIGNAL
+      set sum_x 0
+      set sum_y 0
+      foreach load $loads {
+        lassign $load iterm x y
+        $iterm disconnect
+        $iterm connect $branch
+        incr sum_x $x
+        incr sum_y $y
+      }
+      [$split findITerm A] connect $net
+      [$split findITerm Y] connect $branch
+      set x [expr {($x0 + $sum_x / [llength $loads]) / 2}]
+      set y [expr {($y0 + $sum_y / [llength $loads]) / 2}]
+      $split setLocation $x $y
+      $split setPlacementStatus PLACED
+      puts [format "split_far_loads: %s, %d loads to the %s behind %s at (%.1f, %.1f)" $name [llength $loads] \
+        $side [$split getName] [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+      incr inserted
+    }
+  }
+  return $inserted
+}
+
 proc reroute_moved_cells {} {
   global_route -start_incremental
   detailed_placement
@@ -54,13 +138,20 @@ if {$route_stage eq "global"} {
     }
   }
 
-  # Timing repair can remove or clone buffers on the scan enable tree, which
-  # no timing check protects (35 scan enable pins of the top's register file
-  # reached 430 ps). The electrical repair then runs once more.
-  if {[electrical_violations]} {
-    repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
-    reroute_moved_cells
+  # Global-route parasitics show long branches that the repair, on its own
+  # estimate, left whole: the scan enable net of the register file ran
+  # 164 um to a clock-gate clone and reached 425 ps. Loads farther than
+  # half the wire limit from their driver then get a buffer half way.
+  # The router must be in incremental mode before the buffers are made.
+  for {set round 0} {$round < 3 && [electrical_violations]} {incr round} {
+    global_route -start_incremental
+    set inserted [split_far_loads [expr {$max_wire_length / 2.0}] BUFx8_ASAP7_75t_R]
+    detailed_placement
+    global_route -end_incremental
     estimate_parasitics -global_routing
+    if {$inserted == 0} {
+      break
+    }
   }
 
   # ----------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 # flat_timing.tcl : timing across the hierarchy, top and eight tiles flat
 # ==============================================================================
 # Usage: MODE=func CORNER=SS TOP_NET=top.v TILE_NET=tile.v TOP_SPEF=top.spef \
-#          TILE_SPEF=tile.spef sta -exit scripts/flat_timing.tcl
+#          TILE_SPEF=tile.spef [SDC=file] sta -exit scripts/flat_timing.tcl
 # Netlists are written from each level's final database, SPEF from sign-off's
 # own extraction of that level at the same corner. Exits 1 on negative slack.
 
@@ -53,8 +53,39 @@ foreach tile $tiles {
 }
 
 set ::clock_tree_built 1
-read_sdc constraints/remosaic_top_$mode.sdc
+if {[info exists env(SDC)]} {
+  read_sdc $env(SDC)
+} else {
+  read_sdc constraints/remosaic_top_$mode.sdc
+}
 set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Clock arrival at the top's and the tiles' registers
+# ------------------------------------------------------------------------------
+# Rising arrival at every register clock pin of clk, split by level
+set arrivals {top {} tile {}}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival > 1e6} continue
+  set level [expr {[string match u_tile*/* [get_full_name $pin]] ? "tile" : "top"}]
+  dict lappend arrivals $level $arrival
+}
+foreach level {top tile} {
+  set values [dict get $arrivals $level]
+  if {[llength $values] == 0} {
+    puts stderr "flat_timing: no $level register is clocked by clk"
+    exit 1
+  }
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  dict set means $level $mean
+  puts [format "flat_timing: %s registers %d, clock arrival min %.1f mean %.1f max %.1f ps" \
+    $level [llength $values] [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+}
+puts [format "flat_timing: tile registers against the top's, mean offset %.1f ps" \
+  [expr {[dict get $means tile] - [dict get $means top]}]]
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
 
 # ------------------------------------------------------------------------------
 # Slack
