@@ -116,3 +116,22 @@ flat-timing: final-top
 	  grep -h "^flat_timing:" $(FLAT)/$$run.log | sed "s/^/$$run /"; \
 	  [ "$$(cat $(FLAT)/$$run.status)" = 0 ] || { echo "$$run: FAIL, see $(FLAT)/$$run.log"; status=1; }; \
 	done; exit $$status
+
+# ==============================================================================
+# Hand-off
+# ==============================================================================
+# GDS, abstract, timing views, netlists, parasitics and constraints of the
+# top, with the tile's netlist and parasitics for flat timing
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: gds-top views-top
+	@mkdir -p $(HANDOFF)
+	cp $(TOP)/7_final.gds $(HANDOFF)/remosaic_top.gds
+	cp $(TOP)/views/remosaic_top.lef $(HANDOFF)/remosaic_top.lef
+	for role in slow typical fast; do cp $(TOP)/views/remosaic_top_$$role.lib $(HANDOFF)/; done
+	cp $(TOP)/7_final.v $(HANDOFF)/remosaic_top.v
+	cp $(TOP)/7_final.spef $(HANDOFF)/remosaic_top.spef
+	cp $(TILE)/7_final.v $(HANDOFF)/remosaic_tile.v
+	cp $(TILE)/7_final.spef $(HANDOFF)/remosaic_tile.spef
+	for mode in func shift bist; do cp constraints/remosaic_top_$$mode.sdc $(HANDOFF)/; done
+	ls -l $(HANDOFF)

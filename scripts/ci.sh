@@ -47,7 +47,7 @@ step cases_current python3 model/make_cases.py --check
 # Function: lock, design, bench, mutants
 # ------------------------------------------------------------------------------
 step signoff_top verdict "$out/so_top.txt" signoff/remosaic_top.toml \
-  --only lock,design,bench,mutants -j "$threads" --out "$out/so_top"
+  --only lock,design,bench,mutants,coverage -j "$threads" --out "$out/so_top"
 step signoff_tile verdict "$out/so_tile.txt" signoff/remosaic_tile.toml \
   --only lock,design,bench -j "$threads" --out "$out/so_tile"
 
