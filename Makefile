@@ -78,13 +78,15 @@ check-tile:
 TOP        := $(BUILD)/remosaic_top
 TOP_NET    := $(TOP)/orfs/results/asap7/remosaic_top/base/1_2_yosys.v
 TOP_SDC    := constraints/remosaic_top_func.sdc
-TOP_SHARED := flow/common.tcl flow/top/settings.tcl $(TOP_SDC) $(TILE)/abstract/remosaic_tile_SS.lib.sha256
+TOP_SHARED := flow/common.tcl flow/top/settings.tcl $(TOP_SDC) $(TILE)/views/remosaic_tile_slow.lib.sha256
 
 synth-top: abstract-tile
 	$(STAGE) $(TOP_NET) $(TOP_RTL) flow/top/config.mk $(TOP_SDC) $(TILE)/abstract/remosaic_tile_SS.lib.sha256 -- \
 	  $(call orfs,remosaic_top,top) TOP_RTL="$(abspath $(TOP_RTL))" clean_synth synth
 
-floorplan-top: synth-top
+# Synthesis needs only the tile's ports and timing, so CI can run it on the
+# placed tile's abstract. The layout reads the routed tile's views.
+floorplan-top: synth-top views-tile
 	@mkdir -p $(TOP)/logs
 	$(STAGE) $(TOP)/2_floorplan.odb $(TOP_NET).sha256 $(TOP_SHARED) flow/common/scan_replace.tcl \
 	  flow/top/pins.tcl flow/top/floorplan.tcl -- \
@@ -136,7 +138,7 @@ signoff:
 # ==============================================================================
 # ECO
 # ==============================================================================
-.PHONY: eco-tile
+.PHONY: eco-tile eco-top
 
 # The back end's DEF to GDS merge, on the ECO's DEF
 eco_gds = klayout -zz -rd design_name=$(2) -rd in_def=$(BUILD)/$(1)/8_eco.def \
@@ -158,3 +160,17 @@ eco-tile: final-tile
 	  env ECO_STAGE=views CORNER=TT $(call stage,tile,flow/eco.tcl,8_eco_views_typical)
 	$(STAGE) $(TILE)/views/remosaic_tile_fast.lib $(TILE)/8_eco.odb.sha256 $(TILE_BACKEND) flow/eco.tcl -- \
 	  env ECO_STAGE=views CORNER=FF $(call stage,tile,flow/eco.tcl,8_eco_views_fast)
+
+# Hold buffers on the routed top, then its GDS and views from the ECO database
+eco-top: final-top gds-tile
+	$(STAGE) $(TOP)/8_eco.odb $(TOP)/7_final.odb.sha256 $(TOP_BACKEND) flow/top/eco_hold.tcl -- \
+	  $(call stage,top,flow/top/eco_hold.tcl,8_eco)
+	$(call lyt,remosaic_top,$(TILE)/views/remosaic_tile.lef $(BUFFER_LEF))
+	$(STAGE) $(TOP)/8_eco.gds $(TOP)/8_eco.odb.sha256 $(TILE)/7_final.gds.sha256 -- \
+	  env GDS_ALLOW_EMPTY=fakeram_256x128 $(call eco_gds,remosaic_top,remosaic_top,$(TILE)/7_final.gds)
+	$(STAGE) $(TOP)/views/remosaic_top_slow.lib $(TOP)/8_eco.odb.sha256 $(TOP_BACKEND) flow/eco.tcl -- \
+	  env ECO_STAGE=views CORNER=SS $(call stage,top,flow/eco.tcl,8_eco_views_slow)
+	$(STAGE) $(TOP)/views/remosaic_top_typical.lib $(TOP)/8_eco.odb.sha256 $(TOP_BACKEND) flow/eco.tcl -- \
+	  env ECO_STAGE=views CORNER=TT $(call stage,top,flow/eco.tcl,8_eco_views_typical)
+	$(STAGE) $(TOP)/views/remosaic_top_fast.lib $(TOP)/8_eco.odb.sha256 $(TOP_BACKEND) flow/eco.tcl -- \
+	  env ECO_STAGE=views CORNER=FF $(call stage,top,flow/eco.tcl,8_eco_views_fast)

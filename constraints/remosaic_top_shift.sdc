@@ -62,3 +62,16 @@ set_input_delay  {*}$core_clock -max 4000 $core_in
 set_input_delay  {*}$core_clock -min 0    $core_in
 set_output_delay {*}$core_clock -max 4000 $core_out
 set_output_delay {*}$core_clock -min 0    $core_out
+
+# ------------------------------------------------------------------------------
+# Register port crossings between reg_clk and clk
+# ------------------------------------------------------------------------------
+# Both clocks shift the chains here, so the register port's asynchronous
+# crossings would be timed for hold like scan paths (-630 ps at SS). With
+# scan_en held at 1 no flop captures its D pin, so the hold check is lifted
+# on the receiving flops' D pins only. The chains' own reg_clk to clk paths
+# run through the lockup latches into SI pins and stay timed.
+set_false_path -hold -from [get_clocks reg_clk] \
+  -to [get_pins {u_control/u_reg_file/access_*/D u_control/u_reg_file/u_request_sync/meta*/D}]
+set_false_path -hold -from [get_clocks clk] \
+  -to [get_pins {u_control/u_reg_bridge/reg_rdata*/D u_control/u_reg_bridge/u_acknowledge_sync/meta*/D}]

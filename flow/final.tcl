@@ -81,6 +81,11 @@ foreach pin [sta::all_registers -clock_pins] {
 # Power and drop
 # ------------------------------------------------------------------------------
 report_power -scene TT
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# of the top's grid (PSM-0021), so they get the extraction rules' values
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 foreach {net volts} {VDD 0.70 VSS 0.0} {
   set_pdnsim_net_voltage -net $net -voltage $volts -corner TT
   analyze_power_grid -net $net -corner TT -error_file $work/reports/7_final_$net.rpt

@@ -66,8 +66,9 @@ set_propagated_clock [all_clocks]
 # Rising arrival at every register clock pin of clk, split by level
 set arrivals {top {} tile {}}
 foreach pin [all_registers -clock clk -clock_pins] {
+  # A clock pin that the mode's case analysis leaves unclocked reads infinite
   set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival > 1e6} continue
+  if {$arrival eq "" || abs($arrival) > 1e6} continue
   set level [expr {[string match u_tile*/* [get_full_name $pin]] ? "tile" : "top"}]
   dict lappend arrivals $level $arrival
 }

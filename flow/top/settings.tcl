@@ -6,9 +6,12 @@ set level       remosaic_top
 set work        build/remosaic_top
 set netlist     $work/orfs/results/asap7/remosaic_top/base/1_2_yosys.v
 set constraints constraints/remosaic_top_func.sdc
-set tile_views  build/remosaic_tile/abstract
+# The routed tile's abstract and slow view. The abstract of the tile's
+# placement left a band along the tile's edges unobstructed, where the
+# routed tile has wires, and the top's router shorted three nets into it.
+set tile_views  build/remosaic_tile/views
 set macro_lefs  [list $tile_views/remosaic_tile.lef $platform/lef/fakeram_256x128.lef]
-set macro_libs  [list $tile_views/remosaic_tile_SS.lib $platform/lib/NLDM/fakeram_256x128.lib]
+set macro_libs  [list $tile_views/remosaic_tile_slow.lib $platform/lib/NLDM/fakeram_256x128.lib]
 
 # ------------------------------------------------------------------------------
 # Floorplan

@@ -1,0 +1,147 @@
+# ==============================================================================
+# eco_hold.tcl : hold buffers on the routed top
+# ==============================================================================
+
+source flow/common.tcl
+source flow/backend.tcl
+source flow/top/settings.tcl
+source flow/top/backend_settings.tcl
+file mkdir $work/reports
+
+read_backend_stage $work/7_final.odb $report_corners
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $work/7_final.spef
+}
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+puts "eco hold: before, setup [picoseconds [sta::worst_slack_cmd max]] ps, hold [picoseconds [sta::worst_slack_cmd min]] ps"
+report_checks -path_delay min -digits 1
+
+# ------------------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------------------
+# Extraction cost the top up to 15 ps of hold from global route. Fill comes
+# out for the legaliser and goes back once the buffers stand.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before $inst [$inst getPlacementStatus]
+}
+remove_fillers
+
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+puts "eco hold: incremental route started"
+
+set eco_hold_margin 4
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+set_dont_use $hold_cells
+
+# Only the new cells move
+set added {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before $inst]} {
+    if {[dict get $before $inst] ne "FIRM"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend added $inst
+  }
+}
+detailed_placement
+dict for {inst status} $before {
+  $inst setPlacementStatus $status
+}
+puts "eco hold: [llength $added] cells added"
+
+filler_placement $fill_cells
+connect_supplies
+check_placement -verbose
+global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+# Routing of the touched nets
+# ------------------------------------------------------------------------------
+set touched {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched $net 1
+  }
+}
+foreach net [dict keys $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco hold: [dict size $touched] nets rerouted"
+
+detailed_route \
+  -output_drc $work/reports/8_eco_route_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+set violations [drt::detailed_route_num_drvs]
+if {$violations} {
+  error "eco hold: $violations routing violations remain, see $work/reports/8_eco_route_drc.rpt"
+}
+if {[check_antennas -report_file $work/reports/8_eco_antennas.rpt]} {
+  error "eco hold: antenna violations, see $work/reports/8_eco_antennas.rpt"
+}
+connect_supplies
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+# Every site of every row must hold a cell, filler or decap
+set covered {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict incr covered [$box yMin] [$box getDX]
+}
+set empty 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set used [expr {[dict exists $covered [$box yMin]] ? [dict get $covered [$box yMin]] : 0}]
+  incr empty [expr {max(0, [$box dx] - $used)}]
+}
+if {$empty > 0} {
+  error "eco hold: [expr {double($empty) / [$block getDbUnitsPerMicron]}] um of rows hold no cell"
+}
+check_placement -verbose
+check_supplies
+if {![design_is_routed]} {
+  error "eco hold: some nets are not routed"
+}
+
+# ------------------------------------------------------------------------------
+# Sign-off database
+# ------------------------------------------------------------------------------
+# Written before extraction, which drops the router's patches
+write_stage $work/8_eco.odb
+write_def $work/8_eco.def
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $work/8_eco.v
+
+extract_routed_parasitics $work/8_eco.spef
+foreach corner $report_corners {
+  report_checks -path_delay max -scenes $corner -format full_clock_expanded -digits 1
+  report_checks -path_delay min -scenes $corner -format full_clock_expanded -digits 1
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+record_stage 8_eco [list \
+  drc                    $violations \
+  "hold buffers"         [llength $added] \
+  "clock insertion"      [clock_insertion clk] \
+  "port register offset" [port_register_offset clk] \
+  "block clock offset"   [block_clock_offset clk]]
+
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || [electrical_violations]} {
+  error "eco hold: setup [picoseconds [sta::worst_slack_cmd max]] ps, hold [picoseconds [sta::worst_slack_cmd min]] ps,\
+    [electrical_violations] slew and capacitance violations after the edit"
+}
