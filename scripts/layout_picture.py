@@ -52,7 +52,9 @@ def main():
         shapes = top.shapes(layer)
         for x0, y0, x1, y1 in units[name]:
             shapes.insert(db.DBox(x0, y0, x1, y1))
-    outline = layout.layer(100, 0, "die")
+    # The outline's layer follows the last unit, so that no unit shares it
+    die_layer = len(names) + 1
+    outline = layout.layer(die_layer, 0, "die")
     top.shapes(outline).insert(db.DBox(*die))
 
     view = lay.LayoutView()
@@ -61,7 +63,7 @@ def main():
     view.show_layout(layout, False)
     for number, name in enumerate(names + ["die"]):
         props = lay.LayerPropertiesNode()
-        props.source = f"{number + 1 if name != 'die' else 100}/0"
+        props.source = f"{number + 1 if name != 'die' else die_layer}/0"
         props.name = name
         if name == "die":
             props.fill_color = 0x000000
