@@ -116,25 +116,28 @@ table.
        lanes, and the design keeps six.
    * - DR-10
      - top global route
-     - No overflow (run 8), congestion map in
-       ``doc/images/top_congestion.png``.
+     - No overflow in runs 8 and 11. The congestion map of run 8 is in
+       ``doc/images/top_congestion.png``. Run 11 also routed in detail with
+       no router violation.
    * - DR-11
      - IR at both levels
-     - Tile 0.220% VDD and 0.206% VSS against 0.4% (run 7). The top's drop
-       has not been measured.
+     - Tile 0.215% against 0.4% (run 10). Top VDD 2.51% against 2.0% at
+       one hot spot beside the gearbox, between the SRAM pairs, and VSS
+       within the limit (run 11). The top's miss is open.
    * - DR-12
      - tile congestion
-     - The tile routes with no overflow without the spine (runs 3 and 7).
-       A spine trial (run 6) also routed, with 5% more wire and more demand
-       on the vertical layers, so the flow does not use it.
+     - The tile routes with no overflow without the spine (runs 3, 7 and
+       10). A spine trial (run 6) also routed, with 5% more wire and more
+       demand on the vertical layers, so the flow does not use it.
    * - DR-13
      - flat timing
-     - The top's tree leads the tile clock pins by the tile's insertion
-       delay (run 8). Flat timing (``scripts/flat_timing.tcl``) has not
-       been run, since the top has no final database.
+     - Flat timing of run 11 (``make flat-timing``) puts the tiles'
+       registers 38.4 ps after the top's at SS and 25.1 ps at FF on
+       average, and finds no miss on a path into or out of a tile. Its
+       misses are hold paths between the top's own flops.
    * - DR-14
      - top power
-     - Not measured, since the top has no final database.
+     - Measured by sign-off in run 11, see ``runs/011-top-first-full-pass.rst``.
 
 3 Cases of a second reading
 ===========================

@@ -149,6 +149,36 @@ figure.
      - 0
      - 5,649
      - `010-tile-clock-split.rst`
+   * - 11
+     - top
+     - global route
+     - +11.2
+     - 0
+     - +16.7 / +6.0
+     - 0
+     - \-
+     - 5,649
+     - `011-top-first-full-pass.rst`
+   * - 11
+     - top
+     - final, extracted
+     - +3.3
+     - 0
+     - -5.5 / -8.8
+     - \-
+     - 0
+     - 5,649
+     - `011-top-first-full-pass.rst`
+   * - 11
+     - top
+     - sign-off, not passed
+     - +31.6
+     - 0
+     - -5.5 / -21.1
+     - \-
+     - 0
+     - 5,649
+     - `011-top-first-full-pass.rst`
 
 2 Records
 =========

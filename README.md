@@ -9,56 +9,75 @@ falloff curve. The block is built in ASAP7 for 1.06 GHz as a top level,
 copies of one hardened tile, `remosaic_tile`. It delivers two Bayer pixels
 per cycle, 2.1 Gpixel/s.
 
-![Placed top](doc/images/top_place.png)
+![Routed top](doc/images/top_final.png)
 
-The top as placed in run 2: the eight tiles (hatched), the ten SRAMs in
-five mirrored pairs in the centre, and the top's own logic coloured by
-unit along the bus channel. The placed tile is in
-`doc/images/tile_place.png` and its congestion map in
+The top as routed in run 11: the eight tiles (cross-hatched), the ten
+SRAMs in five mirrored pairs in the centre, and the top's own logic
+coloured by unit along the bus channel and between the SRAM pairs. The
+placed tile is in `doc/images/tile_place.png` and its congestion map in
 `doc/images/tile_congestion.png`.
 
 ## Targets and results
 
 The targets are the specification's, in `signoff/*.limits.toml`. Each
 result names the run that made it (`runs/runs.rst`). The tile is signed
-off (run 7). The top is not: it has reached global route (run 8).
+off (run 10, commit 57597d6). The top has reached GDS and been through the
+whole sign-off (run 11: the flow of commit 35f9063 with the final stage's
+M8 and M9 resistance of 14e969a), which it does not pass. Its open items
+are listed below and in `signoff/pending`.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS | not routed | tile run 7 |
+| sign-off | SIGNOFF PASS | PASS | not signed off | tile run 10, top run 11 |
 | throughput | >= 1,981 pixels per kilocycle | 1,987 | 1,987 | bench `workload` on the RTL |
-| setup, func, SS, 943 ps | >= 0 | +28.9 ps | -240.2 ps at global route | tile run 7, top run 8 |
-| hold, func, SS and FF | >= 0 | +7.5 ps | +6.1 ps at global route | tile run 7, top run 8 |
-| static IR drop at virus power | tile <= 0.4%, top <= 2.0% | 0.220% VDD, 0.206% VSS | not run | tile run 7 |
-| SLVT share | <= 28% of cells | 22.2% | 21.7% at global route | tile run 7, top run 8 |
-| tile starting utilization | 58% | 58% at floorplan | | run 1 |
-| channels between tiles | <= 12 um | | 8 um | run 2 |
-| routing overflow | none | 0 | 0 at global route | runs 7 and 8 |
-| DRC, LVS | clean | clean | not routed | tile run 7 |
-| mutants caught | 26 of 30, 14 of 20 in control | passed | 26 of 30, 19 of 20 | sign-off `mutants`, bench 587213e |
-| coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | 99.9% lines, 99.4% branches | sign-off `coverage`, bench 587213e |
+| setup, func, SS, 943 ps | >= 0 | +17.9 ps | +31.6 ps | sign-off, runs 10 and 11 |
+| hold, func, every corner | >= 0 | +9.7 ps | -21.1 ps at FF (33 endpoints) | sign-off, runs 10 and 11 |
+| hold, shift | >= 0 | +9.7 ps | -631 ps on register port crossings (constraint fixed since, not rerun) | sign-off, run 11 |
+| static IR drop at virus power | tile <= 0.4%, top <= 2.0% | 0.215% | VDD 2.51%, VSS within | sign-off, runs 10 and 11 |
+| SLVT share | <= 28% of cells | 21.5% | 18.5% | runs 10 and 11 |
+| clock slew at TT | <= 60 ps | 49.4 ps | 52.5 ps (flow) | runs 10 and 11 |
+| routing | no overflow, no router violation | 0 | 0 | runs 10 and 11 |
+| DRC, LVS | clean | clean | LVS: 3 shorts into tiles | sign-off, runs 10 and 11 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 | 26 of 30, 19 of 20 | sign-off `mutants` |
+| coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | 99.9% lines, 99.5% branches | sign-off `coverage` |
 
 ## Status
 
-Closed: the specification, the reference model, the full RTL at six lanes,
-the self-checking testbench with twelve passing runs, constraints for
-every mode, both levels placed on their designed floorplans, scan chains
-at both levels with a passing shift simulation, the bump map, and the
-tile routed to GDS and signed off with its views (LEF and Liberty at SS,
-TT and FF).
+Closed: the specification, the reference model, the full RTL at six lanes
+with the stripe overlap and the committed curve bank, the self-checking
+testbench with twelve passing runs, constraints for every mode, both
+levels placed on their designed floorplans, scan chains at both levels,
+the bump map, the tile signed off with its views, the top routed to GDS
+with no router violation, and its hand-off views (`make handoff`).
 
 Open, each with its figure in `signoff/pending`:
 
-- The top misses setup by 240 ps at global route on unbuffered bus nets
-  from the repeater banks to the farthest tiles (run 8). Detailed route,
-  the top's GDS and views, its IR drop, flat timing across the hierarchy
-  and the top's sign-off have not been run.
+- Top LVS: three top nets and one supply shape short into tiles 1, 4 and
+  7. The top was laid out with the abstract of the tile's placement,
+  whose obstructions leave the tile's edge band open. The flow now reads
+  the routed tile's LEF from the top's floorplan on, and the top must be
+  rebuilt from its floorplan for this to take effect.
+- Top hold: -21.1 ps at FF on scan paths between the top's flops after
+  extraction. A hold ECO on the routed top (`make eco-top`) is written,
+  and its run had not completed when this revision landed.
+- Top IR drop: VDD 2.51% against 2.0% beside the gearbox, between the
+  SRAM pairs (run 11).
+- Top port skew: 47.6 ps against 47.15 ps on nine register-port flops
+  behind a clone of the capture clock gate.
+- The shift-mode hold fix and the new sign-off entries (crossings, padding
+  bits, tile scan inputs) are committed but have not been run by sign-off.
 - The tile's window is not placed as the plan's spine (DR-12). The tile
   routes without overflow as it is, and the spine trial (run 6) was worse.
 - The top is 5.0 to 1 against the requirement's about 5.5 to 1, because
   the tile came out 27% larger in area than planned.
+- An interior stripe sends 1.972 output pixels a cycle, below the 1.981 of
+  the throughput target, which the `workload` run measures on stripes
+  without overlap (`doc/design_review.rst`, section 3).
 
-RTL freeze has not been declared.
+RTL freeze is declared at commit f8c9392: the runs of the first full pass
+(runs 10 and 11) asked for no RTL change, and from here an RTL change
+needs a reason from a report, a review or a failing test. CI runs the
+top's coverage check from this revision on.
 
 ## Use
 
@@ -70,17 +89,21 @@ reference model, and pytest its unit checks.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the model's checks, `signoff run --only lock,design,bench,mutants` on the top and `--only lock,design,bench` on the tile, the tile through global placement with `scripts/check_floorplan.tcl`, the top's synthesis, and `signoff run --early` at both levels |
+| `make ci` | the test command: the model's checks, `signoff run --only lock,design,bench,mutants,coverage` on the top and `--only lock,design,bench` on the tile, the tile through global placement with `scripts/check_floorplan.tcl`, the top's synthesis, and `signoff run --early` at both levels |
 | `make place-tile`, `make place-top` | synthesis, floorplan, power grid and placement of a level |
 | `make final-tile gds-tile views-tile` | clock tree, routing, final database, GDS and the tile's LEF and Liberty views |
-| `make grt-top` | the top through clock tree and global route |
+| `make gds-top views-top` | the top through clock tree, routing, final database, GDS and its views |
+| `make eco-top` | hold buffers on the routed top, with its GDS and views |
+| `make handoff` | the top's GDS, LEF, Liberty per corner, netlists, SPEF and SDC in `build/handoff` |
+| `make flat-timing` | timing across the hierarchy in every mode and corner (`scripts/flat_timing.tcl`) |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels and the project's own checks; takes hours |
 | `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases/` |
-| `bash scripts/scan_shift_sim.sh tile` | shifts a pattern through every scan chain of a placed level |
+| `bash scripts/scan_shift_sim.sh remosaic_tile` | shifts a pattern through every scan chain of a level (`SCAN_ODB` names a routed database) |
 | `bash scripts/xcheck_sim.sh` | four-state reset check of the top's control outputs |
 
 `build/` holds every result and is not committed. Each stage is redone
-when the content of its inputs changes. A CI run takes about 25 minutes
-at four threads.
+when the content of its inputs changes. A CI run of commit 87f99d4 in a fresh clone, with an
+empty HOME, passed all eight steps in 27 minutes at four threads.
 
 ## Documents
 
