@@ -71,6 +71,10 @@ before the drop analysis.
 Sign-off
 --------
 
+The reruns named below used ``--only structure,equiv,rtl,crossings,slack``
+on the same database, with the configuration and shift constraints of
+commit 14e969a.
+
 ``signoff run signoff/remosaic_top.toml`` on the final database and GDS
 of this run gave the following misses. Every other check that ran passed
 (bench, coverage, gatesim, power, routing, electrical, corners, grid,
@@ -88,7 +92,7 @@ placement, sdc, constrained, exceptions).
      - hold ECO written (``make eco-top``)
    * - slack
      - hold, shift: -631 ps at SS on the register port's crossing D pins, which both scan clocks time
-     - shift SDC lifts hold on those 75 D pins only, not yet run by sign-off
+     - shift SDC lifts hold on those 75 D pins only, rerun: shift then misses by the same -21.1 ps as func
    * - clocks
      - port skew 47.6 ps against 47.15 ps, 9 of 121 port registers (``access_wdata`` behind the capture gate's clone)
      - open
@@ -103,13 +107,13 @@ placement, sdc, constrained, exceptions).
      - same cause as lvs
    * - structure
      - 12 unread ``s_axis_tdata`` bits and 12 constant ``m_axis_tdata`` bits (the stream's padding bits)
-     - listed under ``[[allow]]``, not rerun
+     - listed under ``[[allow]]``, rerun: passes
    * - equiv, rtl
      - 16 tile ``scan_in`` pins differ from the synthesized netlist
-     - held at 0 under ``[[inserted]]``, not rerun
+     - held at 0 under ``[[inserted]]``, rerun: both pass
    * - crossings
      - 66 register port crossings without an entry
-     - three entries, not rerun
+     - three entries, rerun: passes
 
 The LVS shorts and the LEF difference have one cause. The top is placed
 and routed with the tile abstract written at the tile's placement

@@ -32,7 +32,7 @@ are listed below and in `signoff/pending`.
 | throughput | >= 1,981 pixels per kilocycle | 1,987 | 1,987 | bench `workload` on the RTL |
 | setup, func, SS, 943 ps | >= 0 | +17.9 ps | +31.6 ps | sign-off, runs 10 and 11 |
 | hold, func, every corner | >= 0 | +9.7 ps | -21.1 ps at FF (33 endpoints) | sign-off, runs 10 and 11 |
-| hold, shift | >= 0 | +9.7 ps | -631 ps on register port crossings (constraint fixed since, not rerun) | sign-off, run 11 |
+| hold, shift | >= 0 | +9.7 ps | -21.1 ps at FF, the same scan paths as func | sign-off, run 11 with the shift constraints of 14e969a |
 | static IR drop at virus power | tile <= 0.4%, top <= 2.0% | 0.215% | VDD 2.51%, VSS within | sign-off, runs 10 and 11 |
 | SLVT share | <= 28% of cells | 21.5% | 18.5% | runs 10 and 11 |
 | clock slew at TT | <= 60 ps | 49.4 ps | 52.5 ps (flow) | runs 10 and 11 |
@@ -64,8 +64,9 @@ Open, each with its figure in `signoff/pending`:
   SRAM pairs (run 11).
 - Top port skew: 47.6 ps against 47.15 ps on nine register-port flops
   behind a clone of the capture clock gate.
-- The shift-mode hold fix and the new sign-off entries (crossings, padding
-  bits, tile scan inputs) are committed but have not been run by sign-off.
+- The crossing entries, the padding bits and the tile scan inputs now pass
+  structure, equiv, rtl and crossings on run 11's database, and the shift
+  constraints leave only the scan hold misses that func has too.
 - The tile's window is not placed as the plan's spine (DR-12). The tile
   routes without overflow as it is, and the spine trial (run 6) was worse.
 - The top is 5.0 to 1 against the requirement's about 5.5 to 1, because
