@@ -137,7 +137,9 @@ table.
        misses are hold paths between the top's own flops.
    * - DR-14
      - top power
-     - Measured by sign-off in run 11, see ``runs/011-top-first-full-pass.rst``.
+     - Sign-off of run 11 reads 254.1 mW for the whole block under the
+       workload, of which 227.0 mW are the tiles and SRAMs and 27.1 mW the
+       top's own cells, against the 25 mW of the power map.
 
 3 Cases of a second reading
 ===========================

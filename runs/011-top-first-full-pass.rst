@@ -76,9 +76,13 @@ on the same database, with the configuration and shift constraints of
 commit 14e969a.
 
 ``signoff run signoff/remosaic_top.toml`` on the final database and GDS
-of this run gave the following misses. Every other check that ran passed
-(bench, coverage, gatesim, power, routing, electrical, corners, grid,
-placement, sdc, constrained, exceptions).
+of this run gave the following misses. Every other check passed (bench,
+coverage, mutants, gatesim, size, power, routing, electrical, corners,
+parasitics, grid, placement, sdc, constrained, exceptions, levels, and
+drc on the 317 of 1,584 windows that it drew). The run took 54 minutes
+at six threads, most of it in drc. Power under the workload at TT is
+254.1 mW, of which 227.0 mW are the tiles and SRAMs and 27.1 mW the top's
+own cells.
 
 .. list-table::
    :header-rows: 1
@@ -148,3 +152,10 @@ registers and 2,896 of the tiles' 43,344 had a clock arrival, because
 OpenSTA passes no edge through a clock gate whose test enable is held at
 1. Flat timing in the shift mode therefore leaves most registers
 untimed, and sign-off's own shift timing is the check that covers them.
+
+Scan
+----
+
+``scripts/scan_shift_sim.sh remosaic_top`` on the final database (with
+the tile's final database) shifted a pattern through all 16 chains, of 3,034 and 3,035 cells
+each, with no mismatch in 3,291 shift cycles.

@@ -37,7 +37,8 @@ are listed below and in `signoff/pending`.
 | SLVT share | <= 28% of cells | 21.5% | 18.5% | runs 10 and 11 |
 | clock slew at TT | <= 60 ps | 49.4 ps | 52.5 ps (flow) | runs 10 and 11 |
 | routing | no overflow, no router violation | 0 | 0 | runs 10 and 11 |
-| DRC, LVS | clean | clean | LVS: 3 shorts into tiles | sign-off, runs 10 and 11 |
+| DRC, LVS | clean | clean | DRC clean on the 317 windows that sign-off drew, LVS 3 shorts into tiles | sign-off, runs 10 and 11 |
+| power, workload at TT | tile and top near the plan's 25 mW each | 20.2 mW | 254.1 mW with the tiles and SRAMs, 27.1 mW of its own | sign-off, runs 10 and 11 |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 | 26 of 30, 19 of 20 | sign-off `mutants` |
 | coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | 99.9% lines, 99.5% branches | sign-off `coverage` |
 
