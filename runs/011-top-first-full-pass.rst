@@ -93,7 +93,7 @@ own cells.
      - state after this run
    * - slack
      - hold, func and bist: -21.1 ps at FF on 33 endpoints, from ``scan_in[3]`` and between top flops (scan SI pins)
-     - hold ECO written (``make eco-top``)
+     - hold ECO written (``make eco-top``), did not finish, see below
    * - slack
      - hold, shift: -631 ps at SS on the register port's crossing D pins, which both scan clocks time
      - shift SDC lifts hold on those 75 D pins only, rerun: shift then misses by the same -21.1 ps as func
@@ -159,3 +159,19 @@ Scan
 ``scripts/scan_shift_sim.sh remosaic_top`` on the final database (with
 the tile's final database) shifted a pattern through all 16 chains, of 3,034 and 3,035 cells
 each, with no mismatch in 3,291 shift cycles.
+
+Hold ECO
+--------
+
+``make eco-top`` (``flow/top/eco_hold.tcl``) reads the final database with
+its extracted parasitics, takes the fill out, adds hold buffers with
+``repair_timing -hold`` and places only the new cells, puts the fill back
+and reroutes the touched nets. It was started twice. The first start
+spent 20 minutes in a five-path hold report, which was cut to one path.
+The second passed the repair and the placement, then spent over 35
+minutes re-creating the fill one instance at a time (the database's name
+lookup, seen with a debugger) and was stopped, so it has written no
+database. The next run therefore keeps 20 ps of hold margin at global
+route in place of 6 ps, since extraction cost 14.8 ps from global route
+to the final stage here. An ECO on a later database should take out only
+the fill that the new buffers need.

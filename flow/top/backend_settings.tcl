@@ -45,7 +45,9 @@ set slew_margin 20
 set cap_margin  10
 
 set setup_margin  10
-set hold_margin   6
+# Extraction cost the top 14.8 ps of hold from global route to the final
+# stage in run 11, so global route keeps 20 ps
+set hold_margin   20
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ------------------------------------------------------------------------------
