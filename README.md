@@ -59,8 +59,9 @@ Open, each with its figure in `signoff/pending`:
   the routed tile's LEF from the top's floorplan on, and the top must be
   rebuilt from its floorplan for this to take effect.
 - Top hold: -21.1 ps at FF on scan paths between the top's flops after
-  extraction. A hold ECO on the routed top (`make eco-top`) is written,
-  and its run had not completed when this revision landed.
+  extraction. The hold ECO on the routed top (`make eco-top`) did not
+  finish, because re-creating the fill took over 35 minutes, so the top's
+  global route now keeps 20 ps of hold margin in place of 6 ps.
 - Top IR drop: VDD 2.51% against 2.0% beside the gearbox, between the
   SRAM pairs (run 11).
 - Top port skew: 47.6 ps against 47.15 ps on nine register-port flops
