@@ -153,8 +153,8 @@ OpenSTA passes no edge through a clock gate whose test enable is held at
 1. Flat timing in the shift mode therefore leaves most registers
 untimed, and sign-off's own shift timing is the check that covers them.
 
-Scan
-----
+Own checks
+----------
 
 ``scripts/scan_shift_sim.sh remosaic_top`` on the final database (with
 the tile's final database) shifted a pattern through all 16 chains, of 3,034 and 3,035 cells
@@ -175,3 +175,11 @@ database. The next run therefore keeps 20 ps of hold margin at global
 route in place of 6 ps, since extraction cost 14.8 ps from global route
 to the final stage here. An ECO on a later database should take out only
 the fill that the new buffers need.
+
+``scripts/xcheck_sim.sh`` (four-state Icarus simulation of the RTL of
+f8c9392) passed: 384 of 384 output beats after one frame and no unknown
+control output after reset. On a scratch copy of the RTL whose
+``bist_done`` register keeps its value in reset, it failed with 6,385
+unknown control output samples, as it should. The tile's two routed
+chains also shifted clean (2,709 cells each, 2,965 cycles) on the final
+database of run 10.
