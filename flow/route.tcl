@@ -26,7 +26,8 @@ proc slew_violators {} {
 }
 
 # On each net with a slew violation, the loads farther than reach (um)
-# from the driver are moved behind a buffer half way to their centre
+# from the driver, or all loads if none is, are moved behind a buffer half
+# way to their centre
 proc split_far_loads {reach buffer} {
   set block  [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
@@ -65,6 +66,16 @@ proc split_far_loads {reach buffer} {
         set side [expr {$dy < 0 ? "south" : "north"}]
       }
       dict lappend groups $side [list $iterm $x $y]
+    }
+
+    # A weak driver, such as a hold buffer, may miss with every load near:
+    # its whole net then goes behind a buffer half way
+    if {[dict size $groups] == 0} {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        dict lappend groups all [list $iterm $x $y]
+      }
     }
 
     dict for {side loads} $groups {
@@ -141,7 +152,8 @@ if {$route_stage eq "global"} {
   # Global-route parasitics show long branches that the repair, on its own
   # estimate, left whole: the scan enable net of the register file ran
   # 164 um to a clock-gate clone and reached 425 ps. Loads farther than
-  # half the wire limit from their driver then get a buffer half way.
+  # half the wire limit from their driver then get a buffer half way, and
+  # a net with no far load (a hold buffer's) gets one for all its loads.
   # The router must be in incremental mode before the buffers are made.
   for {set round 0} {$round < 3 && [electrical_violations]} {incr round} {
     global_route -start_incremental

@@ -179,6 +179,26 @@ figure.
      - 0
      - 5,649
      - `011-top-first-full-pass.rst`
+   * - 12
+     - top
+     - placement, routed tile views
+     - +2.1
+     - 0
+     - ideal clock
+     - \-
+     - \-
+     - \-
+     - `012-top-routed-tile-views.rst`
+   * - 12
+     - top
+     - global route, 20 ps hold margin
+     - +4.9
+     - 0
+     - +25.8 / +15.6
+     - 0
+     - \-
+     - 5,960
+     - `012-top-routed-tile-views.rst`
 
 2 Records
 =========

@@ -56,8 +56,10 @@ Open, each with its figure in `signoff/pending`:
 - Top LVS: three top nets and one supply shape short into tiles 1, 4 and
   7. The top was laid out with the abstract of the tile's placement,
   whose obstructions leave the tile's edge band open. The flow now reads
-  the routed tile's LEF from the top's floorplan on, and the top must be
-  rebuilt from its floorplan for this to take effect.
+  the routed tile's LEF from the top's floorplan on. Run 12 rebuilt the
+  top with it through global route (setup +4.9 ps, hold +15.6 ps at FF,
+  no overflow, no slew violation); its detailed route and sign-off have
+  not been run.
 - Top hold: -21.1 ps at FF on scan paths between the top's flops after
   extraction. The hold ECO on the routed top (`make eco-top`) did not
   finish, because re-creating the fill took over 35 minutes, so the top's
