@@ -105,6 +105,13 @@ place-top: globalplace-top
 	$(STAGE) $(TOP)/4_2_place.odb $(TOP)/4_1_global.odb.sha256 $(TOP_SHARED) flow/place.tcl -- \
 	  $(call stage,top,flow/place.tcl,4_2_place)
 
+# Bump map from the power grid, against the committed copy that sign-off reads
+.PHONY: bumps-top
+bumps-top: pdn-top
+	DB=$(TOP)/3_pdn.odb OUT=$(TOP)/remosaic_top.bumps.toml $(OPENROAD) scripts/bump_map.tcl
+	@cmp -s $(TOP)/remosaic_top.bumps.toml signoff/remosaic_top.bumps.toml || \
+	  { echo "bumps-top: signoff/remosaic_top.bumps.toml differs from the grid's, copy $(TOP)/remosaic_top.bumps.toml"; exit 1; }
+
 TOP_CHECK ?= $(TOP)/4_2_place.odb
 check-top:
 	LEVEL=top CHECK_DB=$(TOP_CHECK) $(OPENROAD) scripts/check_floorplan.tcl

@@ -31,8 +31,15 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Setup repair
 # ------------------------------------------------------------------------------
-# Clocks are still ideal, so only setup is repaired here
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# Clocks are still ideal, so only setup is repaired here. A level may keep
+# its clock gates from being cloned (keep_clock_gates in its settings): at
+# the top a clone of the register file's capture gate took nine port
+# registers onto a branch of their own, which the tree balanced late.
+set clone_args {}
+if {[info exists keep_clock_gates] && $keep_clock_gates} {
+  set clone_args -skip_gate_cloning
+}
+repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$clone_args
 detailed_placement
 optimize_mirroring
 check_placement -verbose

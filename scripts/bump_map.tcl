@@ -6,8 +6,10 @@
 #
 # Bumps stand on the package's 50 um array over the whole outline, VDD and
 # VSS alternating in both directions. Each bump's 16 um pad lands on every M9
-# strap of its own net that it covers, and each such strap gets a feed point
-# at the bump's centre line.
+# strap of its own net that it covers, over the 16 um of the strap's length
+# that lie under the pad. Each such strap gets a feed point at the bump's
+# centre line and one on each M8 strap of the same net that crosses it under
+# the pad, where the pad's current leaves M9.
 
 read_db $env(DB)
 set block [ord::get_db_block]
@@ -35,9 +37,11 @@ proc straps {block net_name layer} {
 
 set strap(VDD) [straps $block VDD $layer]
 set strap(VSS) [straps $block VSS $layer]
+set cross(VDD) [straps $block VDD M8]
+set cross(VSS) [straps $block VSS M8]
 foreach net {VDD VSS} {
-  if {[llength $strap($net)] == 0} {
-    puts stderr "bump_map: no $layer straps on $net"
+  if {[llength $strap($net)] == 0 || [llength $cross($net)] == 0} {
+    puts stderr "bump_map: no $layer or M8 straps on $net"
     exit 1
   }
 }
@@ -69,6 +73,14 @@ for {set row 0} {$row < $rows} {incr row} {
       if {abs($centre - $x) <= $pad / 2.0 && $y >= $sy0 && $y <= $sy1} {
         lappend points($net) [format {["%s", %.3f, %.3f]} $layer $centre $y]
         incr landed
+        # The M8 straps of the net that cross this strap under the pad
+        foreach m8 $cross($net) {
+          lassign $m8 cx0 cy0 cx1 cy1
+          set cy [expr {($cy0 + $cy1) / 2.0}]
+          if {abs($cy - $y) <= $pad / 2.0 && $cx0 <= $centre && $cx1 >= $centre && abs($cy - $y) > 0.01} {
+            lappend points($net) [format {["%s", %.3f, %.3f]} $layer $centre $cy]
+          }
+        }
       }
     }
     if {$landed == 0} {

@@ -56,6 +56,7 @@ step signoff_top verdict "$out/remosaic_top.txt" signoff/remosaic_top.toml -j "$
 # ------------------------------------------------------------------------------
 # Own checks
 # ------------------------------------------------------------------------------
+step bumps make --no-print-directory bumps-top THREADS="$threads"
 step flat_timing make --no-print-directory flat-timing THREADS="$threads"
 step scan_tile env SCAN_ODB=build/remosaic_tile/7_final.odb bash scripts/scan_shift_sim.sh remosaic_tile
 step scan_top env SCAN_ODB=build/remosaic_top/7_final.odb SCAN_TILE_ODB=build/remosaic_tile/7_final.odb bash scripts/scan_shift_sim.sh remosaic_top

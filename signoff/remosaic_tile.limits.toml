@@ -37,3 +37,12 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# The outline at the starting utilization of 58% on the frozen RTL's cells is
+# 9,102 um2; one 0.576 um step of width is allowed for the track grid.
+[[goal]]
+figure = "die_area_um2"
+max    = 9180

@@ -107,3 +107,12 @@ load_ff   = 4
 [[goal]]
 figure = "bench_pixels_per_kilocycle"
 min    = 1981
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# A strip of 5.5 to 1 on the height of the frozen tile row and bus channel,
+# 174.7 um, is 961 x 174.7 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 168000

@@ -43,19 +43,24 @@ set buffer_height [microns [$buffer_master getHeight]]
 # ------------------------------------------------------------------------------
 # West to east: margin, tiles 0 to 3, centre section, tiles 4 to 7, margin.
 # Tiles in a group are one channel apart. The centre holds five mirrored
-# pairs of line buffers, each two buffers around a pair channel, with a gap
-# between pairs and one tile channel to the tiles on either side.
-# South to north: margin, tile row, bus channel, margin.
+# pairs of line buffers, each two buffers around a pair channel, with equal
+# gaps between pairs and one tile channel to the tiles on either side.
+# South to north: margin, tile row, bus channel, margin. The width is the
+# aspect ratio on that height, rounded down to the 0.576 um grid, and at
+# least what the packed centre needs.
 set pair_width   [expr {2 * $buffer_width + $pair_channel}]
-set centre_width [expr {5 * $pair_width + 4 * $pair_gap + 2 * $tile_channel}]
 set group_width  [expr {4 * $tile_width + 3 * $tile_channel}]
-set die_width    [expr {0.576 * ceil((2 * $edge_margin + 2 * $group_width + $centre_width) / 0.576)}]
 set die_height   [expr {0.27 * ceil((2 * $edge_margin + $tile_height + $bus_channel) / 0.27)}]
+set packed_width [expr {2 * $edge_margin + 2 * $group_width + 5 * $pair_width + 4 * $min_pair_gap + 2 * $tile_channel}]
+set die_width    [expr {0.576 * max(ceil($packed_width / 0.576), floor($aspect * $die_height / 0.576))}]
 set centre_west  [expr {$edge_margin + $group_width}]
 set centre_width [expr {$die_width - 2 * $edge_margin - 2 * $group_width}]
+set pair_gap     [expr {0.576 * floor(($centre_width - 2 * $tile_channel - 5 * $pair_width) / 4 / 0.576)}]
+set pair_margin  [expr {0.576 * floor(($centre_width - 5 * $pair_width - 4 * $pair_gap) / 2 / 0.576)}]
 set row_top      [expr {$edge_margin + $tile_height}]
-puts [format "floorplan: die %.3f x %.3f um, centre %.3f um, tile %.3f x %.3f um" \
-  $die_width $die_height $centre_width $tile_width $tile_height]
+puts [format "floorplan: die %.3f x %.3f um (%.2f to 1, %.0f um2), centre %.3f um, pair gap %.3f um, tile %.3f x %.3f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width * $die_height}] \
+  $centre_width $pair_gap $tile_width $tile_height]
 
 # The core is inset by four rows, so that the outer rails lie inside the die
 set core_margin 1.08
@@ -84,7 +89,7 @@ for {set index 0} {$index < 8} {incr index} {
 # gearbox logic the band north of it, under the bus channel.
 set buffer_y [expr {$edge_margin + $south_band}]
 for {set pair 0} {$pair < 5} {incr pair} {
-  set x [expr {$centre_west + $tile_channel + $pair * ($pair_width + $pair_gap)}]
+  set x [expr {$centre_west + $pair_margin + $pair * ($pair_width + $pair_gap)}]
   place_macro -macro_name [[lindex $buffers [expr {2 * $pair}]] getName] \
     -location [list $x $buffer_y] -orientation MY
   place_macro -macro_name [[lindex $buffers [expr {2 * $pair + 1}]] getName] \

@@ -16,17 +16,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 # Rails and M5 and M6 straps as in the tile serve the top's own cells. M7
 # straps run north to south over the whole strip and feed the tiles' M6
-# pins. M8 and M9 carry power only and are near solid, two 1.6 um straps in
-# every 7.2 um (45% of each layer), which the sheet estimate of the IR split
-# assumed. The bumps land on the M9 straps, which are the top's supply pins.
+# pins. M8 and M9 carry power only, two 1.6 um straps in every 5.4 um (59%
+# of each layer). Run 11 had them at 7.2 um (44%) and read 2.51% of VDD
+# drop, most of it in M8 and M9 between bumps 50 um apart. The bumps land
+# on the M9 straps, which are the top's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48  -pitch 8.64 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 2.0   -pitch 7.2  -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 2.0   -pitch 7.2  -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.1   -pitch 5.4  -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.1   -pitch 5.4  -offset 1.0
 
 # pdngen's default via arrays above M6 break the deck's cut spacing, so the
 # V6 and V8 arrays are given wider cut pitches

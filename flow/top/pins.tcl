@@ -32,7 +32,10 @@ proc tile_row_bounds {} {
 }
 
 # The input stream, clock and reset enter at the north edge over the centre
-# and the output stream leaves at the south edge under it. Register, scan,
+# and the output stream leaves at the south edge under it. The clock enters
+# at the middle of the north edge, above the split point of the tile trunk
+# and the register tree's root: in run 11 it entered 135 um east of the
+# middle and eleven repeaters carried it to the root (170 ps at FF). Register, scan,
 # test and BIST pins are on the west edge, level with the bus channel that
 # carries their wires to the centre.
 proc place_level_pins {} {
@@ -41,8 +44,11 @@ proc place_level_pins {} {
   set die_width  [ord::dbu_to_microns [$die dx]]
   set die_height [ord::dbu_to_microns [$die dy]]
 
+  set middle [expr {$die_width / 2}]
+  set_io_pin_constraint -region top:[expr {$middle - 1}]-[expr {$middle + 1}] \
+    -pin_names [port_names {clk}]
   set_io_pin_constraint -region top:$centre_west-$centre_east \
-    -pin_names [port_names {clk rst_n s_axis_*}]
+    -pin_names [port_names {rst_n s_axis_*}]
   set_io_pin_constraint -region bottom:$centre_west-$centre_east \
     -pin_names [port_names {m_axis_*}]
   set_io_pin_constraint -region left:$row_top-$die_height \

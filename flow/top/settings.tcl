@@ -19,8 +19,14 @@ set macro_libs  [list $tile_views/remosaic_tile_slow.lib $platform/lib/NLDM/fake
 set edge_margin   4.32
 set tile_channel  8.0
 set bus_channel   32.0
-set pair_channel  14.0
-set pair_gap      4.32
+# The strip is the requirement's 5.5 to 1 on the height of the tile row and
+# bus channel. What the tile groups and SRAM pairs leave of that width goes
+# to wider pair channels and to equal gaps between the pairs, where the
+# line-buffer logic and the gearbox spread out (run 11's IR hot spot lay in
+# a pair channel packed with them).
+set aspect        5.5
+set pair_channel  20.0
+set min_pair_gap  4.32
 set macro_halo    2.0
 set south_band    14.04
 
@@ -34,6 +40,8 @@ set clock_layers  M4-M7
 # Placement
 # ------------------------------------------------------------------------------
 set place_density 0.60
+# No clone of a clock gate (flow/place.tcl)
+set keep_clock_gates 1
 # Inputs held by case analysis in the functional mode
 set case_ports   {scan_en test_mode bist_mode}
 
