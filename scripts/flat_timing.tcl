@@ -2,9 +2,10 @@
 # flat_timing.tcl : timing across the hierarchy, top and eight tiles flat
 # ==============================================================================
 # Usage: MODE=func CORNER=SS TOP_NET=top.v TILE_NET=tile.v TOP_SPEF=top.spef \
-#          TILE_SPEF=tile.spef [SDC=file] sta -exit scripts/flat_timing.tcl
+#          TILE_SPEF=tile.spef [SDC="file ..."] sta -exit scripts/flat_timing.tcl
 # Netlists are written from each level's final database, SPEF from sign-off's
-# own extraction of that level at the same corner. Exits 1 on negative slack.
+# own extraction of that level at the same corner. Exits 1 on negative slack
+# or on a register that no clock reaches.
 
 foreach name {MODE CORNER TOP_NET TILE_NET TOP_SPEF TILE_SPEF} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -54,24 +55,59 @@ foreach tile $tiles {
 
 set ::clock_tree_built 1
 if {[info exists env(SDC)]} {
-  read_sdc $env(SDC)
+  set sdc_files $env(SDC)
 } else {
-  read_sdc constraints/remosaic_top_$mode.sdc
+  set sdc_files constraints/remosaic_top_$mode.sdc
+  if {$mode eq "shift"} {
+    lappend sdc_files constraints/flat_shift.sdc
+  }
+}
+foreach sdc $sdc_files {
+  read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
+# Clocked registers
+# ------------------------------------------------------------------------------
+# A register counts as clocked only when both clock edges reach its clock pin.
+# An ICG whose ENA or SE is held at 1 still passes the falling edge, and its
+# registers then keep a clock but have no rising arrival. all_registers also
+# returns the line buffers' clock pins, which count with the top's.
+set registers {top 0 tile 0}
+set clocked   {top 0 tile 0}
+set unclocked {}
+set arrivals  {top {} tile {}}
+foreach pin [all_registers -clock_pins] {
+  set name  [get_full_name $pin]
+  set level [expr {[string match u_tile*/* $name] ? "tile" : "top"}]
+  dict incr registers $level
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  set rise   [get_property $pin arrival_max_rise]
+  set fall   [get_property $pin arrival_max_fall]
+  if {[llength $clocks] == 0 ||
+      ![string is double -strict $rise] || abs($rise) > 1e6 ||
+      ![string is double -strict $fall] || abs($fall) > 1e6} {
+    lappend unclocked $name
+    continue
+  }
+  dict incr clocked $level
+  if {"clk" in $clocks} {
+    dict lappend arrivals $level $rise
+  }
+}
+foreach level {top tile} {
+  puts [format "flat_timing: %s registers %d, clocked %d" \
+    $level [dict get $registers $level] [dict get $clocked $level]]
+}
+if {[llength $unclocked] > 0} {
+  puts stderr [format "flat_timing: %d registers have no clock arrival, among them %s" \
+    [llength $unclocked] [join [lrange [lsort $unclocked] 0 4] " "]]
+}
+
+# ------------------------------------------------------------------------------
 # Clock arrival at the top's and the tiles' registers
 # ------------------------------------------------------------------------------
-# Rising arrival at every register clock pin of clk, split by level
-set arrivals {top {} tile {}}
-foreach pin [all_registers -clock clk -clock_pins] {
-  # A clock pin that the mode's case analysis leaves unclocked reads infinite
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || abs($arrival) > 1e6} continue
-  set level [expr {[string match u_tile*/* [get_full_name $pin]] ? "tile" : "top"}]
-  dict lappend arrivals $level $arrival
-}
 foreach level {top tile} {
   set values [dict get $arrivals $level]
   if {[llength $values] == 0} {
@@ -80,7 +116,7 @@ foreach level {top tile} {
   }
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   dict set means $level $mean
-  puts [format "flat_timing: %s registers %d, clock arrival min %.1f mean %.1f max %.1f ps" \
+  puts [format "flat_timing: %s clk arrival over %d registers, min %.1f mean %.1f max %.1f ps" \
     $level [llength $values] [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
 }
 puts [format "flat_timing: tile registers against the top's, mean offset %.1f ps" \
@@ -96,6 +132,17 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
 set setup [worst_slack -max]
 set hold  [worst_slack -min]
 puts [format "flat_timing: mode %s corner %s setup %.1f ps hold %.1f ps" $mode $corner $setup $hold]
-if {$setup < 0 || $hold < 0} {
+set failures {}
+if {[llength $unclocked] > 0} {
+  lappend failures "unclocked registers"
+}
+if {$setup < 0} {
+  lappend failures setup
+}
+if {$hold < 0} {
+  lappend failures hold
+}
+if {[llength $failures] > 0} {
+  puts stderr "flat_timing: FAIL on [join $failures {, }]"
   exit 1
 }

@@ -1,0 +1,18 @@
+# ==============================================================================
+# flat_shift.sdc : flat timing additions to the shift constraints
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+# Read after remosaic_top_shift.sdc. scan_en is released from case analysis
+# because OpenSTA passes no rising edge through an ICG whose SE is held at 1,
+# which leaves every gated register of both levels unclocked. The SI and D
+# paths are then timed together at the shift period, and scan_en itself is
+# timed to the SE pins. test_mode and bist_mode gate no clock and keep their
+# shift values.
+#
+# The port budgets keep the reference register that at_mean_arrival picked
+# while scan_en was still held, so they count from the mean of the ungated
+# registers and not of all of them.
+unset_case_analysis [get_ports scan_en]
