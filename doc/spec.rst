@@ -699,7 +699,7 @@ pins.
 9.2 Top
 -------
 
-The top is a strip of 870.912 x 174.690 um (5.0 to 1). From west to east
+The top is a strip of 960.768 x 174.690 um (5.5 to 1). From west to east
 it holds tiles 0 to 3, the centre section and tiles 4 to 7. Its sizes are
 derived as below.
 
@@ -708,18 +708,24 @@ derived as below.
    edge margin       4.32 um
    tile channel      8.0 um (limit 12 um)
    bus channel       660 wires / 22 tracks per um = 30 um, taken as 32 um
-   SRAM pair         2 x 16.72 + 14 = 47.44 um, mirrored about a 14 um channel
-   centre section    5 x 47.44 + 4 x 4.32 + 2 x 8 = 270.48 um
-   tile group        4 x 67.968 + 3 x 8 = 295.872 um
-   die width         2 x 4.32 + 2 x 295.872 + 270.48, rounded to 0.576 um = 870.912 um
    die height        2 x 4.32 + 133.92 + 32, rounded to whole rows        = 174.690 um
+   die width         5.5 x 174.690, rounded down to 0.576 um              = 960.768 um
+   tile group        4 x 67.968 + 3 x 8 = 295.872 um
+   centre section    960.768 - 2 x 4.32 - 2 x 295.872                     = 360.384 um
+   SRAM pair         2 x 16.72 + 20 = 53.44 um, mirrored about a 20 um channel
+   pair gap          (360.384 - 2 x 8 - 5 x 53.44) / 4, rounded down to 0.576 um = 19.008 um
+
+The outline is 167,837 um2 against the limit of 168,000 um2. The packed
+centre of 5 pairs with 4.32 um gaps would need only 313.7 um, so the width
+that the aspect ratio adds goes to the pair channels and the gaps, where
+the line-buffer logic and the gearbox are placed.
 
 The ten SRAMs stand in one row in the centre section in five mirrored
 pairs, with their pins facing the pair's channel, which holds the pair's
 read and write registers. A 14 um band south of the SRAM row holds the
 output unit over the ``m_axis_*`` pins, and the band north of it joins the
 bus channel. ``s_axis_*``, ``clk`` and ``rst_n`` enter on the north edge
-over the centre, ``m_axis_*`` leave on the south edge, and the register
+over the centre (``clk`` at the middle of the edge), ``m_axis_*`` leave on the south edge, and the register
 port, scan and BIST pins are on the west edge.
 
 The bus channel runs the length of the strip north of the tile row. It
@@ -733,12 +739,14 @@ M7. M8 and M9 carry power only.
 
 The top adds M7 straps (0.544 um, pitch 8.64 um) north to south over the
 whole strip, dropped onto the tiles' M6 pins, and M8 and M9 straps of
-1.6 um at a pitch of 7.2 um, two straps in every 7.2 um, which covers 44%
+1.6 um at a pitch of 5.4 um, two straps in every 5.4 um, which covers 59%
 of each layer. The SRAMs' M4 supply bars are reached by the core's M5
-straps. Bumps stand on the package's 50 um array, 17 by 3 over the die,
-VDD and VSS alternating, and each bump feeds every M9 strap of its net
-under its 16 um pad (``signoff/remosaic_top.bumps.toml``, written by
-``scripts/bump_map.tcl``).
+straps. Bumps stand on the package's 50 um array, 19 by 3 over the die,
+VDD and VSS alternating. Each bump's 16 um pad lands on every M9 strap of
+its net that it covers, and each such strap is fed at the bump's centre
+line and at every M8 strap of the same net that crosses it under the pad
+(``signoff/remosaic_top.bumps.toml``, written by ``scripts/bump_map.tcl``
+and checked against the grid by ``make bumps-top``).
 
 10 Power and IR drop
 ====================
@@ -767,5 +775,8 @@ total                          300 mW
 =============================  ==========
 
 Bumps come from the package's 50 um array, VDD and VSS alternating in both
-directions over the whole outline, each bump a feed point on the M9 strap
-under it.
+directions over the whole outline. Each bump feeds the M9 straps of its
+net under its 16 um pad (section 9.3). A single point at the bump's centre
+line models the pad as a contact of no width and puts the spreading
+resistance of the strap into the drop: on run 11's layout it read 2.51% of
+VDD drop, where the pad model of section 9.3 reads 1.21%.

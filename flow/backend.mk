@@ -120,18 +120,88 @@ flat-timing: final-top
 # ==============================================================================
 # Hand-off
 # ==============================================================================
-# GDS, abstract, timing views, netlists, parasitics and constraints of the
-# top, with the tile's netlist and parasitics for flat timing
-HANDOFF := $(BUILD)/handoff
+# GDS, abstract, Liberty a corner, netlist, SPEF a corner and the SDC of each
+# mode, for the tile and the top, from the final databases that sign-off
+# reads (7_final, not an ECO's 8_eco). The kit has one set of extraction
+# rules, so a level's one SPEF is copied under the name of every corner.
+HANDOFF       := $(BUILD)/handoff
+HANDOFF_ROLES := slow typical fast
+
+# Source and hand-off name of each file of a level: $(1) design, $(2) modes
+handoff_files = \
+	$(BUILD)/$(1)/7_final.gds:$(1).gds \
+	$(BUILD)/$(1)/views/$(1).lef:$(1).lef \
+	$(foreach role,$(HANDOFF_ROLES),$(BUILD)/$(1)/views/$(1)_$(role).lib:$(1)_$(role).lib) \
+	$(BUILD)/$(1)/7_final.v:$(1).v \
+	$(foreach role,$(HANDOFF_ROLES),$(BUILD)/$(1)/7_final.spef:$(1)_$(role).spef) \
+	$(foreach mode,$(2),constraints/$(1)_$(mode).sdc:$(1)_$(mode).sdc)
+
+HANDOFF_FILES := $(call handoff_files,remosaic_tile,func shift) \
+                 $(call handoff_files,remosaic_top,func shift bist)
+HANDOFF_INSERTION := $(foreach design,remosaic_tile remosaic_top,$(foreach role,$(HANDOFF_ROLES),\
+                     $(BUILD)/$(design)/views/$(design)_$(role).insertion))
+
 .PHONY: handoff
-handoff: gds-top views-top
-	@mkdir -p $(HANDOFF)
-	cp $(TOP)/7_final.gds $(HANDOFF)/remosaic_top.gds
-	cp $(TOP)/views/remosaic_top.lef $(HANDOFF)/remosaic_top.lef
-	for role in slow typical fast; do cp $(TOP)/views/remosaic_top_$$role.lib $(HANDOFF)/; done
-	cp $(TOP)/7_final.v $(HANDOFF)/remosaic_top.v
-	cp $(TOP)/7_final.spef $(HANDOFF)/remosaic_top.spef
-	cp $(TILE)/7_final.v $(HANDOFF)/remosaic_tile.v
-	cp $(TILE)/7_final.spef $(HANDOFF)/remosaic_tile.spef
-	for mode in func shift bist; do cp constraints/remosaic_top_$$mode.sdc $(HANDOFF)/; done
+handoff: gds-tile views-tile gds-top views-top
+	@status=0; \
+	for file in $(sort $(foreach pair,$(HANDOFF_FILES),$(firstword $(subst :, ,$(pair)))) $(HANDOFF_INSERTION)); do \
+	  [ -s $$file ] || { echo "handoff: $$file is missing or empty" >&2; status=1; }; \
+	done; \
+	exit $$status
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	@set -e; for pair in $(HANDOFF_FILES); do \
+	  echo "cp $${pair%%:*} $(HANDOFF)/$${pair#*:}"; \
+	  cp $${pair%%:*} $(HANDOFF)/$${pair#*:}; \
+	done
+	@set -e; { \
+	  echo "remosaic engine hand-off"; \
+	  echo "Written by make handoff (flow/backend.mk) from commit $$(git describe --always --dirty 2>/dev/null || echo unknown)."; \
+	  echo "Each level comes from its final database, build/LEVEL/7_final, which sign-off reads."; \
+	  echo; \
+	  printf '%-28s %s\n' file content; \
+	  for pair in $(HANDOFF_FILES); do \
+	    name=$${pair#*:}; \
+	    case $$name in \
+	      *.gds)         what="layout" ;; \
+	      *.lef)         what="abstract" ;; \
+	      *_slow.lib)    what="timing view, SS 0.63 V 100 C" ;; \
+	      *_typical.lib) what="timing view, TT 0.70 V 25 C" ;; \
+	      *_fast.lib)    what="timing view, FF 0.77 V 0 C" ;; \
+	      *.v)           what="netlist" ;; \
+	      *.spef)        what="parasitics, the one extraction of the level" ;; \
+	      *_func.sdc)    what="constraints, functional mode" ;; \
+	      *_shift.sdc)   what="constraints, scan shift" ;; \
+	      *_bist.sdc)    what="constraints, line-buffer BIST" ;; \
+	      *)             what="" ;; \
+	    esac; \
+	    case $$name in \
+	      remosaic_top_*.lib) what="$$what, ESTIMATE" ;; \
+	    esac; \
+	    printf '%-28s %s\n' $$name "$$what"; \
+	  done; \
+	  echo; \
+	  echo "ESTIMATE: the top's timing views rest on the line buffers' timing view"; \
+	  echo "(fakeram_256x128), which is typical only and is read at every corner"; \
+	  echo "with a 10% derate."; \
+	  echo; \
+	  echo "The timing views are written one corner a session, in the functional"; \
+	  echo "mode, from an SDC without set_driving_cell, so the chip adds the delay"; \
+	  echo "of its own drivers. ASAP7 has one set of extraction rules, so the three"; \
+	  echo "SPEF files of a level hold the same extraction. The SDC files source"; \
+	  echo "/opt/signoff/sdc.tcl, which refers the port budgets to the mean clock"; \
+	  echo "arrival at the registers."; \
+	  echo; \
+	  echo "Clock insertion from the clk pin, mean arrival at the registers, in ps:"; \
+	  printf '%-16s %8s %8s %8s\n' level SS TT FF; \
+	  for design in remosaic_tile remosaic_top; do \
+	    printf '%-16s %8s %8s %8s\n' $$design \
+	      $$(cat $(BUILD)/$$design/views/$${design}_slow.insertion) \
+	      $$(cat $(BUILD)/$$design/views/$${design}_typical.insertion) \
+	      $$(cat $(BUILD)/$$design/views/$${design}_fast.insertion); \
+	  done; \
+	  echo; \
+	  echo "Open sign-off items at hand-off (signoff/pending):"; \
+	  if grep -q . signoff/pending 2>/dev/null; then cat signoff/pending; else echo "none"; fi; \
+	} > $(HANDOFF)/README.txt
 	ls -l $(HANDOFF)

@@ -1,0 +1,398 @@
+.. ============================================================================
+.. integration.rst : integration notes for the chip team
+.. ============================================================================
+
+=================================
+Remosaic engine integration notes
+=================================
+
+1 Description
+=============
+
+``remosaic_top`` is a hard block in ASAP7 that converts the RGBW raw
+stream of a camera sensor into a Bayer stream at 1.06 GHz, two pixels a
+cycle. It holds eight copies of the hardened tile ``remosaic_tile`` in
+one row, ten 256 x 128 SRAM line buffers (``fakeram_256x128``) in the
+centre, and the top's own logic. It takes one supply, VDD and VSS at
+0.7 V nominal, fed from bumps over the whole outline.
+
+The function, ports and registers are specified in *Remosaic engine
+specification* (``doc/spec.rst``) and *Remosaic engine interface*
+(``doc/interface.rst``). This document gives what the chip needs to place
+and connect the block. Each figure names the run that made it
+(``runs/runs.rst``). The tile is signed off in run 10. The top went
+through the whole sign-off in run 11 and did not pass, and it is being
+rebuilt on the floorplan described here as run 13. Figures of run 11 are
+marked as such.
+
+2 Outline and pins
+==================
+
+The outline is 960.768 x 174.690 um (167,837 um2), 5.50 to 1, as
+``flow/top/floorplan.tcl`` builds it from run 13 on. The height holds the
+edge margins, the tile row and the bus channel, and the width is 5.5 times
+the height on the 0.576 um grid that keeps the tile pins on the top's
+tracks.
+
+.. code-block:: text
+
+   die height   2 x 4.32 + 133.92 + 32 = 174.56 um, rounded up to 0.27 um rows = 174.690 um
+   die width    5.5 x 174.690 = 960.795 um, rounded down to 0.576 um           = 960.768 um
+
+From west to east the block holds tiles 0 to 3, the centre section of
+360.384 um and tiles 4 to 7. The centre section contains five mirrored
+SRAM pairs, each two SRAMs around a 20 um channel, with 19.008 um between
+pairs. Run 11 was 870.912 um wide (5.0 to 1), with 14 um pair channels
+and 4.32 um between pairs.
+
+The pin sides and layers are set by ``flow/top/pins.tcl`` and listed in
+the following table. Positions along an edge are chosen by the pin
+placer, at least two tracks apart, and the LEF of the hand-off holds the
+final shapes. The east edge has no pins.
+
+=====  ================================  =========  ======  ===============================================
+edge   span (um)                         layers     pins    ports
+=====  ================================  =========  ======  ===============================================
+north  x = 479.384 to 481.384            M5, M7     1       ``clk``
+north  x = 300.192 to 660.576            M5, M7     37      ``rst_n``, ``s_axis_tdata``, ``s_axis_tvalid``,
+                                                            ``s_axis_tuser``, ``s_axis_tlast``,
+                                                            ``s_axis_tready``
+south  x = 300.192 to 660.576            M5, M7     36      ``m_axis_*``
+west   y = 138.240 to 174.690            M4, M6     114     ``reg_*``, ``scan_en``, ``test_mode``,
+                                                            ``bist_mode``, ``scan_in``, ``scan_out``,
+                                                            ``bist_done``, ``bist_fail``
+=====  ================================  =========  ======  ===============================================
+
+The stream pins face the sensor front end (north) and the Bayer pipe
+(south) over the centre section. The clock pin is at the middle of the
+north edge, above the root of the clock tree. In run 11 it stood 135 um
+east of the middle. The west pins lie level with the bus channel, above
+the tile row.
+
+3 Routing layers
+================
+
+The top routes signals on M2 to M7 (M1 within cells) and its clock tree on
+M4 to M7. M8 and M9 carry the power grid only. The tiles route on M1 to
+M6 under the top's M7 straps. The abstract is written with
+``write_abstract_lef -bloat_occupied_layers`` and obstructs M1 to M9 over
+the whole outline, so no metal layer is left to the chip over the block.
+Above M9 the chip has only the Pad layer, which holds the bumps of
+section 4.
+
+4 Power
+=======
+
+4.1 Supply pins and grid
+------------------------
+
+The supply pins are the M9 straps of VDD and VSS, which run the full
+height of the block. The upper layers of the grid are listed in the
+following table.
+
+=====  ============  ========  ======================  ========  =========================================
+layer  direction     width     pitch of each net       share     role
+=====  ============  ========  ======================  ========  =========================================
+M9     north-south   1.6 um    5.4 um, nets alternate  59%       supply pins, bumps land here
+M8     east-west     1.6 um    5.4 um, nets alternate  59%       spreads the bump current along the strip
+M7     north-south   0.544 um  8.64 um                 13%       feeds the tiles' M6 pin straps
+=====  ============  ========  ======================  ========  =========================================
+
+Run 11 had M8 and M9 at a pitch of 7.2 um (44% of each layer). In run 11
+the abstract names 16 VDD and 12 VSS straps as pin shapes, while the DEF
+and GDS carry 121 M9 straps of each net. A chip flow that connects the
+supplies by the abstract's pins therefore sees only those straps.
+
+4.2 Bump rule
+-------------
+
+The IR figures assume the bumps below, which ``scripts/bump_map.tcl``
+derives from the outline and the grid and writes as feed points to
+``signoff/remosaic_top.bumps.toml``. The chip's package must place its
+bumps exactly so, or the map must be written again for the chip's array
+and the drop analysed again.
+
+===================  ==========================================================
+item                 rule
+===================  ==========================================================
+array                50 um in both directions, ``floor(960.768 / 50)`` x
+                     ``floor(174.690 / 50)`` = 19 x 3 bumps, centred on the outline
+first bump           (30.384, 37.345) um, column 0 at the west, row 0 at the south
+nets                 VDD where column + row is even, VSS elsewhere, 29 VDD and 28 VSS
+pad                  16 um, over every M9 strap of its own net that it covers
+feed points          on each such strap at the bump's centre line, and at each
+                     M8 strap of the same net that crosses it under the pad
+===================  ==========================================================
+
+Run 11 had 17 x 3 bumps (26 VDD and 25 VSS), fed at the centre line only.
+At run 11's virus power of 254.1 mW each rail carries 363 mA, or 14.0 mA
+a VDD bump on average.
+
+5 Clocks
+========
+
+The clocks are listed in the following table. The insertion delay is the
+mean clock arrival at the registers from the clock pin, which the views
+of each corner write beside their Liberty file (``*.insertion``).
+
+===========  =====  =========  =====================================  ========================================
+clock        pin    period     insertion SS / TT / FF                 relation
+===========  =====  =========  =====================================  ========================================
+``clk``      north  943 ps     687.4 / 527.3 / 438.5 ps (run 11)      core clock of the stream, SRAMs and tiles
+``reg_clk``  west   5 ns       not recorded                           asynchronous to ``clk``, register port
+===========  =====  =========  =====================================  ========================================
+
+Inside the block, each tile's clock pin is reached earlier than the top's
+registers by the tile's own insertion delay of 292.1 / 217.3 / 175.0 ps
+(run 10), so that the registers on both sides of a tile port are clocked
+together. Run 13 moves the clock pin to the middle of the edge, so the
+insertion of run 11 will change.
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps. On-chip variation is
+a 5% derate on cells and nets, and 10% on the SRAMs. In the functional
+and BIST modes the two clocks meet only in the register port, through
+two-flop synchronizers with held data, bounded by ``set_max_delay`` of
+943 ps with no hold check.
+
+The port budgets of the functional and BIST modes are listed in the
+following table. They count from the mean clock arrival at the block's
+registers, with a ``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on
+each output. In the shift mode every port has 4 ns each way.
+
+=========================================================  ===========  ==============  ===============
+ports                                                      clock        input delay     output delay
+=========================================================  ===========  ==============  ===============
+``s_axis_*``, ``m_axis_*``, ``rst_n``                      ``clk``      425 ps          380 ps
+``scan_*``, ``test_mode``, ``bist_*``                      ``clk``      425 ps          380 ps
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``,      ``reg_clk``  2.5 ns          2.5 ns
+``reg_rdata``, ``reg_ack``, ``reg_rst_n``
+=========================================================  ===========  ==============  ===============
+
+6 Resets
+========
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk``
+domain. Both are active low and asynchronous, and each must stay low for
+at least four cycles of its own clock. Each is synchronized by two
+flip-flops in its own domain, acts from the third edge of its clock after
+it falls and ends two edges after it rises. The effect of each reset
+alone is listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - reset
+     - stream
+     - register port
+   * - ``rst_n`` alone
+     - From the fourth ``clk`` edge, ``s_axis_tready`` and
+       ``m_axis_tvalid`` are low. The frame in progress is abandoned, the
+       output FIFO is emptied, the registers take their reset values and
+       the BIST results are cleared. The engine then waits for a start of
+       frame, and the first frame sends the reset curve to the tiles.
+     - From the fourth ``reg_clk`` edge, ``reg_ack`` is low. A request
+       held across the reset is performed after it ends, on the reset
+       register values.
+   * - ``reg_rst_n`` alone
+     - Not affected. Frames go on.
+     - ``reg_ack`` is low from the fourth ``reg_clk`` edge. A request
+       dropped during the reset takes effect only if the core had
+       already sampled it. The first request after the reset completes
+       normally.
+
+A transfer in the first cycle after a reset ends is handled as any other.
+While ``test_mode`` is 1, the core reset follows ``rst_n`` directly, so
+that the tester controls it.
+
+7 Modes
+=======
+
+The block has three modes, set by three static pins as listed in the
+following table.
+
+=========  ===========  =============  =============  ==========  ===========================
+mode       ``scan_en``  ``test_mode``  ``bist_mode``  ``clk``     ``reg_clk``
+=========  ===========  =============  =============  ==========  ===========================
+func       0            0              0              943 ps      5 ns, asynchronous
+shift      1            1              0              10 ns       10 ns, in phase with ``clk``
+bist       0            0              1              943 ps      5 ns, asynchronous
+=========  ===========  =============  =============  ==========  ===========================
+
+In the functional mode, frames are accepted once CONTROL.ENABLE is
+written to 1 over the register port, and a frame starts with an input
+beat that carries TUSER. Capture with ``scan_en`` at 0 and ``test_mode``
+at 1 is not a mode of the constraints or of sign-off, and its timing is
+not checked.
+
+8 Scan and BIST
+===============
+
+8.1 Scan chains
+---------------
+
+Every flip-flop except the first stage of each synchronizer is a scan
+flip-flop. The chains are listed in the following table.
+
+======================  ===================================================================
+item                    value
+======================  ===================================================================
+chains                  16, ``scan_in[15:0]`` to ``scan_out[15:0]``, on the west edge
+route of chain 2t + c   east through a share of the top's flip-flops, through chain c of
+                        tile t, and back west through a second share
+length                  3,034 or 3,035 cells (run 11)
+clock domains           the ``reg_clk`` flip-flops sit in one chain between two lockup latches
+clock gates             ICG cells with ``scan_en`` on the test enable
+shift                   ``scan_en`` and ``test_mode`` at 1, ``bist_mode`` at 0, ``rst_n`` and
+                        ``reg_rst_n`` at 1, ``clk`` and ``reg_clk`` at 100 MHz in phase
+======================  ===================================================================
+
+A pattern was shifted through all 16 chains of run 11's routed database
+in 3,291 shift cycles with no mismatch (``scripts/scan_shift_sim.sh``).
+
+8.2 Line-buffer BIST
+--------------------
+
+The BIST runs a March C- test on all ten line buffers in parallel at core
+speed. It is run as follows.
+
+1. Hold ``scan_en`` and ``test_mode`` at 0, with ``clk`` running at
+   943 ps, and raise ``bist_mode``. The pin is asynchronous and passes a
+   two-flop synchronizer. A frame in progress is abandoned, and
+   ``s_axis_tready`` and ``m_axis_tvalid`` are low from the fourth
+   ``clk`` edge.
+2. Wait for ``bist_done``. It rises 2,565 ``clk`` cycles (2.42 us) after
+   ``bist_mode`` in the bench's ``bist`` run on the RTL of f8c9392.
+3. Read ``bist_fail``, which is 1 if any read differed. The register port
+   stays available, and BIST_MAP (0x09) has a bit for each line buffer in
+   which a fault was found.
+4. Lower ``bist_mode``, then assert ``rst_n``. The stream stays stopped
+   until the core reset, because the buffers hold March data. The test
+   runs once after each core reset while ``bist_mode`` is 1, so the pin
+   must be low when the reset ends. The reset clears ``bist_done``,
+   ``bist_fail`` and BIST_MAP.
+
+9 Timing views and hand-off files
+=================================
+
+``make handoff`` collects the files of both levels from their final
+databases into ``build/handoff``, with a ``README.txt`` that lists them.
+The files are listed in the following table, for ``remosaic_top`` and
+likewise for ``remosaic_tile``, whose SDC has no ``bist`` mode.
+
+==============================================  ==============================================================
+file                                            content
+==============================================  ==============================================================
+``remosaic_top.gds``                            layout, with the tiles' layout merged and the SRAM cells empty
+``remosaic_top.lef``                            abstract
+``remosaic_top_slow.lib``                       timing view, SS 0.63 V 100 C, estimate
+``remosaic_top_typical.lib``                    timing view, TT 0.70 V 25 C, estimate
+``remosaic_top_fast.lib``                       timing view, FF 0.77 V 0 C, estimate
+``remosaic_top.v``                              netlist
+``remosaic_top_{slow,typical,fast}.spef``       parasitics, one extraction under each corner's name
+``remosaic_top_{func,shift,bist}.sdc``          constraints of each mode
+==============================================  ==============================================================
+
+Each Liberty view is written by ``write_timing_model`` in its own session
+with one corner loaded, from the extracted database with propagated
+clocks and the functional mode's SDC. It models the arcs from the ports
+to the registers and from the registers to the ports, with the clock
+insertion of section 5. The following are left out.
+
+* The port driver. The views' SDC drops ``set_driving_cell``, because the
+  timing model would add the clock port's driver to every arc, so the
+  chip's timing adds its own drivers.
+* The shift and BIST modes. They are timed on the netlist and SPEF with
+  their own SDC.
+* SRAM corners. The SRAMs have a typical timing view only, read at every
+  corner with a 10% derate, so the top's views rest on it and are
+  estimates. The tile's views do not depend on it.
+
+ASAP7 has one set of extraction rules, so the three SPEF files of a level
+hold the same extraction. The SDC files source ``/opt/signoff/sdc.tcl``
+of the sign-off installation, which refers the port budgets to the mean
+clock arrival at the registers (``at_mean_arrival``). Outside this
+installation the budgets of section 5 apply against that arrival.
+
+10 IR-drop budget
+=================
+
+The specification limits the static drop to 3% of each rail at 1.25
+times the power-virus power, with all tiles in place. Drop scales with
+current, so that is 2.4% at the virus power that sign-off simulates, and
+the limit is shared between the levels because their drops add. The
+shares are listed in the following table, with the virus power of each
+level.
+
+==========  ==================  ================  ================  ==========================
+level       virus power         limit at virus    limit at 1.25     worst drop
+                                power             times the power
+==========  ==================  ================  ================  ==========================
+tile        20.2 mW (run 10)    0.4%, 2.8 mV      0.5%, 3.5 mV      0.215% (run 10)
+top         254.1 mW (run 11)   2.0%, 14.0 mV     2.5%, 17.5 mV     VDD 2.51% (run 11)
+sum                             2.4%, 16.8 mV     3.0%, 21.0 mV     VDD 2.73% (runs 10, 11)
+==========  ==================  ================  ================  ==========================
+
+The top's power is that of the whole block. It counts each tile at the
+20.2 mW of its own run and each SRAM at 3.5 mW, because the SRAM models
+carry no power, and the top's drop is therefore an estimate. The analysis
+holds every bump at exactly 0.7 V or 0 V. Drop in the package and the
+bumps is outside these shares, and the chip must keep it within its own
+budget. The hot spots, their causes and fixes
+are recorded in *IR hot spots under the power virus*
+(``doc/ir_hotspots.rst``).
+
+11 Open items
+=============
+
+The top is not signed off. Its open items are listed in the following
+table with their figures (``signoff/pending`` and the README) and with
+what the flow now does about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - item
+     - figure
+     - flow now
+   * - top IR drop
+     - VDD 2.51% (17.6 mV) against 2.0% at ``u_gearbox/wire17069``,
+       (379.4, 41.3) um, VSS 1.54% (run 11)
+     - M8 and M9 at 5.4 um, feed points at the M8 crossings, wider pair
+       channels, the wider die (run 13). The new feed points alone give
+       VDD 1.21% and VSS 1.07% on run 11's layout (commit 26a3b38).
+   * - top LVS and macro LEF
+     - 3 shorts of top wires into tiles 1, 4 and 7, laid out against the
+       tile abstract of the tile's placement (run 11)
+     - reads the routed tile's LEF from the floorplan on (run 12 to
+       global route, run 13)
+   * - top hold
+     - -21.1 ps at FF on 33 endpoints, scan paths between the top's
+       flip-flops and from ``scan_in[3]``, in every mode (run 11)
+     - 20 ps of hold margin at global route (run 12: +15.6 ps at FF at
+       global route)
+   * - top port skew
+     - 47.6 ps against 47.15 ps at SS on 9 of 121 port registers behind a
+       clone of the capture clock gate (run 11)
+     - no clock gate is cloned at placement (run 13)
+   * - flat timing
+     - func and bist setup +5.9 ps, hold -5.5 ps at SS and -8.8 ps at FF
+       between the top's flip-flops (run 11). The shift mode times only
+       the registers that OpenSTA clocks through the held clock gates.
+     - covered by the hold margin above
+   * - sign-off record
+     - no sign-off figures of the top recorded
+     - written with ``--record`` by a passing run
+   * - top abstract
+     - 16 VDD and 12 VSS of the 121 M9 straps a net are pin shapes in the
+       LEF (run 11)
+     - the views script is unchanged
+   * - tile window
+     - not placed as the plan's spine (DR-12). The tile routes with no
+       overflow, and the spine trial of run 6 was worse.
+     - accepted
+   * - interior stripe rate
+     - 1.972 output pixels a cycle, below 1.981, because 12 of 1,536
+       columns are computed and not sent
+     - accepted

@@ -118,4 +118,6 @@ empty HOME, passed all eight steps in 27 minutes at four threads.
 | `doc/interface.rst` | ports, register map and the outcome where requests meet |
 | `doc/design_review.rst` | the plan's review findings and what covers each |
 | `doc/verification.rst` | the reference model, the cases and the testbench |
+| `doc/integration.rst` | outline, pins, power pins and bumps, clocks, resets, modes, test, timing views, IR budget and open items for the chip |
+| `doc/ir_hotspots.rst` | the IR hot spots of both levels under the power virus, with their drops before and after each fix |
 | `runs/runs.rst` | the table of runs and their records |
