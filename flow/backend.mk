@@ -101,14 +101,15 @@ views-top: final-top
 # ==============================================================================
 # Flat timing
 # ==============================================================================
-# Both final netlists, each tile's parasitics by path, every mode and corner
+# Both final netlists, each tile's parasitics by path, every mode and corner.
+# The top's final database is its hold ECO's (make eco-top).
 FLAT := $(BUILD)/flat
 FLAT_RUNS := $(foreach mode,func shift bist,$(foreach corner,SS FF,$(mode)_$(corner)))
-flat-timing: final-top
+flat-timing: eco-top
 	@mkdir -p $(FLAT)
 	@for run in $(FLAT_RUNS); do \
-	  ( MODE=$${run%_*} CORNER=$${run#*_} TOP_NET=$(TOP)/7_final.v TILE_NET=$(TILE)/7_final.v \
-	      TOP_SPEF=$(TOP)/7_final.spef TILE_SPEF=$(TILE)/7_final.spef \
+	  ( MODE=$${run%_*} CORNER=$${run#*_} TOP_NET=$(TOP)/8_eco.v TILE_NET=$(TILE)/7_final.v \
+	      TOP_SPEF=$(TOP)/8_eco.spef TILE_SPEF=$(TILE)/7_final.spef \
 	      sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$$run.log 2>&1; \
 	    echo $$? > $(FLAT)/$$run.status ) & \
 	done; wait
@@ -122,18 +123,21 @@ flat-timing: final-top
 # ==============================================================================
 # GDS, abstract, Liberty a corner, netlist, SPEF a corner and the SDC of each
 # mode, for the tile and the top, from the final databases that sign-off
-# reads (7_final, not an ECO's 8_eco). The kit has one set of extraction
-# rules, so a level's one SPEF is copied under the name of every corner.
+# reads: the tile's 7_final and the top's hold ECO, 8_eco. The kit has one
+# set of extraction rules, so a level's one SPEF is copied under the name of
+# every corner.
 HANDOFF       := $(BUILD)/handoff
 HANDOFF_ROLES := slow typical fast
+final_remosaic_tile := 7_final
+final_remosaic_top  := 8_eco
 
 # Source and hand-off name of each file of a level: $(1) design, $(2) modes
 handoff_files = \
-	$(BUILD)/$(1)/7_final.gds:$(1).gds \
+	$(BUILD)/$(1)/$(final_$(1)).gds:$(1).gds \
 	$(BUILD)/$(1)/views/$(1).lef:$(1).lef \
 	$(foreach role,$(HANDOFF_ROLES),$(BUILD)/$(1)/views/$(1)_$(role).lib:$(1)_$(role).lib) \
-	$(BUILD)/$(1)/7_final.v:$(1).v \
-	$(foreach role,$(HANDOFF_ROLES),$(BUILD)/$(1)/7_final.spef:$(1)_$(role).spef) \
+	$(BUILD)/$(1)/$(final_$(1)).v:$(1).v \
+	$(foreach role,$(HANDOFF_ROLES),$(BUILD)/$(1)/$(final_$(1)).spef:$(1)_$(role).spef) \
 	$(foreach mode,$(2),constraints/$(1)_$(mode).sdc:$(1)_$(mode).sdc)
 
 HANDOFF_FILES := $(call handoff_files,remosaic_tile,func shift) \
@@ -142,7 +146,7 @@ HANDOFF_INSERTION := $(foreach design,remosaic_tile remosaic_top,$(foreach role,
                      $(BUILD)/$(design)/views/$(design)_$(role).insertion))
 
 .PHONY: handoff
-handoff: gds-tile views-tile gds-top views-top
+handoff: gds-tile views-tile eco-top
 	@status=0; \
 	for file in $(sort $(foreach pair,$(HANDOFF_FILES),$(firstword $(subst :, ,$(pair)))) $(HANDOFF_INSERTION)); do \
 	  [ -s $$file ] || { echo "handoff: $$file is missing or empty" >&2; status=1; }; \
@@ -157,7 +161,7 @@ handoff: gds-tile views-tile gds-top views-top
 	@set -e; { \
 	  echo "remosaic engine hand-off"; \
 	  echo "Written by make handoff (flow/backend.mk) from commit $$(git describe --always --dirty 2>/dev/null || echo unknown)."; \
-	  echo "Each level comes from its final database, build/LEVEL/7_final, which sign-off reads."; \
+	  echo "The tile comes from build/remosaic_tile/7_final and the top from its hold ECO, build/remosaic_top/8_eco, which sign-off reads."; \
 	  echo; \
 	  printf '%-28s %s\n' file content; \
 	  for pair in $(HANDOFF_FILES); do \

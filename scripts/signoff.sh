@@ -41,7 +41,7 @@ verdict() {
 # Build
 # ------------------------------------------------------------------------------
 # The rest reads what the build leaves, so a failed build stops the run
-step build make --no-print-directory gds-tile views-tile gds-top views-top THREADS="$threads"
+step build make --no-print-directory gds-tile views-tile eco-top THREADS="$threads"
 if [ $failed -ne 0 ]; then
   echo "build failed, nothing signed off"
   exit 1
@@ -59,10 +59,10 @@ step signoff_top verdict "$out/remosaic_top.txt" signoff/remosaic_top.toml -j "$
 step bumps make --no-print-directory bumps-top THREADS="$threads"
 step flat_timing make --no-print-directory flat-timing THREADS="$threads"
 step scan_tile env SCAN_ODB=build/remosaic_tile/7_final.odb bash scripts/scan_shift_sim.sh remosaic_tile
-step scan_top env SCAN_ODB=build/remosaic_top/7_final.odb SCAN_TILE_ODB=build/remosaic_tile/7_final.odb bash scripts/scan_shift_sim.sh remosaic_top
+step scan_top env SCAN_ODB=build/remosaic_top/8_eco.odb SCAN_TILE_ODB=build/remosaic_tile/7_final.odb bash scripts/scan_shift_sim.sh remosaic_top
 step xcheck bash scripts/xcheck_sim.sh
 step floorplan_tile make --no-print-directory check-tile TILE_CHECK=build/remosaic_tile/7_final.odb THREADS="$threads"
-step floorplan_top make --no-print-directory check-top TOP_CHECK=build/remosaic_top/7_final.odb THREADS="$threads"
+step floorplan_top make --no-print-directory check-top TOP_CHECK=build/remosaic_top/8_eco.odb THREADS="$threads"
 
 # ------------------------------------------------------------------------------
 # Summary

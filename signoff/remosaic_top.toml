@@ -8,8 +8,8 @@ patience = 4
 
 [files]
 synth = "build/remosaic_top/orfs/results/asap7/remosaic_top/base/1_2_yosys.v"
-odb   = "build/remosaic_top/7_final.odb"
-gds   = "build/remosaic_top/7_final.gds"
+odb   = "build/remosaic_top/8_eco.odb"
+gds   = "build/remosaic_top/8_eco.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

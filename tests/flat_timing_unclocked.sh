@@ -12,8 +12,8 @@ out=${FLAT_OUT:-build/flat}
 log=$out/unclocked_shift_$corner.log
 mkdir -p "$out"
 
-export TOP_NET=${TOP_NET:-build/remosaic_top/7_final.v}
-export TOP_SPEF=${TOP_SPEF:-build/remosaic_top/7_final.spef}
+export TOP_NET=${TOP_NET:-build/remosaic_top/8_eco.v}
+export TOP_SPEF=${TOP_SPEF:-build/remosaic_top/8_eco.spef}
 export TILE_NET=${TILE_NET:-build/remosaic_tile/7_final.v}
 export TILE_SPEF=${TILE_SPEF:-build/remosaic_tile/7_final.spef}
 for input in "$TOP_NET" "$TOP_SPEF" "$TILE_NET" "$TILE_SPEF"; do

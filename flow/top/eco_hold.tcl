@@ -21,42 +21,85 @@ report_checks -path_delay min -digits 1
 # ------------------------------------------------------------------------------
 # Hold repair
 # ------------------------------------------------------------------------------
-# Extraction cost the top up to 15 ps of hold from global route. Fill comes
-# out for the legaliser and goes back once the buffers stand.
+# scan_en is released from case analysis here, because no sign-off mode
+# switches it while flat timing times it into the SE pins (run 11: -13.3 ps
+# at FF) and the tester does switch it between shift and capture.
+unset_case_analysis [get_ports scan_en]
 set before {}
 foreach inst [$block getInsts] {
   dict set before $inst [$inst getPlacementStatus]
 }
-remove_fillers
 
 dict for {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-puts "eco hold: incremental route started"
 
-set eco_hold_margin 4
+set eco_hold_margin 10
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 set_dont_use $hold_cells
 
-# Only the new cells move
 set added {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before $inst]} {
-    if {[dict get $before $inst] ne "FIRM"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
+  if {![dict exists $before $inst]} {
     lappend added $inst
+  }
+}
+puts "eco hold: [llength $added] cells added"
+
+# ------------------------------------------------------------------------------
+# Fill around the new cells
+# ------------------------------------------------------------------------------
+# Taking all of the fill out and placing it again ran for over 35 minutes
+# (run 11). Only the fill in a window around each new cell comes out, the
+# legaliser places the new cells in those gaps with every other cell locked,
+# and the gaps left over are filled again.
+set dbu    [$block getDbUnitsPerMicron]
+set reach  [expr {int(3.0 * $dbu)}]
+set rows   [expr {int(0.27 * $dbu * 1.5)}]
+set fill_masters {}
+foreach name $fill_cells {
+  dict set fill_masters $name 1
+}
+set fill_by_row {}
+foreach inst [$block getInsts] {
+  if {[dict exists $fill_masters [[$inst getMaster] getName]]} {
+    dict lappend fill_by_row [[$inst getBBox] yMin] $inst
+  }
+}
+set removed {}
+foreach inst $added {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  dict for {y fills} $fill_by_row {
+    if {abs($y - [$box yMin]) > $rows} continue
+    foreach fill $fills {
+      if {[dict exists $removed $fill]} continue
+      set fill_box [$fill getBBox]
+      if {[$fill_box xMax] > $x0 && [$fill_box xMin] < $x1} {
+        dict set removed $fill 1
+      }
+    }
+  }
+}
+foreach fill [dict keys $removed] {
+  odb::dbInst_destroy $fill
+}
+puts "eco hold: [dict size $removed] fill cells taken out"
+
+dict for {inst status} $before {
+  if {[dict exists $removed $inst]} continue
+  if {$status ne "FIRM"} {
+    $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
 dict for {inst status} $before {
+  if {[dict exists $removed $inst]} continue
   $inst setPlacementStatus $status
 }
-puts "eco hold: [llength $added] cells added"
-
 filler_placement $fill_cells
 connect_supplies
 check_placement -verbose
@@ -65,6 +108,7 @@ global_route -end_incremental
 # ------------------------------------------------------------------------------
 # Routing of the touched nets
 # ------------------------------------------------------------------------------
+set_case_analysis 0 [get_ports scan_en]
 set touched {}
 foreach inst $added {
   foreach iterm [$inst getITerms] {
