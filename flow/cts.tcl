@@ -66,9 +66,15 @@ repair_clock_nets -max_wire_length $clock_wire_length
 # port registers 50 ps behind the mean at global route (run 13).
 if {[info exists gate_clock_buffers] && $gate_clock_buffers} {
   set leaves [register_leaf_nets clk]
+  set tree {}
+  foreach {net x y} $leaves {
+    dict set tree $net 1
+  }
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
+    # Only gates on clk's register leaves, so that reg_clk's gates stay put
     set iterm [$inst findITerm CLK]
+    if {![dict exists $tree [$iterm getNet]]} continue
     lassign [$iterm getAvgXY] found x y
     set nearest {}
     set best Inf
