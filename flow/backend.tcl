@@ -153,7 +153,19 @@ proc clock_insertion {clock} {
 # count.
 proc port_register_offset {clock} {
   lassign [::clock_arrival::measure $clock] name pins means
+  set registers [port_registers $pins]
+  set worst 0.0
+  foreach pin [dict keys $registers] {
+    dict for {corner time} [dict get $pins $pin] {
+      set worst [expr {max($worst, abs($time - [dict get $means $corner]) * 1e12)}]
+    }
+  }
+  return [format "%.1f ps over %d registers" $worst [dict size $registers]]
+}
 
+# Register clock pins, among those measured, that end a checked path from an
+# input or start a path to an output
+proc port_registers {pins} {
   set registers {}
   foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -endpoint_path_count 1 -group_path_count 100000] {
     if {[$end is_path_delay] || ![$end is_check]} continue
@@ -171,14 +183,7 @@ proc port_register_offset {clock} {
       }
     }
   }
-
-  set worst 0.0
-  foreach pin [dict keys $registers] {
-    dict for {corner time} [dict get $pins $pin] {
-      set worst [expr {max($worst, abs($time - [dict get $means $corner]) * 1e12)}]
-    }
-  }
-  return [format "%.1f ps over %d registers" $worst [dict size $registers]]
+  return $registers
 }
 
 # Register clock nets reached from the clock port through buffers alone,

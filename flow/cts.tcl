@@ -57,50 +57,6 @@ clock_tree_synthesis \
 repair_clock_nets -max_wire_length $clock_wire_length
 
 # ------------------------------------------------------------------------------
-# Clock gates on the register tree
-# ------------------------------------------------------------------------------
-# A level may give each clock gate a buffer of its own beside its clock pin,
-# fed from the net above the nearest ungated register leaf (gate_clock_buffers
-# in its settings). At the top the register file's capture gate stood 60 um
-# from the leaf that clocked it, and the two repeaters on that wire put its
-# port registers 50 ps behind the mean at global route (run 13).
-if {[info exists gate_clock_buffers] && $gate_clock_buffers} {
-  set leaves [register_leaf_nets clk]
-  set tree {}
-  foreach {net x y} $leaves {
-    dict set tree $net 1
-  }
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    # Only gates on clk's register leaves, so that reg_clk's gates stay put
-    set iterm [$inst findITerm CLK]
-    if {![dict exists $tree [$iterm getNet]]} continue
-    lassign [$iterm getAvgXY] found x y
-    set nearest {}
-    set best Inf
-    foreach {net driver_x driver_y} $leaves {
-      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-      if {$distance < $best} {
-        set best $distance
-        set nearest $net
-      }
-    }
-    set parent [[[[$nearest getFirstOutput] getInst] findITerm A] getNet]
-    set name [string map {/ _ \\ {} [ {} ] {}} [$inst getName]]_clock
-    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $macro_clock_buffer] $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $parent
-    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $iterm disconnect
-    $iterm connect $net
-    puts "cts: [$inst getName] clocked from [$parent getName]"
-  }
-}
-
-# ------------------------------------------------------------------------------
 # Macros on the register tree
 # ------------------------------------------------------------------------------
 # Each macro gets a buffer of its own beside its clock pin, fed from the

@@ -24,7 +24,6 @@ set backend_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFASR*}
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer  BUFx12_ASAP7_75t_L
 set macro_clock_buffer BUFx4_ASAP7_75t_L
-set gate_clock_buffers 1
 set clock_wire_length  60
 
 # Tiles, whose clock pin the tree reaches early by the tile's own insertion

@@ -19,6 +19,94 @@ puts "eco hold: before, setup [picoseconds [sta::worst_slack_cmd max]] ps, hold 
 report_checks -path_delay min -digits 1
 
 # ------------------------------------------------------------------------------
+# Late clock gates of port registers
+# ------------------------------------------------------------------------------
+# A clock gate far from the leaf that clocks it gets repeaters on that wire
+# after the tree is balanced, and its registers arrive late (run 13: the
+# register file's capture gate, 49.7 ps behind the mean at FF against the
+# limit of 47.15 ps). Each gate whose port registers lie more than the
+# target behind the mean is moved up its clock path, to the first net that
+# reaches it early enough, and the buffers left without a load are taken out.
+set gate_target 25.0
+proc clock_arrival_ps {pin_name} {
+  set vertex [lindex [[sta::find_pin [string map {\\ {}} $pin_name]] vertices] 0]
+  return [dict get [::clock_arrival::at_vertex $vertex rise 1] clk]
+}
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![string match BUF* $master]} {
+      return {}
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+lassign [::clock_arrival::measure clk] name pins means
+set late_gates {}
+dict for {pin times} [port_registers $pins] {
+  set offset 0.0
+  dict for {corner time} [dict get $pins $pin] {
+    set offset [expr {max($offset, ($time - [dict get $means $corner]) * 1e12)}]
+  }
+  if {$offset <= $gate_target} continue
+  set gate [clock_gate_of [sta::sta_to_db_pin $pin]]
+  if {$gate eq {}} continue
+  set worst [expr {[dict exists $late_gates $gate] ? max([dict get $late_gates $gate], $offset) : $offset}]
+  dict set late_gates $gate $worst
+}
+
+set clock_nets {}
+dict for {gate offset} $late_gates {
+  set need [expr {$offset - $gate_target}]
+  set clock_pin [$gate findITerm CLK]
+  set old_net [$clock_pin getNet]
+  set arrival [clock_arrival_ps [$gate getName]/CLK]
+  set net $old_net
+  set chosen {}
+  for {set level 0} {$level < 4} {incr level} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+    set upstream [$net getFirstOutput]
+    if {$upstream eq "NULL"} break
+    set source [clock_arrival_ps [[$upstream getInst] getName]/[[$upstream getMTerm] getName]]
+    set saved Inf
+    dict for {corner time} $arrival {
+      set saved [expr {min($saved, ($time - [dict get $source $corner]) * 1e12)}]
+    }
+    set chosen $net
+    if {$saved >= $need + 5.0} break
+  }
+  if {$chosen eq {}} continue
+  $clock_pin disconnect
+  $clock_pin connect $chosen
+  dict set clock_nets $chosen 1
+  puts [format "eco hold: %s %.1f ps late, clocked from %s" [$gate getName] $offset [$chosen getName]]
+
+  # Buffers left without a load
+  set net $old_net
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} break
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Hold repair
 # ------------------------------------------------------------------------------
 # scan_en is released from case analysis here, because no sign-off mode
@@ -109,7 +197,7 @@ global_route -end_incremental
 # Routing of the touched nets
 # ------------------------------------------------------------------------------
 set_case_analysis 0 [get_ports scan_en]
-set touched {}
+set touched $clock_nets
 foreach inst $added {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
