@@ -23,11 +23,14 @@ report_checks -path_delay min -digits 1
 # ------------------------------------------------------------------------------
 # A clock gate far from the leaf that clocks it gets repeaters on that wire
 # after the tree is balanced, and its registers arrive late (run 13: the
-# register file's capture gate, 49.7 ps behind the mean at FF against the
-# limit of 47.15 ps). Each gate whose port registers lie more than the
-# target behind the mean is moved up its clock path, to the first net that
-# reaches it early enough, and the buffers left without a load are taken out.
-set gate_target 25.0
+# register file's capture gate, 49.7 ps behind the mean at FF at global
+# route against the limit of 47.15 ps). When a port register lies more than
+# the trigger behind the mean, each gate whose port registers lie more than
+# the target behind it is moved up its clock path, to the first net that
+# reaches it early enough, and the buffers left without a load are taken
+# out. The moved clock nets are routed again.
+set gate_trigger 46.0
+set gate_target  25.0
 proc clock_arrival_ps {pin_name} {
   set vertex [lindex [[sta::find_pin [string map {\\ {}} $pin_name]] vertices] 0]
   return [dict get [::clock_arrival::at_vertex $vertex rise 1] clk]
@@ -54,7 +57,20 @@ proc clock_gate_of {iterm} {
 
 lassign [::clock_arrival::measure clk] name pins means
 set late_gates {}
+set latest 0.0
 dict for {pin times} [port_registers $pins] {
+  dict for {corner time} [dict get $pins $pin] {
+    set latest [expr {max($latest, ($time - [dict get $means $corner]) * 1e12)}]
+  }
+}
+puts [format "eco hold: latest port register %.1f ps behind the mean" $latest]
+if {$latest <= $gate_trigger} {
+  set port_pins {}
+} else {
+  set port_pins [port_registers $pins]
+}
+set routing 0
+dict for {pin times} $port_pins {
   set offset 0.0
   dict for {corner time} [dict get $pins $pin] {
     set offset [expr {max($offset, ($time - [dict get $means $corner]) * 1e12)}]
@@ -67,6 +83,13 @@ dict for {pin times} [port_registers $pins] {
 }
 
 set clock_nets {}
+if {[dict size $late_gates]} {
+  dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  set routing 1
+}
 dict for {gate offset} $late_gates {
   set need [expr {$offset - $gate_target}]
   set clock_pin [$gate findITerm CLK]
@@ -107,124 +130,261 @@ dict for {gate offset} $late_gates {
 }
 
 # ------------------------------------------------------------------------------
-# Hold repair
+# Threshold swaps
 # ------------------------------------------------------------------------------
-# scan_en is released from case analysis here, because no sign-off mode
-# switches it while flat timing times it into the SE pins (run 11: -13.3 ps
-# at FF) and the tester does switch it between shift and capture.
-unset_case_analysis [get_ports scan_en]
+# Hold misses of a few ps are mended first by giving cells on the data path
+# a slower threshold (SLVT to LVT to RVT). The swapped cell keeps its
+# footprint and pins, so no wire changes. The swap goes through the timer's
+# replace_cell, because swapMaster behind its back crashed the next query. A swap stands only where it
+# raises the endpoint's hold slack and leaves every path through the cell
+# with the setup margin.
 set before {}
 foreach inst [$block getInsts] {
   dict set before $inst [$inst getPlacementStatus]
 }
-
-dict for {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+set swap_hold_target 3.0
+set swap_setup_margin 5.0
+proc slower_master {name} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $name]} {
+      set slower [string range $name 0 end-[string length $from]]$to
+      if {[[ord::get_db] findMaster $slower] ne "NULL"} {
+        return $slower
+      }
+      return {}
+    }
+  }
+  return {}
 }
-global_route -start_incremental
+proc worst_pin_slack {inst side} {
+  set worst Inf
+  foreach pin [get_pins -of_objects [sta::find_instance [string map {\\ {}} [$inst getName]]]] {
+    set slack [get_property $pin slack_$side]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
 
-set eco_hold_margin 10
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
-set_dont_use $hold_cells
+# The registers that the port budgets count from keep their cells, because
+# the timer loses an input delay's reference pin once its cell is replaced
+set tried {}
+foreach key [array names ::clock_arrival::chosen] {
+  set label [join [lrange [split $key ,] 1 end] ,]
+  set reference [sta::find_pin $label]
+  dict set tried [sta::sta_to_db_inst [get_cells -of_objects $reference]] 1
+  puts "eco hold: $label is a reference pin"
+}
+# A swap also stands only while the design's worst setup slack stays at or
+# above where it started (or zero), which catches a swap that upsets the
+# timer's view of a clock or an input delay
+set setup_floor [expr {min(0.0, [sta::worst_slack_cmd max])}]
+set swaps 0
+for {set round 0} {$round < 20} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $swap_hold_target]
+  if {![llength $ends]} break
 
+  # Paths go stale once a cell is swapped, so the endpoints and their
+  # candidate cells are read out first
+  set work_list {}
+  foreach end $ends {
+    # The path lists its pins from the end back. The data path starts after
+    # the launching register's clock pin, or at the input when no register
+    # launches it.
+    set pins [lreverse [[$end path] pins]]
+    set end_name [get_full_name [lindex $pins end]]
+    set first 0
+    for {set index 0} {$index < [llength $pins]} {incr index} {
+      if {[get_property [lindex $pins $index] is_register_clock]} {
+        set first [expr {$index + 1}]
+      }
+    }
+    set cells {}
+    foreach pin [lrange $pins $first end] {
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+      # Never a cell of the clock network
+      if {[llength [get_property $pin clocks]]} continue
+      lappend cells [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    }
+    lappend work_list $end_name $cells
+  }
+
+  set progress 0
+  foreach {end_name cells} $work_list {
+    foreach inst $cells {
+      if {[dict exists $tried $inst]} continue
+      dict set tried $inst 1
+      set master [[$inst getMaster] getName]
+      set slower [slower_master $master]
+      if {$slower eq {}} continue
+      set hold_before [get_property [sta::find_pin $end_name] slack_min]
+      if {$hold_before >= $swap_hold_target} break
+      set inst_name [string map {\\ {}} [$inst getName]]
+      replace_cell $inst_name [lindex [get_lib_cells */$slower] 0]
+      set hold_after [get_property [sta::find_pin $end_name] slack_min]
+      set setup_after [worst_pin_slack $inst max]
+      if {$hold_after > $hold_before && $setup_after >= $swap_setup_margin
+          && [sta::worst_slack_cmd max] >= $setup_floor} {
+        incr swaps
+        set progress 1
+        puts [format "eco hold: %s %s to %s, hold %.1f to %.1f ps" [$inst getName] $master $slower $hold_before $hold_after]
+      } else {
+        replace_cell $inst_name [lindex [get_lib_cells */$master] 0]
+      }
+    }
+  }
+  if {!$progress} break
+}
+puts "eco hold: $swaps threshold swaps, hold [picoseconds [sta::worst_slack_cmd min]] ps, setup [picoseconds [sta::worst_slack_cmd max]] ps"
+
+# ------------------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------------------
+# Only what the swaps left gets hold buffers, which need fill taken out and
+# their nets routed
 set added {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before $inst]} {
-    lappend added $inst
+if {[sta::worst_slack_cmd min] < 0} {
+  if {!$routing} {
+    dict for {layer adjustment} $layer_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+    set routing 1
+  }
+  set eco_hold_margin 5
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+  set_dont_use $hold_cells
+  foreach inst [$block getInsts] {
+    if {![dict exists $before $inst]} {
+      lappend added $inst
+    }
   }
 }
 puts "eco hold: [llength $added] cells added"
 
-# ------------------------------------------------------------------------------
-# Fill around the new cells
-# ------------------------------------------------------------------------------
-# Taking all of the fill out and placing it again ran for over 35 minutes
-# (run 11). Only the fill in a window around each new cell comes out, the
-# legaliser places the new cells in those gaps with every other cell locked,
-# and the gaps left over are filled again.
-set dbu    [$block getDbUnitsPerMicron]
-set reach  [expr {int(3.0 * $dbu)}]
-set rows   [expr {int(0.27 * $dbu * 1.5)}]
-set fill_masters {}
-foreach name $fill_cells {
-  dict set fill_masters $name 1
-}
-set fill_by_row {}
-foreach inst [$block getInsts] {
-  if {[dict exists $fill_masters [[$inst getMaster] getName]]} {
-    dict lappend fill_by_row [[$inst getBBox] yMin] $inst
+set violations 0
+if {$routing} {
+
+  # Fill around the new cells
+  # Taking all of the fill out and placing it again ran for over 35 minutes
+  # (run 11). For each new cell the nearest run of abutting fill cells that is
+  # at least twice the cell's width comes out, within four rows, the legaliser
+  # places the new cells in those gaps with every other cell locked, and the
+  # gaps left over are filled again.
+  set fill_masters {}
+  foreach name $fill_cells {
+    dict set fill_masters $name 1
   }
-}
-set removed {}
-foreach inst $added {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  dict for {y fills} $fill_by_row {
-    if {abs($y - [$box yMin]) > $rows} continue
-    foreach fill $fills {
-      if {[dict exists $removed $fill]} continue
-      set fill_box [$fill getBBox]
-      if {[$fill_box xMax] > $x0 && [$fill_box xMin] < $x1} {
-        dict set removed $fill 1
-      }
+  set fill_by_row {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $fill_masters [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      dict lappend fill_by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
     }
   }
-}
-foreach fill [dict keys $removed] {
-  odb::dbInst_destroy $fill
-}
-puts "eco hold: [dict size $removed] fill cells taken out"
-
-dict for {inst status} $before {
-  if {[dict exists $removed $inst]} continue
-  if {$status ne "FIRM"} {
-    $inst setPlacementStatus LOCKED
+  set runs_by_row {}
+  dict for {y fills} $fill_by_row {
+    set runs {}
+    set run {}
+    set run_end -1
+    foreach fill [lsort -integer -index 0 $fills] {
+      lassign $fill x0 x1 inst
+      if {$x0 != $run_end && [llength $run]} {
+        lappend runs $run
+        set run {}
+      }
+      lappend run $fill
+      set run_end $x1
+    }
+    if {[llength $run]} {
+      lappend runs $run
+    }
+    dict set runs_by_row $y $runs
   }
-}
-detailed_placement
-dict for {inst status} $before {
-  if {[dict exists $removed $inst]} continue
-  $inst setPlacementStatus $status
-}
-filler_placement $fill_cells
-connect_supplies
-check_placement -verbose
-global_route -end_incremental
 
-# ------------------------------------------------------------------------------
-# Routing of the touched nets
-# ------------------------------------------------------------------------------
-set_case_analysis 0 [get_ports scan_en]
-set touched $clock_nets
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched $net 1
+  set row_height [expr {int(0.27 * [$block getDbUnitsPerMicron])}]
+  set removed {}
+  set used_runs {}
+  foreach inst $added {
+    set box [$inst getBBox]
+    set need [expr {2 * [$box getDX]}]
+    set best {}
+    set best_distance Inf
+    dict for {y runs} $runs_by_row {
+      if {abs($y - [$box yMin]) > 4 * $row_height} continue
+      foreach run $runs {
+        if {[dict exists $used_runs $run]} continue
+        set x0 [lindex $run 0 0]
+        set x1 [lindex $run end 1]
+        if {$x1 - $x0 < $need} continue
+        set distance [expr {abs(($x0 + $x1) / 2 - [$box xMin]) + abs($y - [$box yMin])}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $run
+        }
+      }
+    }
+    if {$best eq {}} {
+      error "eco hold: no fill gap near [$inst getName]"
+    }
+    dict set used_runs $best 1
+    foreach fill $best {
+      dict set removed [lindex $fill 2] 1
+    }
   }
-}
-foreach net [dict keys $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach fill [dict keys $removed] {
+    odb::dbInst_destroy $fill
   }
-}
-puts "eco hold: [dict size $touched] nets rerouted"
+  puts "eco hold: [dict size $removed] fill cells taken out for [llength $added] new cells"
 
-detailed_route \
-  -output_drc $work/reports/8_eco_route_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
-set violations [drt::detailed_route_num_drvs]
-if {$violations} {
-  error "eco hold: $violations routing violations remain, see $work/reports/8_eco_route_drc.rpt"
+  dict for {inst status} $before {
+    if {[dict exists $removed $inst]} continue
+    if {$status ne "FIRM"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {inst status} $before {
+    if {[dict exists $removed $inst]} continue
+    $inst setPlacementStatus $status
+  }
+  filler_placement $fill_cells
+  connect_supplies
+  check_placement -verbose
+  global_route -end_incremental
+
+  # Routing of the touched nets
+  set touched $clock_nets
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched $net 1
+    }
+  }
+  foreach net [dict keys $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco hold: [dict size $touched] nets rerouted"
+
+  detailed_route \
+    -output_drc $work/reports/8_eco_route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  if {$violations} {
+    error "eco hold: $violations routing violations remain, see $work/reports/8_eco_route_drc.rpt"
+  }
+  if {[check_antennas -report_file $work/reports/8_eco_antennas.rpt]} {
+    error "eco hold: antenna violations, see $work/reports/8_eco_antennas.rpt"
+  }
+  connect_supplies
 }
-if {[check_antennas -report_file $work/reports/8_eco_antennas.rpt]} {
-  error "eco hold: antenna violations, see $work/reports/8_eco_antennas.rpt"
-}
-connect_supplies
 
 # ------------------------------------------------------------------------------
 # Checks
