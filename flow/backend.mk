@@ -78,9 +78,10 @@ route-top: grt-top
 	$(STAGE) $(TOP)/6_2_route.odb $(TOP)/6_1_grt.odb.sha256 $(TOP_BACKEND) flow/route.tcl -- \
 	  env ROUTE_STAGE=detail $(call stage,top,flow/route.tcl,6_2_route)
 
+# The top's slew misses at this stage are left to its ECO (eco-top)
 final-top: route-top
-	$(STAGE) $(TOP)/7_final.odb $(TOP)/6_2_route.odb.sha256 $(TOP_BACKEND) flow/final.tcl -- \
-	  $(call stage,top,flow/final.tcl,7_final)
+	$(STAGE) $(TOP)/7_final.odb $(TOP)/6_2_route.odb.sha256 $(TOP_BACKEND) flow/final.tcl flow/top/final_stage.sh -- \
+	  flow/top/final_stage.sh $(call stage,top,flow/final.tcl,7_final)
 
 # The line buffers have no layout, so their cells stay empty in the GDS
 gds-top: final-top gds-tile

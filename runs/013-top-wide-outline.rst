@@ -168,3 +168,39 @@ Extraction took 4.8 ps of setup and 14.2 ps of hold at FF from global
 route, as in run 11 (14.8 ps). The 20 ps of hold margin that global route
 asked for was not reached there (+8.7 ps at FF), because the repair stops
 where a hold buffer would cost setup.
+
+5 Sign-off of the final database
+================================
+
+``signoff run`` read run 13's ``7_final`` database (before any hold ECO)
+with the top's configuration pointed at it. The groups that finished before
+the machine was replaced gave the following results.
+
+=================  =======  ==================================================
+check              result   figure
+=================  =======  ==================================================
+lvs                pass     no short; the three shorts of run 11 into tiles
+                            1, 4 and 7 are gone with the routed tile's LEF
+macros             pass     the routed tile's LEF and GDS
+ir                 pass     VDD 0.86% at ``u_tile[3]``, (266.2, 72.1) um;
+                            VSS 0.97% at ``u_tile[6]``, (846.6, 71.7) um,
+                            against 2.0%
+clocks             pass     port skew within 47.15 ps
+slack              fail     hold -5.5 ps at FF
+=================  =======  ==================================================
+
+Lock, size, placement, structure, design, equiv, grid, crossings,
+parasitics, electrical, corners, power, constrained, exceptions, sdc, rtl,
+coverage, bench, routing and gatesim passed as well. The drc, mutants,
+levels and record checks had not ended when the machine was replaced, and
+their results are lost. The hold misses at FF were the following:
+
+.. code-block:: text
+
+   -5.5  u_bank/g_buffer[0].word[72] -> g_group[1].u_repeater/cfg_addr[4] SI
+   -1.7 to -1.0  scan_in[4], [6], [9], [11] -> u_reg_file/read_data SI
+
+All of them are scan hops (SI pins), which can take delay without costing
+a functional path. The build folder was lost with the machine, so the hold
+ECO of this run did not run. Run 14 repeats the whole flow from an empty
+build folder and runs the ECO (``runs/014-clean-signoff.rst``).

@@ -176,6 +176,163 @@ foreach key [array names ::clock_arrival::chosen] {
   dict set tried [sta::sta_to_db_inst [get_cells -of_objects $reference]] 1
   puts "eco hold: $label is a reference pin"
 }
+# The data path's cells of a path end, after the launching register's clock
+# pin (or from the input when no register launches it), never a cell of the
+# clock network. The path lists its pins from the end back.
+proc path_cells {end} {
+  set pins [lreverse [[$end path] pins]]
+  set end_name [get_full_name [lindex $pins end]]
+  set first 0
+  for {set index 0} {$index < [llength $pins]} {incr index} {
+    if {[get_property [lindex $pins $index] is_register_clock]} {
+      set first [expr {$index + 1}]
+    }
+  }
+  set cells {}
+  foreach pin [lrange $pins $first end] {
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+    if {[llength [get_property $pin clocks]]} continue
+    lappend cells [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  }
+  return [list $end_name $cells]
+}
+proc faster_master {name} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $name]} {
+      set faster [string range $name 0 end-[string length $from]]$to
+      if {[[ord::get_db] findMaster $faster] ne "NULL"} {
+        return $faster
+      }
+      return {}
+    }
+  }
+  return {}
+}
+proc slvt_share {} {
+  set cells [logic_cells]
+  set slvt 0
+  foreach inst $cells {
+    if {[string match *_SL [[$inst getMaster] getName]]} {
+      incr slvt
+    }
+  }
+  return [expr {100.0 * $slvt / [llength $cells]}]
+}
+
+# ------------------------------------------------------------------------------
+# Setup and slew swaps
+# ------------------------------------------------------------------------------
+# Run 14's final database missed setup by 28 ps at SS on gearbox paths from
+# u_schedule's column selects into u_launch's bus registers, through chains
+# of RVT wire buffers of 70 to 115 ps a stage, and 18 gearbox inputs were 4
+# to 13 ps over the 320 ps slew limit. A faster threshold (RVT to LVT to
+# SLVT) on those cells keeps footprint and pins, so no wire changes. A swap
+# stands only where it raises the endpoint's setup slack, leaves the hold
+# slack of every pin of the cell at 5 ps or where it was, and keeps the
+# design's worst hold slack at or above where it started (or zero), while
+# the SLVT share stays under 25% (the limit is 28%).
+set hold_floor [expr {min(0.0, [sta::worst_slack_cmd min])}]
+set swap_setup_target 5.0
+set swap_hold_keep 5.0
+set slvt_cap 25.0
+set fast_tried $tried
+set fast_swaps 0
+proc try_faster {inst} {
+  upvar fast_tried fast_tried fast_swaps fast_swaps
+  global hold_floor swap_hold_keep
+  if {[dict exists $fast_tried $inst]} {
+    return 0
+  }
+  dict set fast_tried $inst 1
+  set master [[$inst getMaster] getName]
+  set faster [faster_master $master]
+  if {$faster eq {}} {
+    return 0
+  }
+  set inst_name [string map {\\ {}} [$inst getName]]
+  set hold_pins_before [worst_pin_slack $inst min]
+  replace_cell $inst_name [lindex [get_lib_cells */$faster] 0]
+  set hold_pins_after [worst_pin_slack $inst min]
+  if {$hold_pins_after >= min($swap_hold_keep, $hold_pins_before)
+      && [sta::worst_slack_cmd min] >= $hold_floor} {
+    incr fast_swaps
+    return 1
+  }
+  replace_cell $inst_name [lindex [get_lib_cells */$master] 0]
+  return 0
+}
+
+for {set round 0} {$round < 20} {incr round} {
+  if {[slvt_share] >= $slvt_cap} break
+  set ends [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1 -slack_max $swap_setup_target]
+  if {![llength $ends]} break
+  set work_list {}
+  foreach end $ends {
+    lappend work_list {*}[path_cells $end]
+  }
+  set progress 0
+  foreach {end_name cells} $work_list {
+    foreach inst $cells {
+      set setup_before [get_property [sta::find_pin $end_name] slack_max]
+      if {$setup_before >= $swap_setup_target} break
+      set master [[$inst getMaster] getName]
+      if {![try_faster $inst]} continue
+      set setup_after [get_property [sta::find_pin $end_name] slack_max]
+      if {$setup_after > $setup_before} {
+        set progress 1
+        puts [format "eco hold: %s %s to %s for setup, %.1f to %.1f ps" [$inst getName] $master [[$inst getMaster] getName] $setup_before $setup_after]
+      } else {
+        replace_cell [string map {\\ {}} [$inst getName]] [lindex [get_lib_cells */$master] 0]
+        incr fast_swaps -1
+      }
+    }
+  }
+  if {!$progress} break
+}
+
+# Drivers of the pins over the slew limit
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report \n] {
+    if {[string match *VIOLATED* $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return $pins
+}
+for {set round 0} {$round < 4} {incr round} {
+  set pins [slew_violators]
+  if {![llength $pins]} break
+  set progress 0
+  foreach pin_name $pins {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq {}} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set master [[$inst getMaster] getName]
+      set count_before [sta::max_slew_violation_count]
+      set setup_before [sta::worst_slack_cmd max]
+      if {![try_faster $inst]} continue
+      if {[sta::max_slew_violation_count] < $count_before && [sta::worst_slack_cmd max] >= min($setup_before, 0.0)} {
+        set progress 1
+        puts "eco hold: [$inst getName] $master to [[$inst getMaster] getName] for slew, [sta::max_slew_violation_count] pins left"
+      } else {
+        replace_cell [string map {\\ {}} [$inst getName]] [lindex [get_lib_cells */$master] 0]
+        incr fast_swaps -1
+      }
+    }
+  }
+  if {!$progress} break
+}
+puts [format "eco hold: %d setup and slew swaps, setup %s ps, hold %s ps, %d slew and capacitance pins, SLVT %.1f%%" \
+  $fast_swaps [picoseconds [sta::worst_slack_cmd max]] [picoseconds [sta::worst_slack_cmd min]] \
+  [electrical_violations] [slvt_share]]
+# The cells made faster are not made slower again by the hold swaps
+set tried $fast_tried
+
 # A swap also stands only while the design's worst setup slack stays at or
 # above where it started (or zero), which catches a swap that upsets the
 # timer's view of a clock or an input delay
@@ -189,25 +346,7 @@ for {set round 0} {$round < 20} {incr round} {
   # candidate cells are read out first
   set work_list {}
   foreach end $ends {
-    # The path lists its pins from the end back. The data path starts after
-    # the launching register's clock pin, or at the input when no register
-    # launches it.
-    set pins [lreverse [[$end path] pins]]
-    set end_name [get_full_name [lindex $pins end]]
-    set first 0
-    for {set index 0} {$index < [llength $pins]} {incr index} {
-      if {[get_property [lindex $pins $index] is_register_clock]} {
-        set first [expr {$index + 1}]
-      }
-    }
-    set cells {}
-    foreach pin [lrange $pins $first end] {
-      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
-      # Never a cell of the clock network
-      if {[llength [get_property $pin clocks]]} continue
-      lappend cells [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    }
-    lappend work_list $end_name $cells
+    lappend work_list {*}[path_cells $end]
   }
 
   set progress 0
