@@ -11,9 +11,9 @@
 set -uo pipefail
 messages=$(mktemp)
 trap 'rm -f "$messages"' EXIT
-"$@" 2> >(tee "$messages" >&2)
+"$@" 2> "$messages"
 status=$?
-wait
+cat "$messages" >&2
 if [ $status -ne 0 ]; then
   if [ "$(grep -c '^Error' "$messages")" = 1 ] &&
      grep -q '^Error: final.tcl, [0-9]* final: [0-9]* pins over the slew or capacitance limit$' "$messages"; then
