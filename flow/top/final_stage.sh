@@ -11,9 +11,9 @@
 set -uo pipefail
 messages=$(mktemp)
 trap 'rm -f "$messages"' EXIT
-"$@" 2> "$messages"
-status=$?
-cat "$messages" >&2
+# openroad prints a script's error on its standard output
+"$@" 2>&1 | tee "$messages"
+status=${PIPESTATUS[0]}
 if [ $status -ne 0 ]; then
   if [ "$(grep -c '^Error' "$messages")" = 1 ] &&
      grep -q '^Error: final.tcl, [0-9]* final: [0-9]* pins over the slew or capacitance limit$' "$messages"; then
