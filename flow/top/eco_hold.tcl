@@ -176,25 +176,56 @@ foreach key [array names ::clock_arrival::chosen] {
   dict set tried [sta::sta_to_db_inst [get_cells -of_objects $reference]] 1
   puts "eco hold: $label is a reference pin"
 }
-# The data path's cells of a path end, after the launching register's clock
-# pin (or from the input when no register launches it), never a cell of the
-# clock network. The path lists its pins from the end back.
-proc path_cells {end} {
-  set pins [lreverse [[$end path] pins]]
-  set end_name [get_full_name [lindex $pins end]]
-  set first 0
-  for {set index 0} {$index < [llength $pins]} {incr index} {
-    if {[get_property [lindex $pins $index] is_register_clock]} {
-      set first [expr {$index + 1}]
-    }
-  }
+# The data path's cells into an endpoint, found backwards from the endpoint
+# pin by following at each cell the input with the worst slack of the side
+# (max or min) to its driver, up to and including the launching register.
+# Clock cells, ports and blocks end the walk. This reads only pin slacks:
+# walking the pins of a max path end found by find_timing_paths crashed the
+# timer in run 14 (a vertex index out of range).
+proc path_cells {end_name side} {
+  set pin [sta::find_pin $end_name]
   set cells {}
-  foreach pin [lrange $pins $first end] {
-    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
-    if {[llength [get_property $pin clocks]]} continue
-    lappend cells [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  for {set step 0} {$step < 80} {incr step} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq {}} break
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} break
+    if {[llength [get_property $driver clocks]]} break
+    set cell [get_cells -of_objects $driver]
+    set master [get_property [get_property $cell liberty_cell] name]
+    if {![string match *_ASAP7_75t_* $master]} break
+    lappend cells [sta::sta_to_db_inst $cell]
+    if {[string match SDF* $master] || [string match DFF* $master] || [string match DLL* $master]} break
+    set worst {}
+    set worst_slack Inf
+    foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+      set slack [get_property $input slack_$side]
+      if {[string is double -strict $slack] && $slack < $worst_slack} {
+        set worst_slack $slack
+        set worst $input
+      }
+    }
+    if {$worst eq {}} break
+    set pin $worst
   }
-  return [list $end_name $cells]
+  return $cells
+}
+# Endpoint pins under a slack on one side, worst first, from the timer's
+# endpoint report (reading path ends' objects crashed the timer in run 14)
+proc failing_endpoints {side slack_max count} {
+  sta::redirect_string_begin
+  report_checks -path_delay $side -group_path_count $count -endpoint_path_count 1 \
+    -slack_max $slack_max -format end
+  set report [sta::redirect_string_end]
+  set names {}
+  foreach line [split $report \n] {
+    if {[llength $line] < 4 || [lindex $line 0] eq "Endpoint"} continue
+    if {![string is double -strict [lindex $line end-1]] && ![string is double -strict [lindex $line end]]} continue
+    set name [lindex $line 0]
+    if {[sta::find_pin $name] eq "NULL" || [sta::find_pin $name] eq {}} continue
+    lappend names $name
+  }
+  return $names
 }
 proc faster_master {name} {
   foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
@@ -227,10 +258,12 @@ proc slvt_share {} {
 # of RVT wire buffers of 70 to 115 ps a stage, and 18 gearbox inputs were 4
 # to 13 ps over the 320 ps slew limit. A faster threshold (RVT to LVT to
 # SLVT) on those cells keeps footprint and pins, so no wire changes. A swap
-# stands only where it raises the endpoint's setup slack, leaves the hold
-# slack of every pin of the cell at 5 ps or where it was, and keeps the
-# design's worst hold slack at or above where it started (or zero), while
-# the SLVT share stays under 25% (the limit is 28%).
+# stands only where it raises the endpoint's setup slack and leaves the hold
+# slack of every pin of the cell at 5 ps or where it was, while the SLVT
+# share stays under 25% (the limit is 28%). The design's worst slacks are
+# read only after all swaps (sta::worst_slack_cmd between replace_cell
+# calls crashed the timer in run 14), and a fall below the start fails the
+# stage.
 set hold_floor [expr {min(0.0, [sta::worst_slack_cmd min])}]
 set swap_setup_target 5.0
 set swap_hold_keep 5.0
@@ -253,8 +286,7 @@ proc try_faster {inst} {
   set hold_pins_before [worst_pin_slack $inst min]
   replace_cell $inst_name [lindex [get_lib_cells */$faster] 0]
   set hold_pins_after [worst_pin_slack $inst min]
-  if {$hold_pins_after >= min($swap_hold_keep, $hold_pins_before)
-      && [sta::worst_slack_cmd min] >= $hold_floor} {
+  if {$hold_pins_after >= min($swap_hold_keep, $hold_pins_before)} {
     incr fast_swaps
     return 1
   }
@@ -264,12 +296,14 @@ proc try_faster {inst} {
 
 for {set round 0} {$round < 20} {incr round} {
   if {[slvt_share] >= $slvt_cap} break
-  set ends [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1 -slack_max $swap_setup_target]
+  set ends [failing_endpoints max $swap_setup_target 300]
   if {![llength $ends]} break
+  puts "eco hold: setup round $round, [llength $ends] endpoints under [format %.1f $swap_setup_target] ps"
   set work_list {}
-  foreach end $ends {
-    lappend work_list {*}[path_cells $end]
+  foreach end_name $ends {
+    lappend work_list $end_name [path_cells $end_name max]
   }
+  puts "eco hold: [expr {[llength $work_list] / 2}] paths read"
   set progress 0
   foreach {end_name cells} $work_list {
     foreach inst $cells {
@@ -307,18 +341,21 @@ for {set round 0} {$round < 4} {incr round} {
   set pins [slew_violators]
   if {![llength $pins]} break
   set progress 0
+  puts "eco hold: slew round $round, [llength $pins] pins over the limit"
   foreach pin_name $pins {
     set pin [sta::find_pin $pin_name]
     if {$pin eq "NULL" || $pin eq {}} continue
     foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
       set master [[$inst getMaster] getName]
-      set count_before [sta::max_slew_violation_count]
-      set setup_before [sta::worst_slack_cmd max]
+      # A driver made faster for setup may take one more step for slew
+      if {[dict exists $fast_tried $inst] && ![dict exists $tried $inst]} {
+        dict unset fast_tried $inst
+      }
       if {![try_faster $inst]} continue
-      if {[sta::max_slew_violation_count] < $count_before && [sta::worst_slack_cmd max] >= min($setup_before, 0.0)} {
+      if {[worst_pin_slack $inst max] >= $swap_setup_target} {
         set progress 1
-        puts "eco hold: [$inst getName] $master to [[$inst getMaster] getName] for slew, [sta::max_slew_violation_count] pins left"
+        puts "eco hold: [$inst getName] $master to [[$inst getMaster] getName] for slew at $pin_name"
       } else {
         replace_cell [string map {\\ {}} [$inst getName]] [lindex [get_lib_cells */$master] 0]
         incr fast_swaps -1
@@ -333,20 +370,19 @@ puts [format "eco hold: %d setup and slew swaps, setup %s ps, hold %s ps, %d sle
 # The cells made faster are not made slower again by the hold swaps
 set tried $fast_tried
 
-# A swap also stands only while the design's worst setup slack stays at or
-# above where it started (or zero), which catches a swap that upsets the
-# timer's view of a clock or an input delay
+# The design's worst setup slack after the hold swaps must stay at or above
+# where it was before them (or zero), or the stage fails
 set setup_floor [expr {min(0.0, [sta::worst_slack_cmd max])}]
 set swaps 0
 for {set round 0} {$round < 20} {incr round} {
-  set ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $swap_hold_target]
+  set ends [failing_endpoints min $swap_hold_target 200]
   if {![llength $ends]} break
 
   # Paths go stale once a cell is swapped, so the endpoints and their
   # candidate cells are read out first
   set work_list {}
-  foreach end $ends {
-    lappend work_list {*}[path_cells $end]
+  foreach end_name $ends {
+    lappend work_list $end_name [path_cells $end_name min]
   }
 
   set progress 0
@@ -363,8 +399,7 @@ for {set round 0} {$round < 20} {incr round} {
       replace_cell $inst_name [lindex [get_lib_cells */$slower] 0]
       set hold_after [get_property [sta::find_pin $end_name] slack_min]
       set setup_after [worst_pin_slack $inst max]
-      if {$hold_after > $hold_before && $setup_after >= $swap_setup_margin
-          && [sta::worst_slack_cmd max] >= $setup_floor} {
+      if {$hold_after > $hold_before && $setup_after >= $swap_setup_margin} {
         incr swaps
         set progress 1
         puts [format "eco hold: %s %s to %s, hold %.1f to %.1f ps" [$inst getName] $master $slower $hold_before $hold_after]
@@ -402,6 +437,60 @@ if {[sta::worst_slack_cmd min] < 0} {
   }
 }
 puts "eco hold: [llength $added] cells added"
+
+# ------------------------------------------------------------------------------
+# Slew upsizing
+# ------------------------------------------------------------------------------
+# A driver already at SLVT whose loads stay over the slew limit (run 14:
+# u_gearbox/_5227_, an AO221x1 at SLVT with ten loads, 4 to 13 ps over
+# 320 ps) gets the next drive strength. The larger cell needs a wider place,
+# so it is placed again like a new cell, and its nets are routed again.
+proc stronger_master {name} {
+  if {![regexp {^(.*x)([0-9]+)(_ASAP7_75t_.*)$} $name -> stem size tail]} {
+    return {}
+  }
+  for {set next [expr {$size + 1}]} {$next <= 4 * $size} {incr next} {
+    set candidate $stem$next$tail
+    if {[[ord::get_db] findMaster $candidate] ne "NULL"} {
+      return $candidate
+    }
+  }
+  return {}
+}
+set resized {}
+for {set round 0} {$round < 3} {incr round} {
+  set pins [slew_violators]
+  if {![llength $pins]} break
+  puts "eco hold: upsizing round $round, [llength $pins] pins over the slew limit"
+  set progress 0
+  foreach pin_name $pins {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq {}} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {[dict exists $resized $inst] && [dict get $resized $inst] == $round} continue
+      set master [[$inst getMaster] getName]
+      set stronger [stronger_master $master]
+      if {$stronger eq {}} continue
+      if {!$routing} {
+        dict for {layer adjustment} $layer_adjustments {
+          set_global_routing_layer_adjustment $layer $adjustment
+        }
+        global_route -start_incremental
+        set routing 1
+      }
+      replace_cell [string map {\\ {}} [$inst getName]] [lindex [get_lib_cells */$stronger] 0]
+      dict set resized $inst $round
+      set progress 1
+      puts "eco hold: [$inst getName] $master to $stronger for slew at $pin_name"
+    }
+  }
+  if {!$progress} break
+}
+foreach inst [dict keys $resized] {
+  lappend added $inst
+}
+puts "eco hold: [dict size $resized] cells upsized, [electrical_violations] slew and capacitance pins"
 
 set violations 0
 if {$routing} {
@@ -479,14 +568,14 @@ if {$routing} {
   puts "eco hold: [dict size $removed] fill cells taken out for [llength $added] new cells"
 
   dict for {inst status} $before {
-    if {[dict exists $removed $inst]} continue
+    if {[dict exists $removed $inst] || [dict exists $resized $inst]} continue
     if {$status ne "FIRM"} {
       $inst setPlacementStatus LOCKED
     }
   }
   detailed_placement
   dict for {inst status} $before {
-    if {[dict exists $removed $inst]} continue
+    if {[dict exists $removed $inst] || [dict exists $resized $inst]} continue
     $inst setPlacementStatus $status
   }
   filler_placement $fill_cells
