@@ -94,3 +94,76 @@ database:
   the endpoint's setup slack (or removes a slew miss), keeps hold through
   the cell at 5 ps or where it was and the design's worst hold at or above
   its start, while the SLVT share stays under 25%.
+
+3 ECO on the routed top
+=======================
+
+The first sign-off read of the database after the setup swaps alone
+(``signoff run``, stopped after its timing groups to free the memory for
+the ECO's routing) gave:
+
+.. code-block:: text
+
+   FAIL  electrical   16 of 19 items passed
+     fail slew/func/SS: 18 pins over; worst u_gearbox/_5230_/A2 0.3332 ns (at most 0.32)
+   OPEN  slack        51 of 54 items passed
+     fail hold/func/FF: -0.002847 ns (at least 0), s_axis_tvalid to
+       u_input/stage_data[9]$_DFFE_PP_/D; 5 of 15174 endpoints miss
+   FAIL  lvs, macros  only the stale pending rows (nothing fails under them)
+
+Setup passed in every mode and corner. Sign-off read hold 6.9 ps lower at
+FF than the ECO's own session (+4.1 ps there), so the hold swaps now aim
+at 10 ps. The 18 slew pins are the loads of two AO221x1 cells that were
+already at SLVT (``u_gearbox/_5227_`` and ``_5307_``, ten loads each),
+which a threshold swap cannot strengthen; the ECO now gives such a driver
+the next drive strength, places it again with the fill around it taken
+out, and routes its nets again.
+
+The ECO (``make eco-top``, 8 threads) then reported:
+
+.. code-block:: text
+
+   eco hold: before, setup -28.0 ps, hold 4.1 ps
+   eco hold: 14 setup and slew swaps, setup 7.5 ps, hold 4.1 ps, 18 slew and capacitance pins, SLVT 16.3%
+   eco hold: 7 threshold swaps, hold 10.1 ps, setup 7.5 ps
+   eco hold: 0 cells added
+   eco hold: 2 cells upsized, 0 slew and capacitance pins
+   eco hold: 5 fill cells taken out for 2 new cells
+   eco hold: 12 nets rerouted
+
+The setup swaps took four gearbox cells from LVT to SLVT and ten from RVT
+to LVT; the hold swaps took one line-buffer register, five wire buffers
+and the input buffer ``input69`` from LVT to RVT.
+
+Two ECO runs before this one stopped: the first crashed the timer while
+reading the pins of a max path end from ``find_timing_paths`` (a vertex
+index out of range), so the endpoints now come from the timer's endpoint
+report and each path's cells are found back from the endpoint by pin
+slack; the second, run beside the sign-off of the swap-only database, was
+killed by the kernel for memory (31 GB in detailed route). A detailed
+route must not run beside a sign-off of the top.
+
+The detailed route of the ECO's 12 nets stopped 9 minutes in, at 60% of
+its first pass with 392 violations and 31.2 GB:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_bank/g_buffer\[7\].word\[106\]$_DFF_P_/SE does not have access point
+
+The pin belongs to a register that the ECO did not touch, on the scan
+enable net, which the ECO did not reroute. The known remedy is to destroy
+the wires of the nets named by DRT-1231 too and route again; it is not in
+the ECO yet.
+
+4 State at the end of the session
+=================================
+
+* Tile: rebuilt from an empty build folder, SIGNOFF PASS (section 1).
+* Top: routed, final database with setup -28.0 ps at SS and 18 slew pins;
+  the ECO's swaps mend setup (+7.5 ps) and hold (+10.1 ps at FF in the
+  ECO's session), and the upsizing mends the slew pins, but the ECO's
+  routing of the two upsized cells stopped on DRT-1231, so there is no
+  8_eco database of this ECO and no sign-off of it.
+* Not run on run 14: the top's full sign-off, flat timing, the top's scan
+  shift check, the four-state reset check, the bump map comparison and
+  the floorplan check of the top.

@@ -142,7 +142,10 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before $inst [$inst getPlacementStatus]
 }
-set swap_hold_target 3.0
+# Sign-off read hold 6.9 ps lower than this session at FF on run 14's
+# database after the setup swaps (-2.8 ps on s_axis_tvalid into u_input's
+# stage registers, against +4.1 ps here), so the swaps aim at 10 ps
+set swap_hold_target 10.0
 set swap_setup_margin 5.0
 proc slower_master {name} {
   foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
@@ -418,7 +421,7 @@ puts "eco hold: $swaps threshold swaps, hold [picoseconds [sta::worst_slack_cmd 
 # Only what the swaps left gets hold buffers, which need fill taken out and
 # their nets routed
 set added {}
-if {[sta::worst_slack_cmd min] < 0} {
+if {[sta::worst_slack_cmd min] < 3e-12} {
   if {!$routing} {
     dict for {layer adjustment} $layer_adjustments {
       set_global_routing_layer_adjustment $layer $adjustment
@@ -426,7 +429,7 @@ if {[sta::worst_slack_cmd min] < 0} {
     global_route -start_incremental
     set routing 1
   }
-  set eco_hold_margin 5
+  set eco_hold_margin 8
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
   set_dont_use $hold_cells
