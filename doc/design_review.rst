@@ -122,8 +122,11 @@ table.
    * - DR-11
      - IR at both levels
      - Tile 0.215% against 0.4% (run 10). Top VDD 2.51% against 2.0% at
-       one hot spot beside the gearbox, between the SRAM pairs, and VSS
-       within the limit (run 11). The top's miss is open.
+       one hot spot beside the gearbox (run 11); after the pad feed model,
+       M8 and M9 at 5.4 um and the 5.5 to 1 outline, VDD 0.86% and VSS
+       0.97% in sign-off of run 13's final database, 1.08% and 1.17%
+       with the tile's drop added, against 2.4% (``doc/ir_hotspots.rst``).
+       Not yet read on a signed-off top.
    * - DR-12
      - tile congestion
      - The tile routes with no overflow without the spine (runs 3, 7 and

@@ -117,7 +117,8 @@ the tile, top coordinates in the top.
      - M8 and M9 at 5.4 um, feed points at the M8 crossings under each
        pad, 20 um pair channels with equal gaps, 19 x 3 bumps on the
        wider die
-     - pending, run 13
+     - 0.86% at the worst VDD point of run 13, which lies elsewhere
+       (``u_tile[3]``, (266.2, 72.1) um, the load point of tile 3)
      - 11, 13
    * - top
      - VSS
@@ -127,8 +128,17 @@ the tile, top coordinates in the top.
      - tile load between VSS bumps
      - none aimed at it, within the top's 2.0%. The grid changes for the
        VDD spot apply to both rails.
-     - pending, run 13
+     - 0.97% at the worst VSS point of run 13, ``u_tile[6]``, (846.6,
+       71.7) um, the load point of tile 6
      - 11, 13
+   * - top
+     - VDD, VSS
+     - the load points of tiles 3 and 6, (266.2, 72.1) and (846.6, 71.7) um
+     - 0.86% and 0.97% (run 13)
+     - each tile is one load at its centre, between bumps
+     - none, within the top's 2.0%
+     - not analysed again; run 14's sign-off did not reach the ir check
+     - 13
 
 Each tile run put its worst points on clock buffers, and each rebuild
 moved them to other buffers. The worst figure fell from 0.265% in run 4
@@ -205,12 +215,22 @@ VDD    0.215%           2.51%            2.73%    2.4%   3.41%           3%
 VSS    0.200%           1.54%            1.74%    2.4%   2.17%           3%
 =====  ===============  ===============  =======  =====  ==============  =====
 
+With the top of run 13 the sums are as follows.
+
+=====  ===============  ===============  =======  =====  ==============  =====
+rail   tile (run 10)    top (run 13)     sum      limit  sum x 1.25      limit
+=====  ===============  ===============  =======  =====  ==============  =====
+VDD    0.215%           0.86%            1.08%    2.4%   1.34%           3%
+VSS    0.200%           0.97%            1.17%    2.4%   1.46%           3%
+=====  ===============  ===============  =======  =====  ==============  =====
+
 VDD misses and VSS meets the limit. The sum adds two worst points that do
 not lie together, since the top's VDD spot is under the top's own cells.
 At the tiles the top's worst VDD drop was 2.36% (tile 4), which with the
 tile's 0.215% gives 2.57% at virus power and 3.22% at 1.25 times, so VDD
-misses there too. The top's figures of run 13 take the place of run 11's
-in this table.
+misses there too. With run 13's top both rails meet 2.4% at virus power
+and 3% at 1.25 times. Run 13's virus power was not copied from its report
+before the machine was replaced, so it is not listed in section 1.
 
 5 Not checked
 =============

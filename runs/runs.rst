@@ -199,6 +199,46 @@ figure.
      - \-
      - 5,960
      - `012-top-routed-tile-views.rst`
+   * - 13
+     - top
+     - final, 5.5 to 1 outline
+     - +1.0
+     - 0
+     - +16.0 / -5.5
+     - 0
+     - 0
+     - 6,204
+     - `013-top-wide-outline.rst`
+   * - 14
+     - tile
+     - final, from an empty build folder
+     - +7.4
+     - 0
+     - +30.8 / +9.7
+     - 0
+     - 0
+     - 5,649
+     - `014-clean-signoff.rst`
+   * - 14
+     - top
+     - final, from an empty build folder
+     - -28.0
+     - -269.3
+     - +21.8 / +4.1
+     - 0
+     - 0
+     - 6,205
+     - `014-clean-signoff.rst`
+   * - 14
+     - top
+     - ECO swaps (ECO session)
+     - +7.5
+     - 0
+     - \- / +10.1
+     - \-
+     - \-
+     - 6,205
+     - `014-clean-signoff.rst`
 
 2 Records
 =========

@@ -603,10 +603,42 @@ if {$routing} {
   }
   puts "eco hold: [dict size $touched] nets rerouted"
 
-  detailed_route \
-    -output_drc $work/reports/8_eco_route_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
+  # The router can stop on a pin without an access point on a net that the
+  # ECO did not touch (DRT-1231, run 14: a scan enable pin in the line
+  # buffers). The wires of that pin's net are then destroyed too and the
+  # route runs again, up to three times. The pin is read from this stage's
+  # log, where the router writes it.
+  set log_file $work/logs/8_eco.log
+  for {set attempt 0} {1} {incr attempt} {
+    set failed [catch {
+      detailed_route \
+        -output_drc $work/reports/8_eco_route_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
+    } message]
+    if {!$failed} break
+    if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set channel [open $log_file]
+    set text [read $channel]
+    close $channel
+    set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {![llength $pins]} {
+      error "eco hold: DRT-1231 without a pin name in $log_file"
+    }
+    set pin_name [lindex $pins end]
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      error "eco hold: DRT-1231 on $pin_name, which the database does not hold"
+    }
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco hold: DRT-1231 on $pin_name, net [$net getName] destroyed and routed again"
+  }
   set violations [drt::detailed_route_num_drvs]
   if {$violations} {
     error "eco hold: $violations routing violations remain, see $work/reports/8_eco_route_drc.rpt"
