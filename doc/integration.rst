@@ -357,30 +357,32 @@ what the flow now does about each.
      - figure
      - flow now
    * - top IR drop
-     - VDD 2.51% (17.6 mV) against 2.0% at ``u_gearbox/wire17069``,
-       (379.4, 41.3) um, VSS 1.54% (run 11)
+     - closed in run 13: VDD 0.86% and VSS 0.97% against 2.0% (sign-off
+       of run 13's final database); run 11 read VDD 2.51%
      - M8 and M9 at 5.4 um, feed points at the M8 crossings, wider pair
-       channels, the wider die (run 13). The new feed points alone give
-       VDD 1.21% and VSS 1.07% on run 11's layout (commit 26a3b38).
+       channels, the wider die (run 13)
    * - top LVS and macro LEF
-     - 3 shorts of top wires into tiles 1, 4 and 7, laid out against the
-       tile abstract of the tile's placement (run 11)
-     - reads the routed tile's LEF from the floorplan on (run 12 to
-       global route, run 13)
+     - closed: no short in sign-off's LVS of runs 13 and 14 (run 11 had 3
+       shorts into tiles 1, 4 and 7)
+     - reads the routed tile's LEF from the floorplan on
    * - top hold
-     - -21.1 ps at FF on 33 endpoints, scan paths between the top's
-       flip-flops and from ``scan_in[3]``, in every mode (run 11)
-     - 20 ps of hold margin at global route (run 12: +15.6 ps at FF at
-       global route)
+     - -5.5 ps at FF on 5 scan endpoints (run 13, no ECO); -2.8 ps at FF on
+       5 endpoints from ``s_axis_tvalid`` (run 14, setup swaps only)
+     - the ECO's hold swaps aim at 10 ps (+10.1 ps in its session, run 14);
+       not signed off
+   * - top setup and slew
+     - -28.0 ps at SS at run 14's final stage, and 18 gearbox pins at 333
+       ps against 320 ps
+     - the ECO's swaps give +7.5 ps, and it upsizes the two drivers; its
+       route stopped on DRT-1231 (run 14)
    * - top port skew
-     - 47.6 ps against 47.15 ps at SS on 9 of 121 port registers behind a
-       clone of the capture clock gate (run 11)
-     - no clock gate is cloned at placement (run 13)
+     - closed in run 13: within 47.15 ps in sign-off (run 11: 47.6 ps)
+     - no clock gate is cloned at placement
    * - flat timing
      - func and bist setup +5.9 ps, hold -5.5 ps at SS and -8.8 ps at FF
-       between the top's flip-flops (run 11). The shift mode times only
-       the registers that OpenSTA clocks through the held clock gates.
-     - covered by the hold margin above
+       between the top's flip-flops; shift hold -13.3 ps at FF from
+       ``scan_en`` to the register file's SE pins (run 11)
+     - every register is clocked in shift mode; not run on runs 13 and 14
    * - sign-off record
      - no sign-off figures of the top recorded
      - written with ``--record`` by a passing run
