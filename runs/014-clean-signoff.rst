@@ -151,9 +151,18 @@ its first pass with 392 violations and 31.2 GB:
    [ERROR DRT-1231] Pin u_bank/g_buffer\[7\].word\[106\]$_DFF_P_/SE does not have access point
 
 The pin belongs to a register that the ECO did not touch, on the scan
-enable net, which the ECO did not reroute. The known remedy is to destroy
-the wires of the nets named by DRT-1231 too and route again; it is not in
-the ECO yet.
+enable net, which the ECO did not reroute. The ECO then got a retry: on
+DRT-1231 it reads the pin from the stage's log, destroys the wires of its
+net and routes again. Its run stopped at the same pin and point of the
+route with:
+
+.. code-block:: text
+
+   Error: eco_hold.tcl, 650 eco hold: DRT-1231 without a pin name in build/remosaic_top/logs/8_eco.log
+
+The router's error line stands in that log after the session ended, but
+was not yet written to it when the script read it, so the retry needs
+another source for the pin name.
 
 4 State at the end of the session
 =================================
@@ -162,8 +171,9 @@ the ECO yet.
 * Top: routed, final database with setup -28.0 ps at SS and 18 slew pins;
   the ECO's swaps mend setup (+7.5 ps) and hold (+10.1 ps at FF in the
   ECO's session), and the upsizing mends the slew pins, but the ECO's
-  routing of the two upsized cells stopped on DRT-1231, so there is no
-  8_eco database of this ECO and no sign-off of it.
+  routing of the two upsized cells stopped on DRT-1231 twice (the second
+  time in its retry), so there is no 8_eco database of this ECO and no
+  sign-off of it.
 * Not run on run 14: the top's full sign-off, flat timing, the top's scan
   shift check, the four-state reset check, the bump map comparison and
   the floorplan check of the top.
