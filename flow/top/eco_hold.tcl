@@ -606,26 +606,25 @@ if {$routing} {
   # The router can stop on a pin without an access point on a net that the
   # ECO did not touch (DRT-1231, run 14: a scan enable pin in the line
   # buffers). The wires of that pin's net are then destroyed too and the
-  # route runs again, up to three times. The pin is read from this stage's
-  # log, where the router writes it.
-  set log_file $work/logs/8_eco.log
+  # route runs again, up to three times. The pin is read from the router's
+  # own output, copied into a string as it prints (the stage's log did not
+  # hold the line yet when the script read it in run 14).
   for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
     set failed [catch {
       detailed_route \
         -output_drc $work/reports/8_eco_route_drc.rpt \
         -droute_end_iter 64 \
         -verbose 1
     } message]
+    set text [utl::teeStringEnd]
     if {!$failed} break
     if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
       error $message
     }
-    set channel [open $log_file]
-    set text [read $channel]
-    close $channel
     set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
     if {![llength $pins]} {
-      error "eco hold: DRT-1231 without a pin name in $log_file"
+      error "eco hold: DRT-1231 without a pin name in the router's output"
     }
     set pin_name [lindex $pins end]
     set iterm [$block findITerm $pin_name]
