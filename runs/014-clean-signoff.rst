@@ -177,3 +177,17 @@ another source for the pin name.
 * Not run on run 14: the top's full sign-off, flat timing, the top's scan
   shift check, the four-state reset check, the bump map comparison and
   the floorplan check of the top.
+
+A third ECO run, with the pin read from the router's own output
+(``utl::teeStringBegin``), passed that point:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_bank/g_buffer\[7\].word\[106\]$_DFF_P_/SE does not have access point
+   eco hold: DRT-1231 on u_bank/g_buffer\[7\].word\[106\]$_DFF_P_/SE, net net20721 destroyed and routed again
+   [INFO DRT-0199]   Number of violations = 989.
+
+The second route ended its first pass with 989 violations after 16
+minutes at 32.8 GB and was still repairing them when the session ended,
+so its result, the GDS, the views and the sign-off of that database are
+not known.

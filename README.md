@@ -73,9 +73,9 @@ Open, each with its figure in `signoff/pending`:
   6.9 ps less than that session at FF.
 - Top slew: 18 gearbox pins at 333 ps against 320 ps in run 14. The ECO
   upsizes their two drivers, and its route of them stopped on DRT-1231 at
-  an untouched scan enable pin. The ECO's retry, which destroys that
-  pin's net and routes again, stopped too, because the router's error line
-  was not yet in the stage's log when the script read it.
+  an untouched scan enable pin. The ECO's retry now destroys that pin's
+  net and routes again; in its one run the second route left 989
+  violations after its first pass and had not ended when the session did.
 - Run 14's top global route gave setup +12.2 ps where run 13's gave +5.4
   ps at the same placement and clock tree figures, and its final database
   -28.0 ps. The cause of the difference was not found, so a rebuild of the
