@@ -168,9 +168,14 @@ eco-tile: final-tile
 	$(STAGE) $(TILE)/views/remosaic_tile_fast.lib $(TILE)/8_eco.odb.sha256 $(TILE_BACKEND) flow/eco.tcl -- \
 	  env ECO_STAGE=views CORNER=FF $(call stage,tile,flow/eco.tcl,8_eco_views_fast)
 
-# Hold buffers on the routed top, then its GDS and views from the ECO database
+# The routed top's ECO in two steps: edits that need wires and a new route
+# (eco_route.tcl), then threshold swaps on the routed database (eco_hold.tcl);
+# then its GDS and views from the ECO database
+ECO_TOP := flow/top/eco_common.tcl
 eco-top: final-top gds-tile
-	$(STAGE) $(TOP)/8_eco.odb $(TOP)/7_final.odb.sha256 $(TOP_BACKEND) flow/top/eco_hold.tcl -- \
+	$(STAGE) $(TOP)/8_eco_route.odb $(TOP)/7_final.odb.sha256 $(TOP_BACKEND) $(ECO_TOP) flow/top/eco_route.tcl -- \
+	  $(call stage,top,flow/top/eco_route.tcl,8_eco_route)
+	$(STAGE) $(TOP)/8_eco.odb $(TOP)/8_eco_route.odb.sha256 $(TOP_BACKEND) $(ECO_TOP) flow/top/eco_hold.tcl -- \
 	  $(call stage,top,flow/top/eco_hold.tcl,8_eco)
 	$(call lyt,remosaic_top,$(TILE)/views/remosaic_tile.lef $(BUFFER_LEF))
 	$(STAGE) $(TOP)/8_eco.gds $(TOP)/8_eco.odb.sha256 $(TILE)/7_final.gds.sha256 -- \
