@@ -109,6 +109,100 @@ proc endpoint_targets {side base differences count} {
 }
 
 # ------------------------------------------------------------------------------
+# Slew limit at the tile inputs
+# ------------------------------------------------------------------------------
+# The tile's timing views carry no max_transition on their inputs, and the
+# SDC sets none, so a pin of a tile has no slew limit in a session of the
+# top. The cells' own limit (320 ps in the ASAP7 Liberty at every corner)
+# is given to the design, which adds the tile pins to what is checked and
+# changes nothing for a cell pin.
+proc tile_input_slew_limit {} {
+  set_max_transition 320 [current_design]
+}
+
+# The same as flow/route.tcl's split_far_loads, with names of its own so
+# that they do not meet the route stage's. On each net with a slew violation, the loads farther than reach (um)
+# from the driver, or all loads if none is, are moved behind a buffer half
+# way to their centre
+proc split_far_loads {reach buffer} {
+  set block  [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer]
+  set nets {}
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+
+  set inserted 0
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found x0 y0
+
+    # Far loads grouped by the side of the driver that they lie on
+    set groups {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      set dx [expr {$x - $x0}]
+      set dy [expr {$y - $y0}]
+      if {abs($dx) + abs($dy) <= $reach * $micron} continue
+      if {abs($dx) >= abs($dy)} {
+        set side [expr {$dx < 0 ? "west" : "east"}]
+      } else {
+        set side [expr {$dy < 0 ? "south" : "north"}]
+      }
+      dict lappend groups $side [list $iterm $x $y]
+    }
+
+    # A weak driver, such as a hold buffer, may miss with every load near:
+    # its whole net then goes behind a buffer half way
+    if {[dict size $groups] == 0} {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        dict lappend groups all [list $iterm $x $y]
+      }
+    }
+
+    dict for {side loads} $groups {
+      set index [incr ::eco_split_count]
+      set split [odb::dbInst_create $block $master eco_split_buffer_$index]
+      set branch [odb::dbNet_create $block eco_split_net_$index]
+      $branch setSigType SIGNAL
+      set sum_x 0
+      set sum_y 0
+      foreach load $loads {
+        lassign $load iterm x y
+        $iterm disconnect
+        $iterm connect $branch
+        incr sum_x $x
+        incr sum_y $y
+      }
+      [$split findITerm A] connect $net
+      [$split findITerm Y] connect $branch
+      set x [expr {($x0 + $sum_x / [llength $loads]) / 2}]
+      set y [expr {($y0 + $sum_y / [llength $loads]) / 2}]
+      $split setLocation $x $y
+      $split setPlacementStatus PLACED
+      puts [format "split_far_loads: %s, %d loads to the %s behind %s at (%.1f, %.1f)" $name [llength $loads] \
+        $side [$split getName] [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+      incr inserted
+    }
+  }
+  return $inserted
+}
+
+# ------------------------------------------------------------------------------
 # Cells
 # ------------------------------------------------------------------------------
 proc slower_master {name} {

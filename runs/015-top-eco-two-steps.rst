@@ -1,0 +1,134 @@
+.. ============================================================================
+.. 015-top-eco-two-steps.rst : the top's ECO as a route step and a swap step
+.. ============================================================================
+
+===========================================================
+Run 15: the top's ECO in two steps, and sign-off of the top
+===========================================================
+
+Run 15 starts from run 14's build folder: the tile and the top's final
+database of run 14 (commit 09443af), whose stamps still held. Only the
+top's ECO changed (commit 11fa32b); it ran at 8 threads, alone on the
+machine.
+
+1 The hold gap between the ECO and sign-off
+===========================================
+
+In run 14 sign-off read hold 6.9 ps lower at FF than the ECO's own
+session, on the input paths from ``s_axis_tvalid`` into ``u_input``'s
+stage registers. A probe session on run 14's swap-only database, loaded
+as the ECO loads it (three corners, ``7_final.spef`` at each), read the
+port budgets' reference register and the hold of that path:
+
+.. code-block:: text
+
+   eco: clk reference at SS: this session's 644.3 ps, alone u_white/write_word[41]$_DFF_P_/CLK at 622.6 ps, difference 21.7 ps
+   eco: clk reference at TT: this session's 481.0 ps, alone u_bank/g_buffer[3].word[54]$_DFF_P_/CLK at 465.1 ps, difference 15.9 ps
+   eco: clk reference at FF: this session's 388.2 ps, alone u_schedule/white_select[113]$_SDFF_PP0_/CLK at 376.4 ps, difference 11.7 ps
+   u_input/stage_data[9]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  432.5040  440.7706    8.2666 (MET)
+
+The constraints count the port budgets from the register that
+``at_mean_arrival`` picks. With three corners loaded it takes the register
+whose worst offset from the mean over the corners is least,
+``g_group[1].u_repeater/col_raw[105]``; sign-off loads one corner at a
+time and takes the register nearest that corner's mean, at FF
+``u_schedule/white_select[113]``, the reference pin of sign-off's own hold
+report. An input's data then arrives 11.7 ps earlier in sign-off at FF,
+so its hold reads 11.7 ps lower: +8.3 ps here against -2.8 ps there
+(11.1 ps apart). The parasitics are not the cause: sign-off's SPEF and
+the flow's give the same resistance on the nets compared.
+
+The ECO now reads that difference at each corner
+(``port_reference_differences`` in ``flow/top/eco_common.tcl``) and moves
+the targets of port endpoints by it (``endpoint_targets``): input paths
+get base + d for hold and base - d for setup, output paths the reverse.
+On the same database this model lists 7 hold endpoints under zero, the
+worst at -3.5 ps, where sign-off listed 5 at -2.8 ps.
+
+2 The ECO in two steps
+======================
+
+The ECO is now two stages of ``make eco-top``:
+
+- ``flow/top/eco_route.tcl`` makes the edits that change footprints or
+  connections (late port clock gates, hold buffers where swaps cannot
+  reach, a larger drive for an SLVT driver whose loads stay over the slew
+  limit), then destroys every signal and clock wire and routes the whole
+  top again from its guides. The route that kept the old wires stopped on
+  DRT-1231 in run 14 (pin access is computed around the other nets'
+  wires), and its retry had 989 violations after its first pass. The
+  full route is the problem that the routed stage solves in 57 minutes.
+  It writes ``8_eco_route.odb`` and its extracted parasitics.
+- ``flow/top/eco_hold.tcl`` reads that database and its parasitics and
+  swaps thresholds only (setup and slew to a faster one, hold to a slower
+  one, with the port targets of section 1), so no wire changes and the
+  parasitics stay valid. A hold swap that puts one of its loads over the
+  slew limit is taken back. It fails if any endpoint lies under zero as
+  sign-off counts port paths.
+
+Before, the swaps ran on the final stage's parasitics and the route came
+after them, so a route that moved setup by tens of ps (run 14: +12.2 ps
+at global route, -28.0 ps after detailed route) would have gone unseen.
+
+3 First ECO run
+===============
+
+``make eco-top`` at commit 11fa32b:
+
+.. code-block:: text
+
+   eco route: before, setup -28.0 ps, hold 4.1 ps
+   eco route: 0 hold endpoints more than 10 ps under zero as sign-off counts port paths
+   eco route: u_gearbox/_5227_ AO221x1_ASAP7_75t_SL to AO221x2_ASAP7_75t_SL for slew at u_gearbox/_5230_/A2
+   eco route: u_gearbox/_5307_ AO221x1_ASAP7_75t_SL to AO221x2_ASAP7_75t_SL for slew at u_gearbox/_5505_/A2
+   eco route: 2 cells upsized, 0 slew and capacitance pins
+   eco route: wires of 35067 nets destroyed, 2 cells added or resized
+   [INFO DRT-0199]   Number of violations = 0.
+   eco route: after, setup -27.5 ps, hold 3.6 ps, 0 slew and capacitance pins
+   eco hold: 17 setup and slew swaps, setup 7.9 ps, hold 3.6 ps, 0 slew and capacitance pins, SLVT 16.3%
+   eco hold: 12 threshold swaps, hold 6.5 ps, setup 7.9 ps
+   eco hold: 0 setup and 0 hold endpoints under zero as sign-off counts port paths
+
+The full route went as the routed stage's had (12,139 violations after
+the first pass against 12,095, none left) and took about 55 minutes. Its
+timing stayed within 0.5 ps of the final stage's at SS and FF, so the
+route repeats itself closely on the same guides. The swaps then met setup
+(+7.9 ps) and hold (+6.5 ps at FF in this session, with every port
+endpoint at or above its moved target).
+
+Flat timing of that database (``make flat-timing``) passed hold in every
+mode (func and bist +6.5 ps at FF, shift +2.3 ps at FF; every register of
+both levels clocked in shift mode) and missed setup at SS in func and bist:
+
+.. code-block:: text
+
+   u_tile[7].u_tile/config_address[4]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1520.5 1668.2 -147.7 (VIOLATED)
+   u_tile[6].u_tile/config_address[4]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1523.3 1637.8 -114.6 (VIOLATED)
+   u_tile[5].u_tile/config_address[4]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1528.4 1586.5  -58.1 (VIOLATED)
+   u_tile[7].u_tile/config_address[2]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1521.0 1572.7  -51.8 (VIOLATED)
+   u_tile[7].u_tile/beat_white[5]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1486.1 1501.0  -15.0 (VIOLATED)
+   u_tile[6].u_tile/config_address[2]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1523.7 1524.2   -0.6 (VIOLATED)
+
+The worst path leaves ``g_group[1].u_repeater/cfg_addr[4]`` on a top net
+that runs past tiles 4 to 7 (5.9 kOhm, 72.8 fF in the SPEF), arrives at
+tile 7's hold buffer behind its ``cfg_addr[4]`` pin with 684 ps of slew
+after 228 ps of wire, and the hold buffer then takes 360 ps. The flat
+session listed 30 pins over the cells' 320 ps slew limit, all of them the
+first cells behind tile inputs, up to 1,495 ps. A session of the top,
+given the cells' limit on the tile pins too, read the same 34 pins over it
+(the ``tile_index`` bits, up to 1,503 ps, ``test_mode``, ``scan_en`` and
+``cfg_addr[4]``):
+
+.. code-block:: text
+
+   u_tile[0].u_tile/tile_index[2]        320.0 1503.0 -1183.0 (VIOLATED)
+   u_tile[7].u_tile/test_mode            320.0 1466.3 -1146.3 (VIOLATED)
+   u_tile[7].u_tile/cfg_addr[4]          320.0  687.1 -367.1 (VIOLATED)
+   u_tile[7].u_tile/scan_en              320.0  417.2  -97.2 (VIOLATED)
+
+The cause is that the tile's timing views carry no ``max_transition`` on
+their inputs and the SDC sets none, so neither the top's repair nor
+sign-off's electrical check sees the slew at a tile pin, and the view's
+setup arcs are read far beyond the slews they were written for. The
+``tile_index`` bits of all eight tiles hang on one TIELOx1 and one
+TIEHIx1, which synthesis left and the flow kept.
