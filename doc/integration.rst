@@ -302,6 +302,12 @@ insertion of section 5. The following are left out.
 * The port driver. The views' SDC drops ``set_driving_cell``, because the
   timing model would add the clock port's driver to every arc, so the
   chip's timing adds its own drivers.
+* Slew limits on the pins. ``write_timing_model`` writes no
+  ``max_transition``, so a session that reads a view checks no slew at
+  its pins. The first cell behind each input has the ASAP7 cells' limit
+  of 320 ps, which the chip's nets to the inputs must keep. At the top
+  this is why the slew at the tiles' pins went unchecked until run 15,
+  whose ECO gives the top's session that limit on the tile pins.
 * The shift and BIST modes. They are timed on the netlist and SPEF with
   their own SDC.
 * SRAM corners. The SRAMs have a typical timing view only, read at every

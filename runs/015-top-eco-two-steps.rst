@@ -132,3 +132,47 @@ sign-off's electrical check sees the slew at a tile pin, and the view's
 setup arcs are read far beyond the slews they were written for. The
 ``tile_index`` bits of all eight tiles hang on one TIELOx1 and one
 TIEHIx1, which synthesis left and the flow kept.
+
+4 Second ECO run: tile input slew, taken back
+=============================================
+
+Commit e79dcdd gave the ECO's first step three more edits: the cells'
+320 ps limit on every pin of the top (which adds only the tile pins to
+what is checked), one tie cell for each load of a constant
+(``repair_tie_fanout``), and ``repair_design`` with ``split_far_loads``
+on placement estimates for the nets over that limit. A first try with the
+SPEF read left 6 of 10 pins over the limit, so it was stopped before its
+route; on placement estimates the top's final database shows 33 pins over
+the limit, all tile pins, against 34 with its SPEF. The run that followed
+reported:
+
+.. code-block:: text
+
+   eco route: 55 tie cells added
+   eco route: 9 pins over the slew limit with the tile inputs counted
+   split_far_loads: net20679, 4 loads to the east behind eco_split_buffer_1 at (604.6, 138.3)
+   split_far_loads: net20747, 3 loads to the east behind eco_split_buffer_2 at (754.8, 140.1)
+   split_far_loads: eco_split_net_1, 4 loads to the east behind eco_split_buffer_3 at (694.8, 138.3)
+   eco route: 5 buffers on the tile input nets, 0 slew and capacitance pins
+   eco route: 544 fill cells taken out for 62 new cells
+   [INFO DRT-0199]   Number of violations = 0.
+   eco route: after, setup -30.4 ps, hold 4.3 ps, 12 slew and capacitance pins
+   eco hold: 26 setup and slew swaps, setup 6.3 ps, hold 4.3 ps, 12 slew and capacitance pins, SLVT 16.3%
+   eco hold: 12 threshold swaps, hold 6.7 ps, setup 6.3 ps
+   Error: eco_hold.tcl, 308 eco hold: 0 setup and 4 hold endpoints under zero with sign-off's port references,
+     setup 6.3 ps, hold 6.7 ps, 12 slew and capacitance violations after the swaps
+
+With the routed wires, 12 tile pins stayed over the limit: ``tile_index``
+bits of tiles 0, 1 and 7 up to 815.7 ps behind their new tie cells,
+``cfg_addr[4]`` of tiles 5 to 7 up to 612.1 ps, and ``test_mode`` of
+tiles 6 and 7 up to 412.2 ps. Placement estimates read these nets much
+lighter than the extraction of the routed wires. Where the tie cells
+ended up (the fill gap nearest the load pin, which can lie away from the
+tile edge) and which 4 port endpoints missed hold were not examined: the
+script does not print them. The route took 52 minutes.
+
+The stage failed, so it made no GDS or views. In the time left for this
+session a third route and a sign-off did not both fit, so the flow went
+back to the ECO of commit 11fa32b, whose database (section 3) is the one
+in sign-off, and the three edits are kept only in commit e79dcdd. The
+slew at the tile pins stays open with the flat setup miss of section 3.

@@ -19,8 +19,6 @@ foreach corner [sta::scenes] {
 }
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-# The tile pins get the cells' slew limit, as in the first step
-tile_input_slew_limit
 
 puts "eco hold: before, setup [picoseconds [sta::worst_slack_cmd max]] ps, hold [picoseconds [sta::worst_slack_cmd min]] ps"
 report_checks -path_delay min -digits 1

@@ -27,12 +27,9 @@ set block [ord::get_db_block]
 puts "eco route: before, setup [picoseconds [sta::worst_slack_cmd max]] ps, hold [picoseconds [sta::worst_slack_cmd min]] ps"
 set differences [port_reference_differences clk]
 
-# The cells there before the edits, by name: the edits destroy cells (the
-# old tie cells, buffers left without a load), and the database can give a
-# new cell the handle of a destroyed one
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getPlacementStatus]
+  dict set before $inst [$inst getPlacementStatus]
 }
 
 # ------------------------------------------------------------------------------
@@ -147,7 +144,7 @@ if {[dict size $deep_misses]} {
   repair_timing -hold -hold_margin [expr {8.0 + max(0.0, [dict get $differences FF])}] -setup_margin 0
   set_dont_use $hold_cells
   foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
+    if {![dict exists $before $inst]} {
       lappend added $inst
     }
   }
@@ -199,82 +196,6 @@ foreach inst [dict keys $resized] {
 }
 puts "eco route: [dict size $resized] cells upsized, [electrical_violations] slew and capacitance pins"
 
-# ------------------------------------------------------------------------------
-# Tie cells
-# ------------------------------------------------------------------------------
-# Synthesis left one tie cell for each constant, and the flow kept them, so
-# one TIELOx1 ties the tile_index bits of every tile across the die
-# (scan_out_0_tie: 1,503 ps of slew at u_tile[0]'s tile_index in run 15,
-# with the tile pins' limit of the next section). Each load gets its own
-# tie cell beside it.
-set ties 0
-foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
-  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
-  if {!$routing} {
-    dict for {layer adjustment} $layer_adjustments {
-      set_global_routing_layer_adjustment $layer $adjustment
-    }
-    global_route -start_incremental
-    set routing 1
-  }
-  repair_tie_fanout -separation 0.5 $library/$cell/$port
-}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]] && $inst ni $added} {
-    lappend added $inst
-    incr ties
-  }
-}
-puts "eco route: $ties tie cells added"
-
-# ------------------------------------------------------------------------------
-# Slew at the tile inputs
-# ------------------------------------------------------------------------------
-# The tile's timing views carry no max_transition on their inputs, so
-# neither the top's repair nor sign-off's electrical check sees the slew at
-# a tile pin. Flat timing of run 15 (func, SS) read up to 1,495 ps at the
-# hold buffers behind the tiles' inputs against the cells' 320 ps, on
-# broadcast nets that run past four tiles (g_group[1].u_repeater's
-# cfg_addr[4]: 5.9 kOhm and 72.8 fF), and setup -147.7 ps at u_tile[7]'s
-# config_address[4] behind them. The design gets the cells' own limit
-# (eco_common.tcl, tile_input_slew_limit), which adds only the tile pins to
-# what is checked, and repair_design buffers the nets over it.
-# The repair reads placement estimates here, on which the final stage's
-# database shows the same tile pins over the limit as its SPEF (33 against
-# 34 pins, all of them tile pins); with the SPEF read, repair_design left 6
-# of 10 pins over it in its first run. Loads that the repair leaves far
-# from their driver get a buffer half way, as in the routed stage.
-tile_input_slew_limit
-estimate_parasitics -placement
-set tile_pins [slew_violators]
-puts "eco route: [llength $tile_pins] pins over the slew limit with the tile inputs counted"
-if {[llength $tile_pins]} {
-  if {!$routing} {
-    dict for {layer adjustment} $layer_adjustments {
-      set_global_routing_layer_adjustment $layer $adjustment
-    }
-    global_route -start_incremental
-    set routing 1
-  }
-  repair_design
-  for {set round 0} {$round < 3 && [electrical_violations]} {incr round} {
-    if {![split_far_loads [expr {$max_wire_length / 2.0}] BUFx8_ASAP7_75t_R]} break
-    estimate_parasitics -placement
-  }
-  if {[electrical_violations]} {
-    report_check_types -max_slew -max_capacitance -violators -digits 1
-    error "eco route: [electrical_violations] slew and capacitance pins left after the tile input repair"
-  }
-  set buffers 0
-  foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]] && $inst ni $added} {
-      lappend added $inst
-      incr buffers
-    }
-  }
-  puts "eco route: $buffers buffers on the tile input nets, [electrical_violations] slew and capacitance pins"
-}
-
 set violations 0
 if {$routing} {
 
@@ -318,35 +239,24 @@ if {$routing} {
   set row_height [expr {int(0.27 * [$block getDbUnitsPerMicron])}]
   set removed {}
   set used_runs {}
-  set row_orient {}
-  foreach row [$block getRows] {
-    dict set row_orient [[$row getBBox] yMin] [$row getOrient]
-  }
   foreach inst $added {
     set box [$inst getBBox]
     set need [expr {2 * [$box getDX]}]
     set best {}
-    set best_y {}
-    # Within four rows, or else anywhere (a buffer that the repair put over
-    # a tile has no row under it)
-    foreach window [list [expr {4 * $row_height}] Inf] {
-      set best_distance Inf
-      dict for {y runs} $runs_by_row {
-        if {abs($y - [$box yMin]) > $window} continue
-        foreach run $runs {
-          if {[dict exists $used_runs $run]} continue
-          set x0 [lindex $run 0 0]
-          set x1 [lindex $run end 1]
-          if {$x1 - $x0 < $need} continue
-          set distance [expr {abs(($x0 + $x1) / 2 - [$box xMin]) + abs($y - [$box yMin])}]
-          if {$distance < $best_distance} {
-            set best_distance $distance
-            set best $run
-            set best_y $y
-          }
+    set best_distance Inf
+    dict for {y runs} $runs_by_row {
+      if {abs($y - [$box yMin]) > 4 * $row_height} continue
+      foreach run $runs {
+        if {[dict exists $used_runs $run]} continue
+        set x0 [lindex $run 0 0]
+        set x1 [lindex $run end 1]
+        if {$x1 - $x0 < $need} continue
+        set distance [expr {abs(($x0 + $x1) / 2 - [$box xMin]) + abs($y - [$box yMin])}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $run
         }
       }
-      if {$best ne {}} break
     }
     if {$best eq {}} {
       error "eco route: no fill gap near [$inst getName]"
@@ -355,29 +265,21 @@ if {$routing} {
     foreach fill $best {
       dict set removed [lindex $fill 2] 1
     }
-    # A new cell starts in its gap; a resized one stays where it is, next
-    # to its gap, for the legaliser
-    if {![dict exists $resized $inst]} {
-      $inst setOrient [dict get $row_orient $best_y]
-      $inst setLocation [lindex $best 0 0] $best_y
-    }
   }
   foreach fill [dict keys $removed] {
     odb::dbInst_destroy $fill
   }
   puts "eco route: [dict size $removed] fill cells taken out for [llength $added] new cells"
 
-  set locked {}
-  dict for {name status} $before {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [dict exists $resized $inst]} continue
+  dict for {inst status} $before {
+    if {[dict exists $removed $inst] || [dict exists $resized $inst]} continue
     if {$status ne "FIRM"} {
       $inst setPlacementStatus LOCKED
     }
-    dict set locked $inst $status
   }
   detailed_placement
-  dict for {inst status} $locked {
+  dict for {inst status} $before {
+    if {[dict exists $removed $inst] || [dict exists $resized $inst]} continue
     $inst setPlacementStatus $status
   }
   filler_placement $fill_cells
