@@ -126,7 +126,8 @@ table.
        M8 and M9 at 5.4 um and the 5.5 to 1 outline, VDD 0.86% and VSS
        0.97% in sign-off of run 13's final database, 1.08% and 1.17%
        with the tile's drop added, against 2.4% (``doc/ir_hotspots.rst``).
-       Not yet read on a signed-off top.
+       Sign-off of run 15, which passed, read the same 0.86% and 0.97% at
+       256.0 mW of virus power.
    * - DR-12
      - tile congestion
      - The tile routes with no overflow without the spine (runs 3, 7 and
@@ -137,7 +138,11 @@ table.
      - Flat timing of run 11 (``make flat-timing``) puts the tiles'
        registers 38.4 ps after the top's at SS and 25.1 ps at FF on
        average, and finds no miss on a path into or out of a tile. Its
-       misses are hold paths between the top's own flops.
+       misses are hold paths between the top's own flops. Run 15's flat
+       timing puts the tiles' registers 35.9 ps after the top's at SS and
+       34.9 ps at FF, passes hold in every mode and misses setup by 147.7
+       ps at SS on paths into tiles whose input slew the top does not
+       check (open).
    * - DR-14
      - top power
      - Sign-off of run 11 reads 254.1 mW for the whole block under the

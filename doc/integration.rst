@@ -351,9 +351,11 @@ are recorded in *IR hot spots under the power virus*
 11 Open items
 =============
 
-The top is not signed off. Its open items are listed in the following
-table with their figures (``signoff/pending`` and the README) and with
-what the flow now does about each.
+Both levels have SIGNOFF PASS: the tile in runs 10 and 14, the top in run
+15 on its ECO database. The block is not released. The open items and
+the items closed on the way are listed in the following table with their
+figures (``signoff/pending`` and the README) and with what the flow now
+does about each.
 
 .. list-table::
    :header-rows: 1
@@ -363,35 +365,42 @@ what the flow now does about each.
      - figure
      - flow now
    * - top IR drop
-     - closed in run 13: VDD 0.86% and VSS 0.97% against 2.0% (sign-off
-       of run 13's final database); run 11 read VDD 2.51%
+     - closed: VDD 0.86% and VSS 0.97% against 2.0% at 256.0 mW (sign-off
+       of runs 13 and 15); run 11 read VDD 2.51%
      - M8 and M9 at 5.4 um, feed points at the M8 crossings, wider pair
        channels, the wider die (run 13)
    * - top LVS and macro LEF
-     - closed: no short in sign-off's LVS of runs 13 and 14 (run 11 had 3
+     - closed: no short in sign-off's LVS of runs 13 to 15 (run 11 had 3
        shorts into tiles 1, 4 and 7)
      - reads the routed tile's LEF from the floorplan on
    * - top hold
-     - -5.5 ps at FF on 5 scan endpoints (run 13, no ECO); -2.8 ps at FF on
-       5 endpoints from ``s_axis_tvalid`` (run 14, setup swaps only)
-     - the ECO's hold swaps aim at 10 ps (+10.1 ps in its session, run 14);
-       not signed off
+     - closed: +3.0 ps at FF in sign-off (run 15); run 14 missed by 2.8 ps
+       from ``s_axis_tvalid``
+     - the ECO's swaps read sign-off's port reference register at each
+       corner and move the port targets by it (run 15)
    * - top setup and slew
-     - -28.0 ps at SS at run 14's final stage, and 18 gearbox pins at 333
-       ps against 320 ps
-     - the ECO's swaps give +7.5 ps, and it upsizes the two drivers; its
-       route stopped on DRT-1231 (run 14)
+     - closed: setup +7.9 ps at SS and no pin over the slew limit in
+       sign-off (run 15); run 14's final stage had -28.0 ps and 18 pins
+     - the ECO upsizes SLVT drivers, routes the whole top again from its
+       guides and then swaps thresholds on the routed wires (run 15)
    * - top port skew
-     - closed in run 13: within 47.15 ps in sign-off (run 11: 47.6 ps)
+     - closed: 38.8 ps against 47.15 ps at FF (sign-off, run 15)
      - no clock gate is cloned at placement
-   * - flat timing
-     - func and bist setup +5.9 ps, hold -5.5 ps at SS and -8.8 ps at FF
-       between the top's flip-flops; shift hold -13.3 ps at FF from
-       ``scan_en`` to the register file's SE pins (run 11)
-     - every register is clocked in shift mode; not run on runs 13 and 14
+   * - slew at the tile pins and flat timing
+     - flat timing misses setup by 147.7 ps at SS in func and bist behind
+       tile inputs; up to 1,503 ps of slew at the tile pins against the
+       cells' 320 ps, which no session of the top checks (run 15). Hold
+       passes in every mode.
+     - open: an ECO that limits the tile pins' slew, ties each constant
+       load on its own and buffers the long nets left 12 pins over the
+       limit on the routed wires and was taken back (run 15)
    * - sign-off record
-     - no sign-off figures of the top recorded
-     - written with ``--record`` by a passing run
+     - closed: the top's figures are in ``runs/signoff.csv`` (run 15)
+     - compared by every later sign-off run
+   * - release 1.0
+     - not made: needs one ``make signoff`` from an empty build folder and
+       ``signoff run --release``
+     - \-
    * - top abstract
      - 16 VDD and 12 VSS of the 121 M9 straps a net are pin shapes in the
        LEF (run 11)

@@ -232,6 +232,20 @@ misses there too. With run 13's top both rails meet 2.4% at virus power
 and 3% at 1.25 times. Run 13's virus power was not copied from its report
 before the machine was replaced, so it is not listed in section 1.
 
+Sign-off of run 15's ECO database, whose grid and placement of the top's
+cells are run 14's, read the same drops as run 13 at 256 mW of virus
+power for the whole block:
+
+.. code-block:: text
+
+   Total power      : 2.56e-01 W
+   Worstcase IR drop: 6.05e-03 V
+   Percentage drop  : 0.86 %          (VDD)
+   Worstcase IR drop: 6.81e-03 V
+   Percentage drop  : 0.97 %          (VSS)
+
+The sums of the second table therefore hold for run 15 as well.
+
 5 Not checked
 =============
 

@@ -239,6 +239,36 @@ figure.
      - \-
      - 6,205
      - `014-clean-signoff.rst`
+   * - 15
+     - top
+     - ECO route step (full route from the guides)
+     - -27.5
+     - -197.9
+     - +21.7 / +3.6
+     - \-
+     - 0
+     - 6,205
+     - `015-top-eco-two-steps.rst`
+   * - 15
+     - top
+     - ECO swap step, the database in sign-off
+     - +7.9
+     - 0
+     - +21.7 / +6.5
+     - \-
+     - 0
+     - 6,205
+     - `015-top-eco-two-steps.rst`
+   * - 15
+     - top
+     - second ECO (tile input slew), failed and taken back
+     - +6.3
+     - 0
+     - \- / +6.7
+     - \-
+     - 0
+     - \-
+     - `015-top-eco-two-steps.rst`
 
 2 Records
 =========

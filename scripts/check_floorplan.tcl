@@ -62,7 +62,9 @@ lassign $aspect_range low high
 verdict [expr {$aspect >= $low && $aspect <= $high}] \
   [format "outline %.2f x %.2f um, aspect %.2f within %s" [um [$die dx]] [um [$die dy]] $aspect $aspect_range]
 
-# Standard cells and taps over the rows' area
+# Standard cells and taps over the rows' area. Fill and decap cells are
+# left out, so that a routed database, whose rows they fill, reads as its
+# placement did (run 15: 100.0% with them on the top's ECO database).
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -70,7 +72,8 @@ foreach row [$block getRows] {
 }
 set cell_area 0.0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} continue
   set box [$inst getBBox]
   set cell_area [expr {$cell_area + double([$box getDX]) * [$box getDY]}]
 }
@@ -82,12 +85,13 @@ verdict [expr {$utilization >= $low && $utilization <= $high}] \
 # ------------------------------------------------------------------------------
 # Threshold voltage
 # ------------------------------------------------------------------------------
-# SLVT on at most 28% of the cells, taps left out
+# SLVT on at most 28% of the cells, taps, fill and decap left out
 set cells 0
 set fastest 0
 foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name]} continue
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || [string match TAPCELL* $name] || [$master getType] eq "CORE_SPACER"} continue
   incr cells
   if {[string match *_ASAP7_75t_SL $name]} {
     incr fastest
