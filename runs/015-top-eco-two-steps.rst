@@ -90,7 +90,8 @@ at global route, -28.0 ps after detailed route) would have gone unseen.
    eco hold: 0 setup and 0 hold endpoints under zero as sign-off counts port paths
 
 The full route went as the routed stage's had (12,139 violations after
-the first pass against 12,095, none left) and took about 55 minutes. Its
+the first pass against 12,095, none left) and took 61 minutes, with two
+probe sessions of 4 threads beside it for part of that time. Its
 timing stayed within 0.5 ps of the final stage's at SS and FF, so the
 route repeats itself closely on the same guides. The swaps then met setup
 (+7.9 ps) and hold (+6.5 ps at FF in this session, with every port
