@@ -257,7 +257,20 @@ netlist before it was rewritten. The build folder's stamps of those
 stages now carry the thread count 4, so the next ``make`` at 8 threads
 builds both levels again.
 
-7 State at the end of the session
+7 Release bars of the tile
+==========================
+
+``signoff run signoff/remosaic_tile.toml -j 8 --release`` on the tile's
+run 14 database, after the synthesized netlist had been rewritten at 4
+threads (section 6), passed, and its record check compared the tile's
+figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS remosaic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+8 State at the end of the session
 =================================
 
 * Tile: SIGNOFF PASS (run 14, commit 09443af). Top: SIGNOFF PASS on the
@@ -267,4 +280,5 @@ builds both levels again.
   broadcast inputs, whose slew no session of the top checks (section 3);
   the ECO that buffers them (section 4) left 12 tile pins over the limit.
 * Not done: one ``make signoff`` from an empty build folder that passes
-  at both levels, and ``signoff run --release``.
+  at both levels and in the project's own checks; ``signoff run
+  --release`` of the top was started at the end of the session.
