@@ -282,3 +282,11 @@ figures with ``runs/signoff.csv``:
 * Not done: one ``make signoff`` from an empty build folder that passes
   at both levels and in the project's own checks; ``signoff run
   --release`` of the top was started at the end of the session.
+
+The slew limit on the tile pins belongs where the nets are first
+repaired rather than in the ECO: the ECO's buffers were sized on
+placement estimates, which read the routed broadcast nets too light. A
+rebuild of the top with the cells' limit on the tile pins from placement
+on, and with ``repair_tie_fanout`` after synthesis, lets the clock tree
+and global route stages repair those nets on their own parasitics. That
+rebuild was not started in this session.
