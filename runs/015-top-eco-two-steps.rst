@@ -257,8 +257,8 @@ netlist before it was rewritten. The build folder's stamps of those
 stages now carry the thread count 4, so the next ``make`` at 8 threads
 builds both levels again.
 
-7 Release bars of the tile
-==========================
+7 Release bars
+==============
 
 ``signoff run signoff/remosaic_tile.toml -j 8 --release`` on the tile's
 run 14 database, after the synthesized netlist had been rewritten at 4
@@ -270,6 +270,15 @@ figures with ``runs/signoff.csv``:
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS remosaic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
+The same on the top, after sign-off had recorded its figures (section 5),
+passed too and compared them:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3155 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS remosaic_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 8 State at the end of the session
 =================================
 
@@ -280,8 +289,8 @@ figures with ``runs/signoff.csv``:
   broadcast inputs, whose slew no session of the top checks (section 3);
   the ECO that buffers them (section 4) left 12 tile pins over the limit.
 * Not done: one ``make signoff`` from an empty build folder that passes
-  at both levels and in the project's own checks; ``signoff run
-  --release`` of the top was started at the end of the session.
+  at both levels and in the project's own checks. ``signoff run
+  --release`` passes at both levels on these databases.
 
 The slew limit on the tile pins belongs where the nets are first
 repaired rather than in the ECO: the ECO's buffers were sized on

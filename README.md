@@ -30,8 +30,9 @@ setup by 147.7 ps at SS behind the tiles' broadcast inputs, whose slew
 (up to 1,503 ps against the cells' 320 ps) neither the top's flow nor
 sign-off checks, because the tile's views carry no slew limit. The top's
 database was not built by one `make signoff` from an empty build folder.
-`signoff run --release` passes at the tile (run 15); at the top it had
-not ended when this revision was written. The open items are listed
+`signoff run --release` passes at both levels on these databases (run
+15: tile 28 passed, top 30 passed, each with its record compared), but
+release 1.0 also needs the clean build and the flat timing above. The open items are listed
 below and in `signoff/pending`.
 
 | target | limit | tile | top | run |
