@@ -289,3 +289,44 @@ proc record_stage {stage {figures {}}} {
   close $out
   puts [join $lines \n]
 }
+
+# ------------------------------------------------------------------------------
+# Timing views
+# ------------------------------------------------------------------------------
+# write_timing_model gives a view's inputs no max_transition, so the level
+# above checked no slew at a tile pin: run 15's top drove tile pins at up to
+# 1,503 ps, and flat timing missed setup by 147.7 ps behind one of them.
+# Every input of the written view gets the cells' own limit (320 ps in the
+# ASAP7 Liberty at every corner), which the level above then repairs to and
+# sign-off checks. Returns the number of input pins and buses given it.
+set view_input_slew_limit 320.0
+
+proc add_input_slew_limit {path limit_ps} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit]} {
+    error "add_input_slew_limit: no time_unit of 1ps or 1ns in $path"
+  }
+  set value [expr {$unit eq "ps" ? $limit_ps : $limit_ps / 1000.0}]
+  set count 0
+  set lines {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*max_transition\s*:} $line]} {
+      error "add_input_slew_limit: $path already has a max_transition"
+    }
+    lappend lines $line
+    if {[regexp {^(\s*)direction\s*:\s*input\s*;\s*$} $line -> indent]} {
+      lappend lines "${indent}max_transition : [format %.4f $value];"
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "add_input_slew_limit: no input pin in $path"
+  }
+  set file [open $path w]
+  puts -nonewline $file [join $lines \n]
+  close $file
+  puts "add_input_slew_limit: $count inputs of $path limited to $limit_ps ps"
+  return $count
+}

@@ -328,6 +328,7 @@ if {$eco_stage eq "edit"} {
   # Views
   # ----------------------------------------------------------------------------
   write_timing_model -library_name ${level}_$role $views/${level}_$role.lib
+  add_input_slew_limit $views/${level}_$role.lib $view_input_slew_limit
 
   # The top reaches the tile's clock pin early by this much
   set insertion [open $views/${level}_$role.insertion w]

@@ -42,6 +42,7 @@ set_propagated_clock [all_clocks]
 # Views
 # ------------------------------------------------------------------------------
 write_timing_model -library_name ${design}_$role $views/${design}_$role.lib
+add_input_slew_limit $views/${design}_$role.lib $view_input_slew_limit
 
 # The level above reaches the clock pin early by this much
 set insertion [open $views/${design}_$role.insertion w]

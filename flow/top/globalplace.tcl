@@ -42,6 +42,25 @@ global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_de
 # Scan chains
 # ------------------------------------------------------------------------------
 source flow/common/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Tie cells
+# ------------------------------------------------------------------------------
+# Synthesis leaves one tie cell for each constant, so in run 15 one TIELOx1
+# and one TIEHIx1 tied the tile_index bits of all eight tiles across the
+# die, up to 1,503 ps of slew at a tile pin. Each constant load gets its own
+# tie cell beside it; detailed placement legalizes them in the next stage.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+set ties 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    incr ties
+  }
+}
+puts "globalplace: $ties tie cells after one was given to each constant load"
 estimate_parasitics -placement
 
 connect_supplies
