@@ -225,3 +225,44 @@ proc slew_violators {} {
   }
   return $pins
 }
+
+# ------------------------------------------------------------------------------
+# Clock slew at the registers
+# ------------------------------------------------------------------------------
+# Register clock pins whose slew at TT exceeds limit (ps), as
+# {pin_name slew} pairs, worst first. The same measure as the final stage's
+# report: the larger of the rising and falling slew at each clock pin.
+proc clock_slew_pins {limit} {
+  array set scene_keys {-scenes TT}
+  set typical [sta::parse_scenes_or_all scene_keys]
+  set over {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew 0.0
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set slew [expr {max($slew, [$vertex slew_scenes_string $edge $typical max 0 3])}]
+      }
+    }
+    if {$slew > $limit} {
+      lappend over [list [get_full_name $pin] $slew]
+    }
+  }
+  return [lsort -real -decreasing -index 1 $over]
+}
+
+# Whether an endpoint's hold lies under base as sign-off would read it: at
+# any corner, or on its paths from inputs under base plus that corner's
+# difference (endpoint_targets). Reads only the timer's endpoint report.
+proc hold_short {end_name base differences} {
+  if {[llength [failing_endpoints min $base 1 [list -to $end_name]]]} {
+    return 1
+  }
+  dict for {corner d} $differences {
+    if {$d <= 0} continue
+    set options [list -from [all_inputs -no_clocks] -to $end_name -scenes $corner]
+    if {[llength [failing_endpoints min [expr {$base + $d}] 1 $options]]} {
+      return 1
+    }
+  }
+  return 0
+}

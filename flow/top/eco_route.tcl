@@ -27,9 +27,13 @@ set block [ord::get_db_block]
 puts "eco route: before, setup [picoseconds [sta::worst_slack_cmd max]] ps, hold [picoseconds [sta::worst_slack_cmd min]] ps"
 set differences [port_reference_differences clk]
 
+# The cells there before the edits, by name. Run 16's hold repair inserted
+# 22 hold buffers, but 2,153 cells were missing from a list of the cells'
+# handles taken before it, so they were placed again as new cells; the
+# repair can give a cell a new handle. Names do not change.
 set before {}
 foreach inst [$block getInsts] {
-  dict set before $inst [$inst getPlacementStatus]
+  dict set before [$inst getName] [$inst getPlacementStatus]
 }
 
 # ------------------------------------------------------------------------------
@@ -125,29 +129,66 @@ dict for {gate offset} $late_gates {
 # Hold repair
 # ------------------------------------------------------------------------------
 # The threshold swaps of the second step raised hold by 3 to 10 ps an
-# endpoint in run 14. Hold buffers go in here only where an endpoint's hold,
+# endpoint in run 14. Hold cells go in here only where an endpoint's hold,
 # as sign-off would read it (port paths against sign-off's reference
-# register, eco_common.tcl), lies more than 10 ps under zero. They aim at
-# 8 ps plus the difference at FF, where hold binds.
+# register, eco_common.tcl), lies more than 10 ps under zero, and only in
+# front of those endpoints, until each reaches 8 ps as sign-off would read
+# it. repair_timing -hold, which ran here up to run 16, takes one margin
+# for every endpoint: run 16's margin of 8 ps plus the 27.9 ps difference
+# at FF put 2,147 HB4xp67 cells in front of 2,297 endpoints, where the 10
+# deep misses were all that needed them. A cell that takes the endpoint's
+# setup at SS under 5 ps is taken out again.
+set hold_cell   HB4xp67_ASAP7_75t_R
+set hold_aim    8.0
+set hold_setup  5.0
 set added {}
 set deep_misses [endpoint_targets min -10.0 $differences 100]
 puts "eco route: [dict size $deep_misses] hold endpoints more than 10 ps under zero as sign-off counts port paths"
-if {[dict size $deep_misses]} {
-  if {!$routing} {
-    dict for {layer adjustment} $layer_adjustments {
-      set_global_routing_layer_adjustment $layer $adjustment
-    }
-    global_route -start_incremental
-    set routing 1
+set hold_index 0
+dict for {end_name target} $deep_misses {
+  set pin [get_pins -quiet $end_name]
+  if {$pin eq ""} {
+    puts "eco route: hold endpoint $end_name is not a pin, left to the second step"
+    continue
   }
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin [expr {8.0 + max(0.0, [dict get $differences FF])}] -setup_margin 0
-  set_dont_use $hold_cells
-  foreach inst [$block getInsts] {
-    if {![dict exists $before $inst]} {
-      lappend added $inst
+  set start [get_property $pin slack_min]
+  for {set count 0} {$count < 6} {incr count} {
+    if {![hold_short $end_name $hold_aim $differences]} break
+    if {!$routing} {
+      dict for {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+      }
+      global_route -start_incremental
+      set routing 1
     }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    set micron [$block getDbUnitsPerMicron]
+    set name eco_hold_cell_[incr hold_index]
+    unset_dont_use $hold_cells
+    # insert_buffer appends a number to the names that it is given, and
+    # returns the cell
+    set made [insert_buffer -buffer_cell [lindex [get_lib_cells */$hold_cell] 0] -load_pins $pin \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name $name -net_name eco_hold_net_$hold_index]
+    set_dont_use $hold_cells
+    set inst [expr {$made eq "" ? "NULL" : [sta::sta_to_db_inst $made]}]
+    if {$inst eq "NULL"} {
+      error "eco route: insert_buffer made no cell $name at $end_name"
+    }
+    set name [$inst getName]
+    # remove_buffers with no name would take out every buffer
+    set setup [get_property $pin slack_max]
+    if {[string is double -strict $setup] && $setup < $hold_setup} {
+      remove_buffers $name
+      puts "eco route: $name taken out again, setup at $end_name under $hold_setup ps"
+      break
+    }
+    lappend added $inst
   }
+  puts [format "eco route: %s hold %.1f to %.1f ps in this session, %d cells, %s" $end_name $start \
+    [get_property $pin slack_min] $count \
+    [expr {[hold_short $end_name $hold_aim $differences] ? "short of the aim" : "at the aim"}]]
 }
 puts "eco route: [llength $added] cells added"
 
@@ -195,6 +236,64 @@ foreach inst [dict keys $resized] {
   lappend added $inst
 }
 puts "eco route: [dict size $resized] cells upsized, [electrical_violations] slew and capacitance pins"
+
+# ------------------------------------------------------------------------------
+# Clock leaf drivers
+# ------------------------------------------------------------------------------
+# Run 16's final stage read 63.2 ps of clock slew at TT against the limit
+# of 60 ps, on ten line-buffer registers of u_bank/g_buffer[4] behind one
+# leaf: its BUFx12 stood at (472.6, 34.2) um, 24 um east and 14 um south of
+# its sinks, which lie within 8 um of each other at (449, 40 to 48) um, so
+# the leaf's wire (10.7 fF) carried the slew. A leaf buffer or inverter
+# that drives a register over the trigger is moved to the centre of its
+# loads, and is placed there like a new cell; its input wire from the
+# level above, driven by a larger buffer, grows by the same distance.
+set clock_slew_trigger 56.0
+set moved {}
+foreach item [clock_slew_pins $clock_slew_trigger] {
+  lassign $item pin_name slew
+  set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {[dict exists $moved $inst]} continue
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master] && ![string match INV* $master]} {
+    puts [format "eco route: clock slew %.1f ps at %s, driven by %s (%s), not moved" $slew $pin_name [$inst getName] $master]
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
+    if {[$iterm getInst] eq $inst} continue
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {!$count} continue
+  if {!$routing} {
+    dict for {layer adjustment} $layer_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+    set routing 1
+  }
+  lassign [$inst getLocation] x0 y0
+  set x [expr {$sum_x / $count - [[$inst getBBox] getDX] / 2}]
+  set y [expr {$sum_y / $count}]
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x $y
+  dict set moved $inst 1
+  lappend added $inst
+  set micron [$block getDbUnitsPerMicron]
+  puts [format "eco route: clock slew %.1f ps at %s, %s (%s) moved from (%.1f, %.1f) to (%.1f, %.1f) um, the centre of %d loads" \
+    $slew $pin_name [$inst getName] $master [expr {double($x0) / $micron}] [expr {double($y0) / $micron}] \
+    [expr {double($x) / $micron}] [expr {double($y) / $micron}] $count]
+}
+puts "eco route: [dict size $moved] clock leaf drivers moved"
 
 set violations 0
 if {$routing} {
@@ -271,15 +370,17 @@ if {$routing} {
   }
   puts "eco route: [dict size $removed] fill cells taken out for [llength $added] new cells"
 
-  dict for {inst status} $before {
-    if {[dict exists $removed $inst] || [dict exists $resized $inst]} continue
+  set locked {}
+  dict for {name status} $before {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [dict exists $resized $inst] || [dict exists $moved $inst]} continue
     if {$status ne "FIRM"} {
       $inst setPlacementStatus LOCKED
     }
+    dict set locked $inst $status
   }
   detailed_placement
-  dict for {inst status} $before {
-    if {[dict exists $removed $inst] || [dict exists $resized $inst]} continue
+  dict for {inst status} $locked {
     $inst setPlacementStatus $status
   }
   filler_placement $fill_cells
