@@ -127,7 +127,9 @@ table.
        0.97% in sign-off of run 13's final database, 1.08% and 1.17%
        with the tile's drop added, against 2.4% (``doc/ir_hotspots.rst``).
        Sign-off of run 15, which passed, read the same 0.86% and 0.97% at
-       256.0 mW of virus power.
+       256.0 mW of virus power, and sign-off of run 16, rebuilt from an
+       empty build folder, 0.87% and 0.97% at 257.0 mW (its top failed
+       on clock slew and the record, not on IR).
    * - DR-12
      - tile congestion
      - The tile routes with no overflow without the spine (runs 3, 7 and

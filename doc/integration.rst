@@ -303,11 +303,13 @@ insertion of section 5. The following are left out.
   timing model would add the clock port's driver to every arc, so the
   chip's timing adds its own drivers.
 * Slew limits on the pins. ``write_timing_model`` writes no
-  ``max_transition``, so a session that reads a view checks no slew at
-  its pins. The first cell behind each input has the ASAP7 cells' limit
-  of 320 ps, which the chip's nets to the inputs must keep. At the top
-  this is why the slew at the tiles' pins went unchecked until run 15,
-  whose ECO gives the top's session that limit on the tile pins.
+  ``max_transition``, so the flow adds one to every input of each view
+  after writing it (``add_input_slew_limit`` in ``flow/backend.tcl``):
+  320 ps, the ASAP7 cells' own limit at every corner, which the first
+  cell behind each input has. A session that reads a view, the chip's
+  and sign-off's included, then checks the slew at its inputs. Views
+  written before commit ecf5c57 carry no limit, which is why the slew at
+  the tiles' pins went unchecked at the top until run 16.
 * The shift and BIST modes. They are timed on the netlist and SPEF with
   their own SDC.
 * SRAM corners. The SRAMs have a typical timing view only, read at every
@@ -351,8 +353,10 @@ are recorded in *IR hot spots under the power virus*
 11 Open items
 =============
 
-Both levels have SIGNOFF PASS: the tile in runs 10 and 14, the top in run
-15 on its ECO database. The block is not released. The open items and
+The tile has SIGNOFF PASS in runs 10, 14 and 16. The top had SIGNOFF
+PASS in run 15 on its ECO database, and failed on clock slew and its
+record in run 16, which rebuilt both levels from an empty build folder.
+The block is not signed off and not released. The open items and
 the items closed on the way are listed in the following table with their
 figures (``signoff/pending`` and the README) and with what the flow now
 does about each.
@@ -386,17 +390,28 @@ does about each.
    * - top port skew
      - closed: 38.8 ps against 47.15 ps at FF (sign-off, run 15)
      - no clock gate is cloned at placement
-   * - slew at the tile pins and flat timing
-     - flat timing misses setup by 147.7 ps at SS in func and bist behind
-       tile inputs; up to 1,503 ps of slew at the tile pins against the
-       cells' 320 ps, which no session of the top checks (run 15). Hold
-       passes in every mode.
-     - open: an ECO that limits the tile pins' slew, ties each constant
-       load on its own and buffers the long nets left 12 pins over the
-       limit on the routed wires and was taken back (run 15)
+   * - slew at the tile pins
+     - closed: no pin over the limit in sign-off of run 16, the tile pins
+       counted; run 15's top drove them at up to 1,503 ps unchecked
+     - the views carry the cells' 320 ps on every input, and the top
+       gives each constant load its own tie cell (commit ecf5c57)
+   * - flat timing
+     - setup -21.5 ps at SS in func and bist on port paths from
+       ``scan_in`` and ``s_axis`` inputs, -10.8 ps behind tile 7's
+       ``config_data[4]`` (run 15: -147.7 ps); hold passes in every mode
+       (run 16)
+     - open: flat timing refers the port budgets to all of the block's
+       registers, sign-off to the top's, 85.4 ps apart at SS
+   * - top clock slew
+     - 65.9 ps at TT against 60 ps on ten registers behind one leaf
+       (sign-off, run 16); 54.8 ps in run 15
+     - open: the ECO of commit 6521921 moves such a leaf's driver to its
+       loads, not yet built
    * - sign-off record
-     - closed: the top's figures are in ``runs/signoff.csv`` (run 15)
-     - compared by every later sign-off run
+     - run 16's cell area, 6,603 um2, is 6.4% over run 15's record
+     - open: commit 6521921 limits the ECO's hold cells to the deep
+       misses; the record is renewed by the first build that passes the
+       rest
    * - release 1.0
      - not made: needs one ``make signoff`` from an empty build folder and
        ``signoff run --release``

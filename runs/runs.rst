@@ -269,6 +269,46 @@ figure.
      - 0
      - \-
      - `015-top-eco-two-steps.rst`
+   * - 16
+     - tile
+     - final, from an empty build folder
+     - +7.4
+     - 0
+     - +30.8 / +9.7
+     - \-
+     - 0
+     - 5,649
+     - `016-clean-build-tile-pin-slew.rst`
+   * - 16
+     - top
+     - global route, tile pins limited
+     - -2.6
+     - -5.9
+     - +42.8 / +18.5
+     - 0
+     - \-
+     - 6,384
+     - `016-clean-build-tile-pin-slew.rst`
+   * - 16
+     - top
+     - final
+     - -4.2
+     - -17.1
+     - +20.5 / -5.7
+     - \-
+     - 0
+     - 6,384
+     - `016-clean-build-tile-pin-slew.rst`
+   * - 16
+     - top
+     - ECO, the database in sign-off
+     - +5.8
+     - 0
+     - +57.6 / +18.9
+     - \-
+     - 0
+     - 6,603
+     - `016-clean-build-tile-pin-slew.rst`
 
 2 Records
 =========

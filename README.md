@@ -11,7 +11,7 @@ per cycle, 2.1 Gpixel/s.
 
 ![Routed top](doc/images/top_final.png)
 
-The top as signed off in run 15 (its ECO database): the eight tiles
+The top as signed off in run 15 (its ECO database; run 16's has the same floorplan): the eight tiles
 (cross-hatched), the ten SRAMs in five mirrored pairs in the centre, and
 the top's own logic coloured by unit along the bus channel and between
 the SRAM pairs. The placed tile is in `doc/images/tile_place.png` and its
@@ -20,37 +20,36 @@ congestion map in `doc/images/tile_congestion.png`.
 ## Targets and results
 
 The targets are the specification's, in `signoff/*.limits.toml`. Each
-result names the run that made it (`runs/runs.rst`). Both levels have
-SIGNOFF PASS: the tile in run 10 (commit 57597d6) and again in run 14,
-rebuilt from an empty build folder at commit 09443af; the top in run 15,
-on the database of its two-step ECO (flow of commit 11fa32b, sign-off at
-commit f4cfed0: 29 passed, setup +7.9 ps, hold +3.0 ps). **The block is
-not released.** The project's own flat timing across both levels misses
-setup by 147.7 ps at SS behind the tiles' broadcast inputs, whose slew
-(up to 1,503 ps against the cells' 320 ps) neither the top's flow nor
-sign-off checks, because the tile's views carry no slew limit. The top's
-database was not built by one `make signoff` from an empty build folder.
-`signoff run --release` passes at both levels on these databases (run
-15: tile 28 passed, top 30 passed, each with its record compared), but
-release 1.0 also needs the clean build and the flat timing above. The open items are listed
-below and in `signoff/pending`.
+result names the run that made it (`runs/runs.rst`). **The block is not
+signed off and not released.** Run 16 rebuilt both levels by one
+`make signoff` from a clean checkout with an empty build folder, at
+commit ecf5c57, whose tile views carry the cells' 320 ps slew limit on
+every input. The tile passed (SIGNOFF PASS, 28 passed, and `signoff run
+--release` with its record compared). The top failed on two items:
+clock slew, 65.9 ps at TT against 60 ps behind one leaf, and its record,
+6,603 um2 of cells against the recorded 6,205.4 um2, most of it hold
+cells of the ECO. Everything else of the top passed, the slew at the
+tile pins included. Commit 6521921 mends both in the ECO and has not been
+built yet. The top's last SIGNOFF PASS is run 15 (flow of commit
+11fa32b, built from run 14's final database, not from an empty folder).
+The open items are listed below and in `signoff/pending`.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS | PASS | tile runs 10 and 14, top run 15 |
+| sign-off | SIGNOFF PASS | PASS | FAIL: clock slew and record (run 16); PASS in run 15 | tile runs 10, 14 and 16, top runs 15 and 16 |
 | throughput | >= 1,981 pixels per kilocycle | 1,987 | 1,987 | bench `workload`, sign-off runs 14 and 15 |
 | die area (goal) | tile <= 9,180 um2, top <= 168,000 um2 | 9,102.3 um2 | 167,837 um2 (960.768 x 174.690 um, 5.5 to 1) | runs 14 and 15 |
-| setup, SS, 943 ps | >= 0 | +17.9 ps | +7.9 ps (sign-off, run 15); flat timing -147.7 ps at SS behind tile inputs (run 15) | sign-off |
-| hold, every mode and corner | >= 0 | +9.7 ps | +3.0 ps at FF, `s_axis_tvalid` into `u_input` (sign-off, run 15); flat timing +2.3 ps (shift, FF) | sign-off |
-| static IR drop at virus power | tile <= 0.4%, top <= 2.0% | 0.215% | VDD 0.86%, VSS 0.97% at 256.0 mW | sign-off, runs 10 and 15 |
-| SLVT share | <= 28% of cells | 21.5% | 16.3% | runs 10 and 15 |
-| clock slew at TT | <= 60 ps | 49.4 ps | 54.8 ps | sign-off, runs 10 and 15 |
-| port skew | <= 47.15 ps | passes | 38.8 ps at FF | sign-off, run 15 |
-| slew | Liberty limits | passes | 0 pins over, worst 300.9 ps of 320 ps (sign-off, run 15); the tile pins are not checked and read up to 1,503 ps in the top's session | run 15 |
-| routing | no overflow, no router violation | 0 | 0 (run 15, ECO's full route) | |
-| DRC, LVS | clean | clean | clean (sign-off, run 15; the deck on 350 of 1,746 windows) | sign-off |
-| power, workload at TT | tile and top near the plan's 25 mW each | 20.2 mW | 256.0 mW with the tiles and SRAMs | sign-off, runs 10 and 15 |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 | 26 of 30, 19 of 20 | sign-off `mutants`, runs 10 and 15 |
+| setup, SS, 943 ps | >= 0 | +17.9 ps | +5.8 ps (sign-off, run 16); flat timing -21.5 ps at SS on port paths, -10.8 ps behind tile 7 (run 16) | sign-off |
+| hold, every mode and corner | >= 0 | +9.7 ps | +9.1 ps at FF, `scan_in[5]` into the register file (sign-off, run 16); flat timing +5.5 ps (shift, FF) | sign-off |
+| static IR drop at virus power | tile <= 0.4%, top <= 2.0% | 0.215% | VDD 0.87%, VSS 0.97% at 257.0 mW (run 16) | sign-off, runs 10 and 16 |
+| SLVT share | <= 28% of cells | 21.5% | 15.3% (ECO stage, run 16) | runs 10 and 16 |
+| clock slew at TT | <= 60 ps | 49.4 ps | 65.9 ps on ten registers behind one leaf (run 16); 54.8 ps in run 15 | sign-off, runs 10, 15 and 16 |
+| port skew | <= 47.15 ps | passes | 39.2 ps at FF | sign-off, run 16 |
+| slew | Liberty limits | passes | 0 pins over, worst 318 ps of 320 ps, the tile pins counted (sign-off, run 16) | run 16 |
+| routing | no overflow, no router violation | 0 | 0 (run 16, ECO's full route) | |
+| DRC, LVS | clean | clean | clean (sign-off, run 16; the deck on 350 of 1,746 windows) | sign-off |
+| power, workload at TT | tile and top near the plan's 25 mW each | 20.2 mW | 257.0 mW with the tiles and SRAMs | sign-off, runs 10 and 16 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 | 26 of 30, 19 of 20 | sign-off `mutants`, runs 10 and 16 |
 | coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | 99.9% lines, 99.5% branches | sign-off `coverage` |
 
 ## Status
@@ -59,35 +58,37 @@ Closed: the specification, the reference model, the full RTL at six lanes
 with the stripe overlap and the committed curve bank, the self-checking
 testbench, constraints for every mode, both levels placed on their
 designed floorplans, scan chains at both levels, the bump map with the pad
-feed model, the tile signed off with its views (and rebuilt to the same
-sign-off from an empty build folder), the top at the 5.5 to 1 outline
-signed off in run 15 after its two-step ECO (a full route from the guides,
-then threshold swaps whose port targets follow sign-off's reference
-register), the top's record in `runs/signoff.csv`, the top's scan shift,
-four-state reset, bump map and floorplan checks on that database, the
-hand-off views and notes (`make handoff`, `doc/integration.rst`) and the
-IR hot-spot record (`doc/ir_hotspots.rst`).
+feed model, the tile signed off with its views and rebuilt to the same
+sign-off from an empty build folder twice (runs 14 and 16), the slew at
+the tile pins (the views now carry the cells' limit, and run 16's top
+passes sign-off's slew check with them counted), the top's IR drop, LVS,
+DRC, port skew, setup and hold in sign-off (run 16), the hand-off views
+and notes (`make handoff`, `doc/integration.rst`) and the IR hot-spot
+record (`doc/ir_hotspots.rst`).
 
 Open, each with its figure in `signoff/pending` where it has one:
 
-- Flat timing (`make flat-timing`, run 15): setup -147.7 ps at SS in func
-  and bist, on 6 endpoints behind tile inputs (worst `cfg_addr[4]` into
-  tile 7). Hold passes in every mode. The top's broadcast and constant
-  nets into the tiles reach up to 1,503 ps of slew, which no session of
-  the top checks, because the tile's views carry no `max_transition`.
-  The ECO that gives the tile pins the cells' limit, ties each constant
-  load with its own tie cell and buffers the long nets (commit e79dcdd)
-  left 12 tile pins over the limit and 4 port hold endpoints under zero
-  on the routed wires, and was taken back (run 15, section 4).
+- Top clock slew (run 16): 65.9 ps at TT against 60 ps on ten line-buffer
+  registers behind one leaf whose buffer stood 24 um from them. The ECO
+  of commit 6521921 moves such a leaf driver to the centre of its loads;
+  it has not been through a route and an extraction.
+- Top record (run 16): cell area 6,603 um2 against the recorded 6,205.4
+  um2. The ECO's `repair_timing -hold` took one margin (35.9 ps) for every
+  endpoint and added 2,153 cells where 10 endpoints needed them; commit
+  6521921 puts hold cells only in front of those endpoints. The record is
+  renewed by `--record` from the first build of that commit that passes
+  every other check.
+- Flat timing (`make flat-timing`, run 16): setup -21.5 ps at SS in func
+  and bist, on port paths from `scan_in` and `s_axis` inputs, and -10.8 ps
+  behind tile 7's `config_data[4]` (run 15: -147.7 ps there). Hold passes
+  in every mode (+5.5 ps in shift at FF). Flat timing refers the port
+  budgets to the register nearest the mean of all 48,572 registers, the
+  tiles' included, whose mean arrives 85.4 ps after the top's; sign-off
+  refers them to the top's registers. Which reference the block's port
+  budgets take is not settled by the specification.
 - Release 1.0 is not made: it needs one `make signoff` from an empty build
   folder that passes at both levels and in the project's own checks, and
-  `signoff run --release`. Run 15's top was built from run 14's final
-  database, and the stamps of both levels' early stages in its build
-  folder were rewritten by a make at 4 threads (run 15, section 6).
-- Run 14's top global route gave setup +12.2 ps where run 13's gave +5.4
-  ps at the same placement and clock tree figures. The cause was not
-  found. The ECO's full route repeated the final stage's timing within
-  0.5 ps (run 15).
+  `signoff run --release` at both levels.
 - The top's LEF abstract (`write_abstract_lef`) carries 16 VDD and 12 VSS
   M9 pins against 121 straps; not changed.
 - The tile's window is not placed as the plan's spine (DR-12). The tile
