@@ -244,7 +244,11 @@ power for the whole block:
    Worstcase IR drop: 6.81e-03 V
    Percentage drop  : 0.97 %          (VSS)
 
-The sums of the second table therefore hold for run 15 as well.
+The sums of the second table therefore hold for run 15 as well. Sign-off
+of run 16, rebuilt from an empty build folder with the tile pins' slew
+limit, read VDD 0.87% (6.06 mV, over ``u_tile[3]`` at (266.2, 72.1) um)
+and VSS 0.97% (6.82 mV, over ``u_tile[6]`` at (846.6, 71.7) um) at
+257.0 mW, within 0.01 points of run 15; no new hot spot came up.
 
 5 Not checked
 =============

@@ -292,3 +292,42 @@ misses have the causes of sections 4 and 5: the clock slew of one leaf
 6.4% more cell area than run 15's record, of which the 2,153 cells of the
 ECO's hold repair are most. Both are mended in commit 6521921, which has
 not yet been through a build.
+
+8 The project's own checks and the run's verdict
+================================================
+
+``scripts/signoff.sh`` ended at 05:38 with 8 steps passed and 2 failed
+(``failed steps: signoff_top flat_timing``), so the run does not sign the
+block off.
+
+=====================================  ======  ==========================================================
+step                                   result  figures
+=====================================  ======  ==========================================================
+build: both levels, ECO, views         pass    23:25 to 03:53
+tile sign-off                          pass    SIGNOFF PASS, 28 passed, record compared (section 7)
+top sign-off                           fail    SIGNOFF FAIL on clocks and record (section 7)
+bump map (``make bumps-top``)          pass    equal to ``signoff/remosaic_top.bumps.toml``
+flat timing (``make flat-timing``)     fail    func and bist setup -21.5 ps at SS; hold +9.7 ps at FF in func
+                                               and bist, +5.5 ps in shift; setup at FF +175.1 ps, in shift
+                                               +830.8 ps at SS; every register of both levels clocked
+scan shift, tile                       pass    2 chains of 2,709 flops, 257 bits compared on each, no mismatch
+scan shift, top                        pass    16 chains of 3,034 to 3,035 flops, no mismatch, 3,291 cycles
+four-state reset (``xcheck_sim.sh``)   pass    no unknown control output, 384 of 384 beats after one frame
+floorplan, tile                        pass    utilization 65.7%, SLVT 21.5% of 38,514 cells
+floorplan, top                         pass    utilization 11.0%, SLVT 15.3% of 36,751 cells, 16 chains
+=====================================  ======  ==========================================================
+
+The floorplan figures are from the same script run directly on the same
+databases while the top's scan check ran; the run's own steps passed too.
+
+9 What the next run is
+======================
+
+The next run is ``make signoff`` from an empty build folder at a commit
+that holds 6521921. Its tile stages have the same inputs as this run's,
+apart from the flow files that only the top reads. If its top passes
+every check but the record, ``signoff run signoff/remosaic_top.toml
+--record`` on the same databases renews the record, and the commit of
+that record, which changes no input of any stage, is the candidate for
+release 1.0. Flat timing's port reference (section 6) needs a decision
+before flat timing can pass on the port paths.
