@@ -12,7 +12,8 @@
 # timed to the SE pins. test_mode and bist_mode gate no clock and keep their
 # shift values.
 #
-# The port budgets keep the reference register that at_mean_arrival picked
-# while scan_en was still held, so they count from the mean of the ungated
-# registers and not of all of them.
+# The port budgets keep the reference register that the mode's SDC picked
+# while scan_en was still held (flat_mean_arrival in scripts/flat_timing.tcl,
+# over the top's registers), so they count from the mean of the top's
+# ungated registers and not of all of them.
 unset_case_analysis [get_ports scan_en]

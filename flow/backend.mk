@@ -110,7 +110,7 @@ flat-timing: eco-top
 	@mkdir -p $(FLAT)
 	@for run in $(FLAT_RUNS); do \
 	  ( MODE=$${run%_*} CORNER=$${run#*_} TOP_NET=$(TOP)/8_eco.v TILE_NET=$(TILE)/7_final.v \
-	      TOP_SPEF=$(TOP)/8_eco.spef TILE_SPEF=$(TILE)/7_final.spef \
+	      TOP_SPEF=$(TOP)/8_eco.spef TILE_SPEF=$(TILE)/7_final.spef FLAT_OUT=$(FLAT) \
 	      sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$$run.log 2>&1; \
 	    echo $$? > $(FLAT)/$$run.status ) & \
 	done; wait

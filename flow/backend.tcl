@@ -301,6 +301,42 @@ proc record_stage {stage {figures {}}} {
 # sign-off checks. Returns the number of input pins and buses given it.
 set view_input_slew_limit 320.0
 
+# The view's SDC: the level's constraints without the port drivers, because
+# write_timing_model adds the clock port's driver to every arc, and with the
+# input slew budget. write_timing_model writes scalar setup and hold checks
+# at the slew that each input has in the session, so without a transition
+# every input was characterised at 0 ps. Run 16's flat timing read 96 ps
+# more delay inside tile 7 behind cfg_data[4] (181 ps at the pin, a hold
+# buffer first) than the view held, and missed setup by 10.8 ps where
+# sign-off, on the view, read +74.1 ps. The setup checks are therefore
+# written at the budget (the view_input_slew_limit that the view's inputs
+# then carry as max_transition, so the level above must keep to it), and
+# the hold checks at 0 ps, the fast end. Clock inputs keep their ideal edge,
+# as the insertion that the level above balances to is read the same way.
+proc write_view_constraints {source_sdc target_sdc limit_ps} {
+  set source [open $source_sdc]
+  set text [read $source]
+  close $source
+  set target [open $target_sdc w]
+  set drivers 0
+  foreach line [split $text \n] {
+    if {[string match set_driving_cell* $line]} {
+      incr drivers
+      continue
+    }
+    puts $target $line
+  }
+  if {$drivers == 0} {
+    close $target
+    error "write_view_constraints: $source_sdc has no set_driving_cell to take out"
+  }
+  puts $target ""
+  puts $target "# Input slew budget of the view (flow/backend.tcl, write_view_constraints)"
+  puts $target "set_input_transition -max $limit_ps \[all_inputs -no_clocks\]"
+  puts $target "set_input_transition -min 0 \[all_inputs -no_clocks\]"
+  close $target
+}
+
 proc add_input_slew_limit {path limit_ps} {
   set file [open $path]
   set text [read $file]

@@ -21,17 +21,9 @@ read_db $work/7_final.odb
 # ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
-# The view is written without the port drivers, because write_timing_model
-# adds the clock port's driver to every arc
-set source [open $constraints]
-set filtered [open $views/${design}_views_$corner.sdc w]
-foreach line [split [read $source] \n] {
-  if {![string match set_driving_cell* $line]} {
-    puts $filtered $line
-  }
-}
-close $source
-close $filtered
+# Without the port drivers and with the input slew budget
+# (write_view_constraints in flow/backend.tcl)
+write_view_constraints $constraints $views/${design}_views_$corner.sdc $view_input_slew_limit
 
 set ::clock_tree_built 1
 read_spef $work/7_final.spef

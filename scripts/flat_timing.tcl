@@ -62,8 +62,73 @@ if {[info exists env(SDC)]} {
     lappend sdc_files constraints/flat_shift.sdc
   }
 }
+
+# Port budgets count from the mean clock arrival at the registers
+# (at_mean_arrival of /opt/signoff/sdc.tcl). Sign-off reads the top with the
+# tiles as macros, so its mean is that of the top's registers, and the
+# block's clock insertion in the hand-off notes is that mean. A flat session
+# would count the tiles' 43,344 registers too, whose mean arrives 73 to 85 ps
+# after the top's, and move every port budget by that much. Flat timing
+# therefore reads a session copy of each SDC in which at_mean_arrival is
+# replaced by flat_mean_arrival: the same choice, the register nearest the
+# mean at the session's corner, over the top's registers only. The mode's
+# SDC must have at least one such call.
+proc flat_mean_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set kept {}
+  dict for {pin corners} $pins {
+    if {![string match u_tile* [sta::get_full_name $pin]]} {
+      dict set kept $pin $corners
+    }
+  }
+  if {[dict size $kept] == 0} {
+    error "flat_mean_arrival: no top register is clocked by $name"
+  }
+  set sums {}
+  dict for {pin corners} $kept {
+    dict for {corner time} $corners {
+      dict lappend sums $corner $time
+    }
+  }
+  set means [dict map {corner values} $sums {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+  }]
+  set ranked {}
+  dict for {pin corners} $kept {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+    }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  if {[llength $ranked] == 0} {
+    error "flat_mean_arrival: every top register of $name is clocked inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  puts [format "flat_timing: %s port budgets refer to %s, %.1f ps from the top's mean" \
+    $name $label [expr {$off * 1e12}]]
+  return [list -clock $name -reference_pin $pin]
+}
+
+set flat_out [expr {[info exists env(FLAT_OUT)] ? $env(FLAT_OUT) : "build/flat"}]
+set session_dir [file join $flat_out sdc_${mode}_$corner]
+file mkdir $session_dir
 foreach sdc $sdc_files {
-  read_sdc $sdc
+  set source [open $sdc]
+  set text [read $source]
+  close $source
+  set calls [regsub -all {\[at_mean_arrival } $text {[flat_mean_arrival } text]
+  if {$sdc eq [lindex $sdc_files 0] && $calls == 0} {
+    puts stderr "flat_timing: $sdc has no at_mean_arrival call to refer to the top's registers"
+    exit 1
+  }
+  set copy [file join $session_dir [file tail $sdc]]
+  set sink [open $copy w]
+  puts -nonewline $sink $text
+  close $sink
+  read_sdc $copy
 }
 set_propagated_clock [all_clocks]
 

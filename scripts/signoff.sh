@@ -37,32 +37,74 @@ verdict() {
   grep -q "^SIGNOFF PASS" "$log" && [ $status -eq 0 ]
 }
 
+# Steps that run beside others: each writes its verdict to a status file,
+# and collect counts them once they have ended
+background=()
+step_in_background() {
+  local name=$1
+  shift
+  ( if "$@" > "$out/$name.log" 2>&1; then echo 0; else echo 1; fi > "$out/$name.status" ) &
+  background+=("$name:$!")
+  echo "==== $name: $* (beside the next steps)"
+}
+
+collect() {
+  local entry name pid
+  for entry in "${background[@]}"; do
+    name=${entry%%:*}
+    pid=${entry##*:}
+    wait "$pid"
+    if [ -f "$out/$name.status" ] && [ "$(cat "$out/$name.status")" = 0 ]; then
+      passed=$((passed + 1))
+      echo "---- $name passed"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "---- $name FAILED, last lines of $out/$name.log:"
+      tail -n 25 "$out/$name.log"
+    fi
+  done
+  background=()
+}
+rm -f "$out"/*.status
+
 # ------------------------------------------------------------------------------
-# Build
+# Tile: build, then its sign-off and own checks beside the top's build
 # ------------------------------------------------------------------------------
-# The rest reads what the build leaves, so a failed build stops the run
-step build make --no-print-directory gds-tile views-tile eco-top THREADS="$threads"
+# The rest reads what the build leaves, so a failed build stops the run. The
+# tile's sign-off takes 4 threads beside the top's build, which takes
+# $threads; neither reaches the top's detailed route, whose memory peak
+# (31 GB in run 16) is the machine's limit.
+step build_tile make --no-print-directory gds-tile views-tile THREADS="$threads"
 if [ $failed -ne 0 ]; then
-  echo "build failed, nothing signed off"
+  echo "tile build failed, nothing signed off"
+  exit 1
+fi
+tile_checks() {
+  verdict "$out/remosaic_tile.txt" signoff/remosaic_tile.toml -j 4 --out "$out/remosaic_tile"
+}
+step_in_background signoff_tile tile_checks
+step_in_background scan_tile env SCAN_ODB=build/remosaic_tile/7_final.odb bash scripts/scan_shift_sim.sh remosaic_tile
+
+step build_top make --no-print-directory eco-top THREADS="$threads"
+collect
+if [[ " ${failures[*]-} " == *" build_top "* ]]; then
+  echo "top build failed, the top is not signed off"
+  echo "$passed passed, $failed failed"
   exit 1
 fi
 
 # ------------------------------------------------------------------------------
-# Sign-off of each level
+# Top: sign-off with the simulations beside it, then the other own checks
 # ------------------------------------------------------------------------------
-step signoff_tile verdict "$out/remosaic_tile.txt" signoff/remosaic_tile.toml -j "$threads" --out "$out/remosaic_tile"
+step_in_background scan_top env SCAN_ODB=build/remosaic_top/8_eco.odb SCAN_TILE_ODB=build/remosaic_tile/7_final.odb bash scripts/scan_shift_sim.sh remosaic_top
+step_in_background xcheck bash scripts/xcheck_sim.sh
 step signoff_top verdict "$out/remosaic_top.txt" signoff/remosaic_top.toml -j "$threads" --out "$out/remosaic_top"
-
-# ------------------------------------------------------------------------------
-# Own checks
-# ------------------------------------------------------------------------------
 step bumps make --no-print-directory bumps-top THREADS="$threads"
 step flat_timing make --no-print-directory flat-timing THREADS="$threads"
-step scan_tile env SCAN_ODB=build/remosaic_tile/7_final.odb bash scripts/scan_shift_sim.sh remosaic_tile
-step scan_top env SCAN_ODB=build/remosaic_top/8_eco.odb SCAN_TILE_ODB=build/remosaic_tile/7_final.odb bash scripts/scan_shift_sim.sh remosaic_top
-step xcheck bash scripts/xcheck_sim.sh
 step floorplan_tile make --no-print-directory check-tile TILE_CHECK=build/remosaic_tile/7_final.odb THREADS="$threads"
 step floorplan_top make --no-print-directory check-top TOP_CHECK=build/remosaic_top/8_eco.odb THREADS="$threads"
+collect
 
 # ------------------------------------------------------------------------------
 # Summary

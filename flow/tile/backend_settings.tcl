@@ -24,6 +24,16 @@ set register_tree_macros {}
 set hardened_blocks      {}
 
 # ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+# Input slew budget of the tile's views (write_view_constraints in
+# flow/backend.tcl). Run 16's top drove 150 of the 3,440 tile input pins
+# over 150 ps (worst 255 ps) and 1,046 over 100 ps; at 150 ps the views'
+# setup checks are within a few picoseconds of flat timing on the nine
+# slowest tile inputs, and the top repairs the 150 pins to it.
+set view_input_slew_limit 150.0
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 # Longest net between repeaters, in um
