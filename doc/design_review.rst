@@ -129,7 +129,9 @@ table.
        Sign-off of run 15, which passed, read the same 0.86% and 0.97% at
        256.0 mW of virus power, and sign-off of run 16, rebuilt from an
        empty build folder, 0.87% and 0.97% at 257.0 mW (its top failed
-       on clock slew and the record, not on IR).
+       on clock slew and the record, not on IR). Run 17's tile, the same
+       netlist as run 16's, passed sign-off again; run 17's top has not
+       been through sign-off.
    * - DR-12
      - tile congestion
      - The tile routes with no overflow without the spine (runs 3, 7 and
@@ -144,7 +146,15 @@ table.
        timing puts the tiles' registers 35.9 ps after the top's at SS and
        34.9 ps at FF, passes hold in every mode and misses setup by 147.7
        ps at SS on paths into tiles whose input slew the top does not
-       check (open).
+       check. Run 16's flat timing, read again with the script of commit
+       a3250d8 (port budgets against the top's registers, as in
+       sign-off, and ``scan_en`` constant in shift), passes hold in every
+       mode (+9.0 ps in func and +9.7 ps in shift at FF) and misses setup
+       by 10.8 ps at SS behind tile 7's ``cfg_data[4]``, where the tile's
+       view, written at 0 ps of input slew, read 85 ps more slack than the
+       netlist at 181 ps. The views of run 17 are written at a 150 ps
+       budget (commit b505d3f); run 17's flat timing has not run yet
+       (open).
    * - DR-14
      - top power
      - Sign-off of run 11 reads 254.1 mW for the whole block under the

@@ -302,14 +302,19 @@ insertion of section 5. The following are left out.
 * The port driver. The views' SDC drops ``set_driving_cell``, because the
   timing model would add the clock port's driver to every arc, so the
   chip's timing adds its own drivers.
-* Slew limits on the pins. ``write_timing_model`` writes no
-  ``max_transition``, so the flow adds one to every input of each view
-  after writing it (``add_input_slew_limit`` in ``flow/backend.tcl``):
-  320 ps, the ASAP7 cells' own limit at every corner, which the first
-  cell behind each input has. A session that reads a view, the chip's
-  and sign-off's included, then checks the slew at its inputs. Views
-  written before commit ecf5c57 carry no limit, which is why the slew at
-  the tiles' pins went unchecked at the top until run 16.
+* Input slew. ``write_timing_model`` writes scalar setup and hold checks
+  at the slew that each input has in its session, and no
+  ``max_transition``. The flow writes each view's setup checks at an
+  input slew budget and its hold checks at 0 ps, the fast end
+  (``write_view_constraints`` in ``flow/backend.tcl``), and then gives
+  every input the budget as ``max_transition`` (``add_input_slew_limit``):
+  320 ps for the top, the ASAP7 cells' own limit, and 150 ps for the
+  tile. A session that reads a view, the chip's and sign-off's included,
+  then checks each input against the slew at which its setup was
+  written. The chip must drive the top's inputs within 320 ps. Views
+  written before commit b505d3f held every input at 0 ps: in run 16 the
+  top's sign-off read +74.1 ps behind tile 7's ``cfg_data[4]``, driven at
+  181 ps, where flat timing read -10.8 ps.
 * The shift and BIST modes. They are timed on the netlist and SPEF with
   their own SDC.
 * SRAM corners. The SRAMs have a typical timing view only, read at every
@@ -320,7 +325,10 @@ ASAP7 has one set of extraction rules, so the three SPEF files of a level
 hold the same extraction. The SDC files source ``/opt/signoff/sdc.tcl``
 of the sign-off installation, which refers the port budgets to the mean
 clock arrival at the registers (``at_mean_arrival``). Outside this
-installation the budgets of section 5 apply against that arrival.
+installation the budgets of section 5 apply against that arrival. At the top
+that mean is over the top's own registers, since sign-off reads the tiles
+as macros; the flat timing script (``scripts/flat_timing.tcl``) takes the
+same registers.
 
 10 IR-drop budget
 =================
@@ -353,9 +361,12 @@ are recorded in *IR hot spots under the power virus*
 11 Open items
 =============
 
-The tile has SIGNOFF PASS in runs 10, 14 and 16. The top had SIGNOFF
-PASS in run 15 on its ECO database, and failed on clock slew and its
-record in run 16, which rebuilt both levels from an empty build folder.
+The tile has SIGNOFF PASS in runs 10, 14, 16 and 17 (in run 17 also
+under ``--release``). The top had SIGNOFF PASS in run 15 on its ECO
+database, and failed on clock slew and its record in run 16, which
+rebuilt both levels from an empty build folder. Run 17's top stopped in
+its ECO on one hold endpoint, was continued at commit c483a60, and has
+not been signed off.
 The block is not signed off and not released. The open items and
 the items closed on the way are listed in the following table with their
 figures (``signoff/pending`` and the README) and with what the flow now
@@ -392,26 +403,32 @@ does about each.
      - no clock gate is cloned at placement
    * - slew at the tile pins
      - closed: no pin over the limit in sign-off of run 16, the tile pins
-       counted; run 15's top drove them at up to 1,503 ps unchecked
-     - the views carry the cells' 320 ps on every input, and the top
-       gives each constant load its own tie cell (commit ecf5c57)
+       counted; run 15's top drove them at up to 1,503 ps unchecked. Run
+       17's top had no pin over the tile views' 150 ps at global route.
+     - the tile's views are written at a 150 ps input budget and carry it
+       as ``max_transition``; the top gives each constant load its own
+       tie cell (commits ecf5c57 and b505d3f)
    * - flat timing
-     - setup -21.5 ps at SS in func and bist on port paths from
-       ``scan_in`` and ``s_axis`` inputs, -10.8 ps behind tile 7's
-       ``config_data[4]`` (run 15: -147.7 ps); hold passes in every mode
-       (run 16)
-     - open: flat timing refers the port budgets to all of the block's
-       registers, sign-off to the top's, 85.4 ps apart at SS
+     - run 16's databases, read with the flat script of commit a3250d8:
+       setup -10.8 ps at SS in func and bist behind tile 7's
+       ``config_data[4]``, hold +9.0 ps (func, FF) and +9.7 ps (shift,
+       FF); run 17's databases not yet read
+     - open: the tile's views now carry the input slew at which the miss
+       arose (181 ps), so the top repairs that path against them (commit
+       b505d3f); flat timing refers the port budgets to the top's
+       registers, as sign-off does, and holds ``scan_en`` constant in
+       shift (commits b505d3f and a3250d8)
    * - top clock slew
      - 65.9 ps at TT against 60 ps on ten registers behind one leaf
        (sign-off, run 16); 54.8 ps in run 15
-     - open: the ECO of commit 6521921 moves such a leaf's driver to its
-       loads, not yet built
+     - open: the ECO moves a leaf driver over 56 ps at TT to its loads
+       (commit 6521921); run 17's ECO moved three, and its top is not yet
+       signed off
    * - sign-off record
-     - run 16's cell area, 6,603 um2, is 6.4% over run 15's record
-     - open: commit 6521921 limits the ECO's hold cells to the deep
-       misses; the record is renewed by the first build that passes the
-       rest
+     - run 16's cell area, 6,603 um2, is 6.4% over run 15's record; run
+       17's top has about 5,970 um2, 3.8% under it
+     - open: renewed with ``--record`` from the first top build that
+       passes every other check
    * - release 1.0
      - not made: needs one ``make signoff`` from an empty build folder and
        ``signoff run --release``

@@ -309,6 +309,46 @@ figure.
      - 0
      - 6,603
      - `016-clean-build-tile-pin-slew.rst`
+   * - 17
+     - tile
+     - final, from an empty build folder
+     - +7.4
+     - 0
+     - +30.8 / +9.7
+     - \-
+     - 0
+     - 5,649
+     - `017-clean-build-view-slew-budget.rst`
+   * - 17
+     - top
+     - global route, views at 150 ps
+     - +10.1
+     - 0
+     - +44.1 / +10.4
+     - 0
+     - \-
+     - 5,969
+     - `017-clean-build-view-slew-budget.rst`
+   * - 17
+     - top
+     - final
+     - -16.4
+     - -32.7
+     - +22.1 / -0.1
+     - \-
+     - 0
+     - 5,969
+     - `017-clean-build-view-slew-budget.rst`
+   * - 17
+     - top
+     - ECO, stopped at hold -2.2 ps
+     - +5.6
+     - 0
+     - +20.2 / -2.2
+     - \-
+     - 0
+     - 5,969
+     - `017-clean-build-view-slew-budget.rst`
 
 2 Records
 =========

@@ -1,0 +1,197 @@
+.. ============================================================================
+.. 017-clean-build-view-slew-budget.rst : both levels from an empty build
+.. folder, with the ECO's bounded hold repair and the views' slew budget
+.. ============================================================================
+
+======================================================================
+Run 17: both levels from an empty build folder, views at a slew budget
+======================================================================
+
+Run 17 is ``make signoff`` (``scripts/signoff.sh``) at commit a3250d8, at
+8 threads, in a fresh clone with an empty build folder: both levels from
+synthesis to GDS, the top's two-step ECO, sign-off of both levels and the
+project's own checks. It started at 06:24.
+
+1 What changed
+==============
+
+Against run 16 (commit ecf5c57), three commits change the flow and one
+the make target.
+
+- Commit 6521921, the top's ECO. The hold repair of the ECO's first step
+  puts hold cells only in front of the endpoints that miss by more than
+  the sign-off margin, with ``insert_buffer`` and HB4xp67 cells
+  (``hold_short`` in ``flow/top/eco_common.tcl``); run 16's
+  ``repair_timing -hold`` took a 35.9 ps margin at every endpoint and
+  added 2,153 cells where ten needed them. A clock leaf driver whose
+  registers read over 56 ps of clock slew at TT moves to the centre of
+  its loads (``clock_slew_pins``); run 16's top failed the clock slew
+  check at 65.9 ps behind a BUFx12 that stood 24 um from its ten
+  registers.
+- Commit b505d3f, the views. ``write_timing_model`` writes scalar setup
+  and hold checks at the slew that each input has in its session, and
+  the views' SDC set none, so every input was characterised at 0 ps. In
+  run 16 the top's sign-off, on the tile's view, read +74.1 ps behind
+  tile 7's ``cfg_data[4]``; flat timing, on the tile's netlist, read
+  -10.8 ps, because the pin was driven at 181 ps and the tile's first
+  cell behind it, an HB4xp67 hold buffer, took 96 ps more than in the
+  view. ``write_view_constraints`` (``flow/backend.tcl``) now writes the
+  view's SDC with ``set_input_transition -max`` at the view's input
+  budget and ``-min 0``, so that setup is written at the budget and hold
+  at the fast end, and the budget goes on every input as
+  ``max_transition``: 150 ps for the tile, 320 ps for the top. Written
+  from run 16's tile, the SS view's setup checks moved 23.0 to 51.5 ps
+  later (median 51.0 ps), its hold checks and its clock insertion
+  (292.1 ps) did not move, and the top of run 16 would have kept every
+  tile input positive on it (worst +12.5 ps, ``cfg_data[0]`` of tile 7).
+  Run 16's top drove 150 of the 3,440 tile inputs over 150 ps (worst
+  255 ps); the top's repair now takes them to the budget.
+- Commits b505d3f and a3250d8, flat timing. ``at_mean_arrival`` refers
+  the port budgets to the register nearest the mean clock arrival of the
+  session's registers. Sign-off reads the top with the tiles as macros,
+  so its mean is that of the top's 5,148 registers; the flat session
+  counted the tiles' 43,344 as well, whose mean arrives 85.4 ps later at
+  SS, and moved every port budget by about 76 ps. The flat script now
+  reads a copy of each SDC in which ``flat_mean_arrival`` takes the same
+  choice over the top's registers only, and stops on a mode SDC without
+  an ``at_mean_arrival`` call (``tests/flat_timing_reference.sh`` sees
+  it stop). With the earlier reference, the shift session, in which
+  ``scan_en`` is released from case analysis so that the clock gates
+  pass their edges, timed ``scan_en`` as data to the SE pins: hold
+  -31.1 ps at FF behind the register file's capture gate. ``scan_en`` is
+  a static pin, held at 1 by the shift constraints, and no sign-off mode
+  times it; ``constraints/flat_shift.sdc`` now keeps it constant by a
+  false path from the port. On run 16's databases the flat sessions with
+  both changes read:
+
+  .. code-block:: text
+
+     flat_timing: mode func corner SS setup -10.8 ps hold 30.8 ps
+     flat_timing: mode func corner FF setup 213.4 ps hold 9.0 ps
+     flat_timing: mode shift corner SS setup 1372.5 ps hold 30.8 ps
+     flat_timing: mode shift corner FF setup 1606.9 ps hold 9.7 ps
+     flat_timing: mode bist corner SS setup -10.8 ps hold 30.8 ps
+
+  The one miss left is the path behind tile 7's ``cfg_data[4]``, which
+  the views' budget puts before the top's repair in this run.
+- ``scripts/signoff.sh`` runs the tile's sign-off (4 threads) and its
+  scan simulation beside the top's build, and the top's scan simulation
+  and the four-state check beside the top's sign-off. The steps and
+  their verdicts are those of run 16.
+
+2 Tile
+======
+
+The tile's stages ran from 06:24 to 07:15 (51 minutes). Its final
+netlist is the same file as run 16's (``cmp``), and so are its figures:
+setup +7.4 ps at SS and hold +9.7 ps at FF in the final stage, 5,649.1
+um2 of cells, 21.5% SLVT, no router violation. Only the views differ.
+Each of them got the budget on its 437 inputs, and the slow view equals,
+byte for byte, the one written from run 16's tile to test commit b505d3f:
+
+.. code-block:: text
+
+   add_input_slew_limit: 437 inputs of build/remosaic_tile/views/remosaic_tile_slow.lib limited to 150.0 ps
+
+The tile's sign-off in the build ran from 07:15 to 07:42 at 4 threads,
+beside the top's stages, and ``signoff run signoff/remosaic_tile.toml
+--release -j 4`` on the same databases, in its own output folder, from
+07:49 to 08:22, with the record compared. Both end as follows:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS remosaic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The tile's scan shift simulation passed beside the top's stages as well.
+
+3 Top, first pass: the ECO stops on one hold endpoint
+=====================================================
+
+The top's stages started at 07:16. Their figures, from the flow's own
+reports (``flow/common.tcl``, ``stage`` blocks), against run 16's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - stage
+     - setup SS, run 17
+     - hold FF, run 17
+     - cell area um2, run 17
+     - setup SS, run 16
+     - hold FF, run 16
+     - cell area um2, run 16
+   * - clock tree
+     - +1.5 ps
+     - +19.0 ps
+     - 5,726.4
+     - +13.0 ps
+     - +19.1 ps
+     - 5,715.1
+   * - global route
+     - +10.1 ps
+     - +10.4 ps
+     - 5,968.8
+     - -2.6 ps
+     - +18.5 ps
+     - 6,383.5
+   * - detailed route and final
+     - -16.4 ps
+     - -0.1 ps
+     - 5,968.8
+     - -4.2 ps
+     - -5.7 ps
+     - 6,383.5
+   * - ECO, first step
+     - -11.1 ps
+     - -3.4 ps
+     - 5,968.5
+     - -50.8 ps
+     - +18.9 ps
+     - 6,603.0
+   * - ECO, second step
+     - +5.6 ps
+     - -2.2 ps
+     - stopped
+     - +5.8 ps
+     - +18.9 ps
+     - 6,603.0
+
+At global route no pin was over its slew or capacitance limit, the tile
+pins at their new 150 ps counted, and the top's cell area was 414.7 um2
+under run 16's. The ECO's first step found no endpoint more than 10 ps
+under zero, so it added no hold cell, and it moved three clock leaf
+drivers to the centres of their loads:
+
+.. code-block:: text
+
+   eco route: 0 hold endpoints more than 10 ps under zero as sign-off counts port paths
+   eco route: clock slew 78.7 ps at u_control/u_reg_file/access_addr[0]$_DFF_P_/CLK, clkbuf_2_2__f_u_control\/u_reg_file\/capture_clk (BUFx12_ASAP7_75t_L) moved from (168.2, 143.1) to (205.3, 142.4) um, the centre of 1 loads
+   eco route: 3 clock leaf drivers moved
+   eco route: wires of 35816 nets destroyed, 4 cells added or resized
+
+Its route (09:06 to 10:10) took the hold of one port path,
+``s_axis_tuser`` through ``input68`` into ``u_input/stage_sof``, from
+-0.1 ps to -7.0 ps at FF. The second step's threshold swaps raised it to
+-2.2 ps, with ``input68`` and the AND3 behind it already at RVT, the
+slowest threshold, and the stage stopped, as it is written to, rather
+than write a database with a miss:
+
+.. code-block:: text
+
+   eco hold: input68 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R, hold -7.0 to -2.2 ps
+   eco hold: 9 threshold swaps, hold -2.2 ps, setup 5.6 ps
+   Error: eco_hold.tcl, 306 eco hold: 0 setup and 1 hold endpoints under zero with sign-off's port references, setup 5.6 ps, hold -2.2 ps, 0 slew and capacitance violations after the swaps
+
+``scripts/signoff.sh`` then ended with 3 steps passed (tile build, tile
+sign-off, tile scan) and the top's build failed, at 10:17.
+
+Commit c483a60 puts the first step's hold cells in front of each
+endpoint whose hold, as sign-off reads it, is under 5 ps (in place of
+under -10 ps), up to 8 ps: the route moved this endpoint by 6.9 ps and
+the swaps recovered 4.8 ps, so an endpoint within a few picoseconds of
+zero before the route needs a cell. ``make signoff`` was started again at
+10:24 at commit c483a60 in the same clone and build folder; the stages
+whose inputs did not change (both levels up to the top's final stage)
+were taken as up to date, and the top went on from its ECO.

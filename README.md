@@ -21,26 +21,27 @@ congestion map in `doc/images/tile_congestion.png`.
 
 The targets are the specification's, in `signoff/*.limits.toml`. Each
 result names the run that made it (`runs/runs.rst`). **The block is not
-signed off and not released.** Run 16 rebuilt both levels by one
+signed off and not released.** Run 17 rebuilt both levels by one
 `make signoff` from a clean checkout with an empty build folder, at
-commit ecf5c57, whose tile views carry the cells' 320 ps slew limit on
-every input. The tile passed (SIGNOFF PASS, 28 passed, and `signoff run
---release` with its record compared). The top failed on two items:
-clock slew, 65.9 ps at TT against 60 ps behind one leaf, and its record,
-6,603 um2 of cells against the recorded 6,205.4 um2, most of it hold
-cells of the ECO. Everything else of the top passed, the slew at the
-tile pins included. Commit 6521921 mends both in the ECO and has not been
-built yet. The top's last SIGNOFF PASS is run 15 (flow of commit
-11fa32b, built from run 14's final database, not from an empty folder).
-The open items are listed below and in `signoff/pending`.
+commit a3250d8, whose tile views are written at a 150 ps input slew
+budget. The tile passed again (SIGNOFF PASS, 28 passed, also under
+`signoff run --release` with its record compared). The top's ECO stopped
+on one hold endpoint (-2.2 ps at FF, from `s_axis_tuser`), which its
+threshold swaps could not lift; commit c483a60 puts hold cells in front
+of every endpoint under 5 ps, and `make signoff` went on from the top's
+ECO in the same build folder. Its sign-off had not run when this revision
+landed, so the top's figures below are run 16's, and its last SIGNOFF
+PASS is run 15 (flow of commit 11fa32b, built from run 14's final
+database, not from an empty folder). The open items are listed below and
+in `signoff/pending`.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS | FAIL: clock slew and record (run 16); PASS in run 15 | tile runs 10, 14 and 16, top runs 15 and 16 |
+| sign-off | SIGNOFF PASS | PASS, also under `--release` (run 17) | FAIL: clock slew and record (run 16); PASS in run 15; run 17 not yet signed off | tile runs 10, 14, 16 and 17, top runs 15 and 16 |
 | throughput | >= 1,981 pixels per kilocycle | 1,987 | 1,987 | bench `workload`, sign-off runs 14 and 15 |
 | die area (goal) | tile <= 9,180 um2, top <= 168,000 um2 | 9,102.3 um2 | 167,837 um2 (960.768 x 174.690 um, 5.5 to 1) | runs 14 and 15 |
-| setup, SS, 943 ps | >= 0 | +17.9 ps | +5.8 ps (sign-off, run 16); flat timing -21.5 ps at SS on port paths, -10.8 ps behind tile 7 (run 16) | sign-off |
-| hold, every mode and corner | >= 0 | +9.7 ps | +9.1 ps at FF, `scan_in[5]` into the register file (sign-off, run 16); flat timing +5.5 ps (shift, FF) | sign-off |
+| setup, SS, 943 ps | >= 0 | +17.9 ps | +5.8 ps (sign-off, run 16); flat timing -10.8 ps behind tile 7 (run 16's databases, script of commit a3250d8) | sign-off |
+| hold, every mode and corner | >= 0 | +9.7 ps | +9.1 ps at FF, `scan_in[5]` into the register file (sign-off, run 16); flat timing +9.0 ps (func, FF; run 16's databases, script of commit a3250d8) | sign-off |
 | static IR drop at virus power | tile <= 0.4%, top <= 2.0% | 0.215% | VDD 0.87%, VSS 0.97% at 257.0 mW (run 16) | sign-off, runs 10 and 16 |
 | SLVT share | <= 28% of cells | 21.5% | 15.3% (ECO stage, run 16) | runs 10 and 16 |
 | clock slew at TT | <= 60 ps | 49.4 ps | 65.9 ps on ten registers behind one leaf (run 16); 54.8 ps in run 15 | sign-off, runs 10, 15 and 16 |
@@ -59,33 +60,40 @@ with the stripe overlap and the committed curve bank, the self-checking
 testbench, constraints for every mode, both levels placed on their
 designed floorplans, scan chains at both levels, the bump map with the pad
 feed model, the tile signed off with its views and rebuilt to the same
-sign-off from an empty build folder twice (runs 14 and 16), the slew at
-the tile pins (the views now carry the cells' limit, and run 16's top
-passes sign-off's slew check with them counted), the top's IR drop, LVS,
+sign-off from an empty build folder three times (runs 14, 16 and 17,
+the last also under `--release`), the slew at the tile pins (the views
+now carry a 150 ps input budget, at which their setup checks are
+written, and run 16's top passed sign-off's slew check with the tile
+pins counted at 320 ps), the top's IR drop, LVS,
 DRC, port skew, setup and hold in sign-off (run 16), the hand-off views
 and notes (`make handoff`, `doc/integration.rst`) and the IR hot-spot
 record (`doc/ir_hotspots.rst`).
 
 Open, each with its figure in `signoff/pending` where it has one:
 
+- Top sign-off of run 17: the top's ECO at commit c483a60 was still
+  running when this revision landed. Run 17's top reached global route
+  with setup +10.1 ps, hold +10.4 ps at FF, 5,968.8 um2 of cells and no
+  pin over its slew limit, the tile pins at 150 ps counted
+  (`runs/017-clean-build-view-slew-budget.rst`).
 - Top clock slew (run 16): 65.9 ps at TT against 60 ps on ten line-buffer
   registers behind one leaf whose buffer stood 24 um from them. The ECO
   of commit 6521921 moves such a leaf driver to the centre of its loads;
-  it has not been through a route and an extraction.
+  run 17's ECO moved three, and has not been signed off.
 - Top record (run 16): cell area 6,603 um2 against the recorded 6,205.4
-  um2. The ECO's `repair_timing -hold` took one margin (35.9 ps) for every
-  endpoint and added 2,153 cells where 10 endpoints needed them; commit
-  6521921 puts hold cells only in front of those endpoints. The record is
-  renewed by `--record` from the first build of that commit that passes
-  every other check.
-- Flat timing (`make flat-timing`, run 16): setup -21.5 ps at SS in func
-  and bist, on port paths from `scan_in` and `s_axis` inputs, and -10.8 ps
-  behind tile 7's `config_data[4]` (run 15: -147.7 ps there). Hold passes
-  in every mode (+5.5 ps in shift at FF). Flat timing refers the port
-  budgets to the register nearest the mean of all 48,572 registers, the
-  tiles' included, whose mean arrives 85.4 ps after the top's; sign-off
-  refers them to the top's registers. Which reference the block's port
-  budgets take is not settled by the specification.
+  um2. Run 17's top has about 5,970 um2, 3.8% under the record, since its
+  ECO adds hold cells only in front of the endpoints that need them. The
+  record is renewed by `--record` from the first build that passes every
+  other check.
+- Flat timing (`make flat-timing`): run 16's databases, read with the
+  script of commit a3250d8, miss setup by 10.8 ps at SS behind tile 7's
+  `config_data[4]` and pass hold in every mode (+9.0 ps in func and
+  +9.7 ps in shift at FF). The tile's view, written at 0 ps of input
+  slew, read 85 ps more slack there than the netlist at 181 ps; run 17's
+  views are written at 150 ps and its top is repaired against them.
+  Flat timing now refers the port budgets to the top's registers, as
+  sign-off does (run 16's -21.5 ps on port paths came from the tiles'
+  registers in the mean), and holds `scan_en` constant in shift.
 - Release 1.0 is not made: it needs one `make signoff` from an empty build
   folder that passes at both levels and in the project's own checks, and
   `signoff run --release` at both levels.
