@@ -21,12 +21,16 @@ foreach inst [$block getInsts] {
     continue
   }
   set name  [$inst getName]
-  set parts [split $name "/"]
+  # An escaped slash ("\/") belongs to a flat name, such as a clock
+  # buffer named after its net, and is no level of hierarchy
+  set parts [split [string map [list "\\/" "\x01"] $name] "/"]
   if {[$master isBlock]} {
     set unit "macro:[$master getName]"
+  } elseif {[string match "clkbuf_*" $name] || [string match "clkload*" $name]} {
+    set unit "clock tree"
   } elseif {[llength $parts] > 1} {
     set levels [expr {min($depth, [llength $parts] - 1)}]
-    set unit [join [lrange $parts 0 [expr {$levels - 1}]] "/"]
+    set unit [string map [list "\x01" "\\/"] [join [lrange $parts 0 [expr {$levels - 1}]] "/"]]
   } else {
     set unit "glue"
   }

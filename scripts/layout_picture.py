@@ -61,6 +61,9 @@ def main():
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.show_layout(layout, False)
+    # show_layout adds a default entry for every layer, whose hatching would
+    # cover the die: only the entries below are drawn
+    view.clear_layers()
     for number, name in enumerate(names + ["die"]):
         props = lay.LayerPropertiesNode()
         props.source = f"{number + 1 if name != 'die' else die_layer}/0"
