@@ -129,9 +129,11 @@ table.
        Sign-off of run 15, which passed, read the same 0.86% and 0.97% at
        256.0 mW of virus power, and sign-off of run 16, rebuilt from an
        empty build folder, 0.87% and 0.97% at 257.0 mW (its top failed
-       on clock slew and the record, not on IR). Run 17's tile, the same
-       netlist as run 16's, passed sign-off again; run 17's top has not
-       been through sign-off.
+       on clock slew and the record, not on IR). Sign-off of run 17,
+       both levels from an empty build folder, read the tile at 0.215%
+       and the top at VDD 0.868% and VSS 0.971% at 255.2 mW, 1.08% and
+       1.17% with the tile's drop added, 1.35% and 1.46% at 1.25 times
+       the power against 3%.
    * - DR-12
      - tile congestion
      - The tile routes with no overflow without the spine (runs 3, 7 and
@@ -153,8 +155,11 @@ table.
        by 10.8 ps at SS behind tile 7's ``cfg_data[4]``, where the tile's
        view, written at 0 ps of input slew, read 85 ps more slack than the
        netlist at 181 ps. The views of run 17 are written at a 150 ps
-       budget (commit b505d3f); run 17's flat timing has not run yet
-       (open).
+       budget (commit b505d3f), and run 17's flat timing passes in every
+       mode at SS and FF: setup +8.0 ps at SS (func and bist), hold
+       +22.1 ps at SS and +5.1 ps at FF, every register of both levels
+       clocked, the tiles' registers 69.5 ps (SS) and 57.9 ps (FF) after
+       the top's on average.
    * - DR-14
      - top power
      - Sign-off of run 11 reads 254.1 mW for the whole block under the

@@ -20,10 +20,9 @@ The function, ports and registers are specified in *Remosaic engine
 specification* (``doc/spec.rst``) and *Remosaic engine interface*
 (``doc/interface.rst``). This document gives what the chip needs to place
 and connect the block. Each figure names the run that made it
-(``runs/runs.rst``). The tile is signed off in run 10. The top went
-through the whole sign-off in run 11 and did not pass, and it is being
-rebuilt on the floorplan described here as run 13. Figures of run 11 are
-marked as such.
+(``runs/runs.rst``). The figures are those of run 17, which built both
+levels from an empty build folder and whose databases are the ones
+signed off (section 11), unless another run is named.
 
 2 Outline and pins
 ==================
@@ -98,10 +97,10 @@ M8     east-west     1.6 um    5.4 um, nets alternate  59%       spreads the bum
 M7     north-south   0.544 um  8.64 um                 13%       feeds the tiles' M6 pin straps
 =====  ============  ========  ======================  ========  =========================================
 
-Run 11 had M8 and M9 at a pitch of 7.2 um (44% of each layer). In run 11
-the abstract names 16 VDD and 12 VSS straps as pin shapes, while the DEF
-and GDS carry 121 M9 straps of each net. A chip flow that connects the
-supplies by the abstract's pins therefore sees only those straps.
+Run 11 had M8 and M9 at a pitch of 7.2 um (44% of each layer), and its
+abstract named only 16 VDD and 12 VSS of its M9 straps as pin shapes. In
+run 17 the abstract names every M9 strap as a pin shape, 177 of VDD and
+178 of VSS, each from y = 1.071 to 173.619 um, as the DEF carries them.
 
 4.2 Bump rule
 -------------
@@ -125,8 +124,9 @@ feed points          on each such strap at the bump's centre line, and at each
 ===================  ==========================================================
 
 Run 11 had 17 x 3 bumps (26 VDD and 25 VSS), fed at the centre line only.
-At run 11's virus power of 254.1 mW each rail carries 363 mA, or 14.0 mA
-a VDD bump on average.
+At run 17's virus power of 255.2 mW each rail carries 365 mA, or 12.6 mA
+a VDD bump on average. The map of run 17 has 348 VDD and 328 VSS feed
+points.
 
 5 Clocks
 ========
@@ -138,15 +138,19 @@ of each corner write beside their Liberty file (``*.insertion``).
 ===========  =====  =========  =====================================  ========================================
 clock        pin    period     insertion SS / TT / FF                 relation
 ===========  =====  =========  =====================================  ========================================
-``clk``      north  943 ps     687.4 / 527.3 / 438.5 ps (run 11)      core clock of the stream, SRAMs and tiles
-``reg_clk``  west   5 ns       not recorded                           asynchronous to ``clk``, register port
+``clk``      north  943 ps     593.5 / 446.9 / 364.2 ps (run 17)      core clock of the stream, SRAMs and tiles
+``reg_clk``  west   5 ns       142.8 / 102.8 / 80.4 ps (run 17)       asynchronous to ``clk``, register port
 ===========  =====  =========  =====================================  ========================================
 
-Inside the block, each tile's clock pin is reached earlier than the top's
-registers by the tile's own insertion delay of 292.1 / 217.3 / 175.0 ps
-(run 10), so that the registers on both sides of a tile port are clocked
-together. Run 13 moves the clock pin to the middle of the edge, so the
-insertion of run 11 will change.
+The ``clk`` figures are the views' (no derate). Sign-off, with its 5%
+derate on late arrivals, reads 619.0 / 462.5 / 374.6 ps; the ``reg_clk``
+figures are sign-off's. Inside the block, each tile's clock pin is
+reached earlier than the top's registers by the tile's own insertion
+delay of 292.1 / 217.3 / 175.0 ps (run 17, the same as runs 10 to 16),
+so that the registers on both sides of a tile port are clocked together.
+Flat timing of run 17 puts the tiles' registers 69.5 ps (SS) and 57.9 ps
+(FF) after the top's on average. Run 11's insertion, with the clock pin
+135 um east of the middle, was 687.4 / 527.3 / 438.5 ps.
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps. On-chip variation is
 a 5% derate on cells and nets, and 10% on the SRAMs. In the functional
@@ -240,15 +244,16 @@ item                    value
 chains                  16, ``scan_in[15:0]`` to ``scan_out[15:0]``, on the west edge
 route of chain 2t + c   east through a share of the top's flip-flops, through chain c of
                         tile t, and back west through a second share
-length                  3,034 or 3,035 cells (run 11)
+length                  3,034 or 3,035 cells (run 17)
 clock domains           the ``reg_clk`` flip-flops sit in one chain between two lockup latches
 clock gates             ICG cells with ``scan_en`` on the test enable
 shift                   ``scan_en`` and ``test_mode`` at 1, ``bist_mode`` at 0, ``rst_n`` and
                         ``reg_rst_n`` at 1, ``clk`` and ``reg_clk`` at 100 MHz in phase
 ======================  ===================================================================
 
-A pattern was shifted through all 16 chains of run 11's routed database
-in 3,291 shift cycles with no mismatch (``scripts/scan_shift_sim.sh``).
+A pattern was shifted through all 16 chains of run 17's routed database,
+with the tile's routed netlist in each tile, in 3,291 shift cycles with no
+mismatch (``scripts/scan_shift_sim.sh``).
 
 8.2 Line-buffer BIST
 --------------------
@@ -344,9 +349,10 @@ level.
 level       virus power         limit at virus    limit at 1.25     worst drop
                                 power             times the power
 ==========  ==================  ================  ================  ==========================
-tile        20.2 mW (run 10)    0.4%, 2.8 mV      0.5%, 3.5 mV      0.215% (run 10)
-top         254.1 mW (run 11)   2.0%, 14.0 mV     2.5%, 17.5 mV     VDD 2.51% (run 11)
-sum                             2.4%, 16.8 mV     3.0%, 21.0 mV     VDD 2.73% (runs 10, 11)
+tile        20.2 mW (run 17)    0.4%, 2.8 mV      0.5%, 3.5 mV      VDD 0.215% (run 17)
+top         255.2 mW (run 17)   2.0%, 14.0 mV     2.5%, 17.5 mV     VSS 0.971% (run 17)
+sum                             2.4%, 16.8 mV     3.0%, 21.0 mV     VSS 1.17%, 1.46% at 1.25
+                                                                    times (run 17)
 ==========  ==================  ================  ================  ==========================
 
 The top's power is that of the whole block. It counts each tile at the

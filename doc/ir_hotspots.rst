@@ -32,6 +32,10 @@ tile   10     20.20 mW                                     31 M6 straps a net
 top    11     254.1 mW, of which 227.0 mW in the tiles     58 VDD and 56 VSS feed points under
               and SRAMs and 27.1 mW in the top's own       26 VDD and 25 VSS bumps
               cells
+tile   17     20.20 mW                                     31 M6 straps a net
+top    17     255.2 mW, of which 227.0 mW in the tiles     348 VDD and 328 VSS feed points under
+              and SRAMs and 28.3 mW in the top's own       29 VDD and 28 VSS bumps
+              cells
 =====  =====  ===========================================  ============================================
 
 Each SRAM is counted at 3.5 mW, its full access rate, because the SRAM
@@ -137,8 +141,9 @@ the tile, top coordinates in the top.
      - 0.86% and 0.97% (run 13)
      - each tile is one load at its centre, between bumps
      - none, within the top's 2.0%
-     - not analysed again; run 14's sign-off did not reach the ir check
-     - 13
+     - 0.868% and 0.971% in run 17 (0.86% and 0.97% in runs 15 and 16),
+       no fix aimed at them
+     - 13, 15, 16, 17
 
 Each tile run put its worst points on clock buffers, and each rebuild
 moved them to other buffers. The worst figure fell from 0.265% in run 4
@@ -250,12 +255,37 @@ limit, read VDD 0.87% (6.06 mV, over ``u_tile[3]`` at (266.2, 72.1) um)
 and VSS 0.97% (6.82 mV, over ``u_tile[6]`` at (846.6, 71.7) um) at
 257.0 mW, within 0.01 points of run 15; no new hot spot came up.
 
+Sign-off of run 17, which rebuilt both levels from an empty build folder
+and is the run signed off, read the following drops. The tile's is run
+10's to the tenth of a millivolt, at its clock buffers as before, and the
+top's lie over tiles 3 and 6 as in run 16; no new hot spot came up at
+either level.
+
+.. code-block:: text
+
+   tile  drop/VDD  0.21457 % (at most 0.4), 1.5 mV at clkbuf_4_5__f_window/skew_clk (8.91, 126.63)
+   tile  drop/VSS  0.2 % (at most 0.4), 1.4 mV at clkbuf_leaf_114_window/window_clk (13.77, 119.34)
+   top   drop/VDD  0.868 % (at most 2), 6.08 mV at u_tile[3].u_tile (266.238, 72.084)
+   top   drop/VSS  0.97143 % (at most 2), 6.8 mV at u_tile[6].u_tile (846.558, 71.7)
+
+With run 17's figures the sums are as follows.
+
+=====  ===============  ===============  =======  =====  ==============  =====
+rail   tile (run 17)    top (run 17)     sum      limit  sum x 1.25      limit
+=====  ===============  ===============  =======  =====  ==============  =====
+VDD    0.215%           0.868%           1.08%    2.4%   1.35%           3%
+VSS    0.200%           0.971%           1.17%    2.4%   1.46%           3%
+=====  ===============  ===============  =======  =====  ==============  =====
+
+Both rails meet 2.4% at virus power and 3% at 1.25 times.
+
 5 Not checked
 =============
 
 The drop of a tile under the top is the sum above and is not analysed in
-one piece, because the top sees each tile as a single load. The tile was
-not analysed again after run 10. Current density is not judged by
+one piece, because the top sees each tile as a single load. The tile's
+drop was analysed in each of its sign-off runs, and sections 1 and 4 list
+runs 4, 7, 10 and 17. Current density is not judged by
 sign-off. The SRAM power is an estimate, and the activity comes from a
 simulation without cell delays, so glitch power is left out. Drop in the
 package and the bumps is outside the analysis, which holds every feed

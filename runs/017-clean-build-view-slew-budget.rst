@@ -195,3 +195,179 @@ zero before the route needs a cell. ``make signoff`` was started again at
 10:24 at commit c483a60 in the same clone and build folder; the stages
 whose inputs did not change (both levels up to the top's final stage)
 were taken as up to date, and the top went on from its ECO.
+
+4 Top, second pass: hold cells in front of the endpoints under 5 ps
+===================================================================
+
+The ECO's first step (``flow/top/eco_route.tcl``) ran from 10:24 to
+11:31. It read setup -16.4 ps at SS and hold -0.1 ps at FF on the final
+database, found five endpoints under 5 ps of hold as sign-off counts
+port paths, and put one HB4xp67 cell in front of each:
+
+.. code-block:: text
+
+   eco route: 5 hold endpoints under 5.0 ps as sign-off counts port paths
+   eco route: u_bank/g_buffer[6].u_ram/u_ram/wd_in[83] hold -0.1 to 53.0 ps in this session, 1 cells, at the aim
+   eco route: u_control/u_reg_file/withdrawn$_SDFF_PN0_/D hold 4.0 to 44.4 ps in this session, 1 cells, at the aim
+   eco route: u_input/stage_sof$_SDFF_PN0_/D hold 9.0 to 48.7 ps in this session, 1 cells, at the aim
+   eco route: u_input/stage_keep$_SDFF_PN0_/D hold 11.8 to 51.8 ps in this session, 1 cells, at the aim
+   eco route: u_input/stage_last$_DFFE_PP_/D hold 19.8 to 55.4 ps in this session, 1 cells, at the aim
+   eco route: 1 cells upsized, 0 slew and capacitance pins
+   eco route: 3 clock leaf drivers moved
+   eco route: 28 fill cells taken out for 9 new cells
+   eco route: wires of 35811 nets destroyed, 9 cells added or resized
+
+The hold figures "in this session" are read before the route, on
+estimated wires; the three register-file and input endpoints read
+between 4.0 and 19.8 ps against 9.0 to 19.8 ps in the first pass,
+because the inserted cells of the first pass were not there. The
+clock leaf drivers moved as in the first pass (78.7, 76.1 and 60.8 ps of
+clock slew at TT before the move). Detailed routing took 59 minutes
+43 seconds at 8 threads, ended with 0 violations and 0 antenna
+violations, and peaked at 32.2 GB. After the route the stage read setup
+-17.5 ps at SS and hold -3.3 ps at FF, with no pin over its slew or
+capacitance limit. The hold miss had moved to the write and chip-enable
+path of SRAM 9 (``u_schedule/ram_we[9]``, ``ram_ce[9]`` and the buffers
+in front of the RAM), which read over 5 ps before the route.
+
+The second step (``flow/top/eco_hold.tcl``) ran from 11:33 to 11:38.
+Eleven threshold swaps on the reorder and gearbox paths raised setup to
++5.9 ps, and seven swaps to slower thresholds on the SRAM 9 path raised
+hold to +5.1 ps:
+
+.. code-block:: text
+
+   eco hold: 11 setup and slew swaps, setup 5.9 ps, hold -3.3 ps, 0 slew and capacitance pins, SLVT 16.1%
+   eco hold: 7 threshold swaps, hold 5.1 ps, setup 5.9 ps
+   eco hold: 0 setup and 0 hold endpoints under zero as sign-off counts port paths
+
+The stage's own report of ``8_eco``:
+
+.. code-block:: text
+
+   setup wns SS           5.9 ps
+   hold wns SS            22.1 ps
+   hold wns TT            13.4 ps
+   hold wns FF            5.1 ps
+   logic cells            34787
+   cell area              5969.0 um2
+   utilization            56.3 %
+   slvt cells             16.1 %
+   slew and cap pins      0
+   hold buffers           9
+   clock insertion        SS 619.0 TT 462.5 FF 374.6
+   port register offset   38.6 ps over 120 registers
+   block clock offset     78.1 ps
+
+The GDS and the top's views followed by 11:40. Against run 16's ECO
+database, in the stage reports, the top has 634 um2 (9.6%) less cell area, 0.1 ps more setup
+slack and 13.8 ps less hold slack at FF.
+
+5 Top sign-off
+==============
+
+Sign-off of the top (``signoff run signoff/remosaic_top.toml -j 8``)
+ran beside the top's scan simulation and the four-state check, and
+ended as follows:
+
+.. code-block:: text
+
+   FAIL  clocks       24 of 25 items passed, 737 s
+           fail pending/slew/*: nothing fails under the pending row remosaic_top:clocks:slew/*: remove the row
+   PASS  slack        54 of 54 items passed, 511 s
+   PASS  ir           2 of 2 items passed, 1256 s
+   PASS  drc          3 of 3 items passed, 2636 s
+   OPEN  record       18 of 19 items passed, 0 s
+           fail cell_area_um2: 5969, recorded as 6205.4 (within 124) [...]
+   SIGNOFF FAIL remosaic_top (not signed off): 28 passed; failed: clocks; open: record; not applicable: frozen, antenna, rebuilt, faults
+
+Every check of the design passed. The one failure is the pending row for
+the clock slew, under which nothing failed: the clock slew read 53.7 ps
+at TT against 60 ps (``u_control/u_reg_file/access_wdata[28]``), 0 of
+5,218 pins over, against run 16's 65.9 ps. The record is open on the
+cell area alone, 5,969 um2 against the 6,205.4 um2 of run 15, 3.8% under
+it. The other figures of the run, from the report:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - run 17
+     - limit
+   * - setup, func, SS
+     - +5.9 ps, tile 7's ``pix_valid`` to ``u_reorder/hold_data[79]``
+     - >= 0
+   * - hold, func and shift, FF
+     - +5.1 ps, ``u_launch/bus_white[210]`` to a FIFO entry's SI
+     - >= 0
+   * - hold, SS and TT
+     - +22.1 ps and +13.4 ps
+     - >= 0
+   * - port skew of ``clk``, func
+     - 35.7 ps at SS, 37.3 at TT, 38.6 at FF, 121 port registers
+     - <= 47.15 ps
+   * - clock insertion of ``clk``, mean at the registers
+     - 619.0 ps at SS, 462.5 at TT, 374.6 at FF
+     -
+   * - static IR drop, VDD
+     - 0.868%, 6.08 mV over ``u_tile[3]`` at (266.2, 72.1) um
+     - <= 2%
+   * - static IR drop, VSS
+     - 0.971%, 6.8 mV over ``u_tile[6]`` at (846.6, 71.7) um
+     - <= 2%
+   * - power, workload at TT
+     - 255.2 mW, of which 227.0 mW in the tiles and SRAMs
+     -
+   * - lines and branches
+     - 99.9% and 99.5%
+     - >= 90%
+   * - mutants caught, all and control
+     - 86.7% and 95.0%
+     -
+   * - DRC
+     - clean on 350 of 1,746 windows
+     - clean
+
+The pending row was removed (commit 3c944ba), together with the row of
+flat timing, which passed (section 6), and the row of the record, which
+``--record`` renews (section 7).
+
+6 The project's own checks
+==========================
+
+``scripts/signoff.sh`` ran the following checks on the same databases;
+each passed.
+
+- Flat timing (``make flat-timing``), both netlists with every tile's
+  parasitics, every register clocked (5,228 of the top's, 43,344 of the
+  tiles'):
+
+  .. code-block:: text
+
+     func_SS flat_timing: mode func corner SS setup 8.0 ps hold 22.1 ps
+     func_FF flat_timing: mode func corner FF setup 214.9 ps hold 5.1 ps
+     shift_SS flat_timing: mode shift corner SS setup 1393.7 ps hold 22.1 ps
+     shift_FF flat_timing: mode shift corner FF setup 1627.3 ps hold 5.1 ps
+     bist_SS flat_timing: mode bist corner SS setup 8.0 ps hold 22.1 ps
+     bist_FF flat_timing: mode bist corner FF setup 214.9 ps hold 5.1 ps
+
+  Run 16's miss behind tile 7's ``cfg_data[4]`` (-10.8 ps) is gone: the
+  tile's view now carries the 150 ps budget, and the top's repair holds
+  the pin to it. The tiles' registers are clocked 69.5 ps (SS) and
+  57.9 ps (FF) after the top's on average; at FF the top's arrivals run
+  from 374.1 to 541.0 ps and the tiles' from 417.2 to 503.5 ps.
+- Scan shift through every chain, on the routed netlists: the top's 16
+  chains (3,034 and 3,035 cells, tiles included) in 3,291 shift cycles,
+  and the tile's two chains of 2,709, no mismatch.
+- The four-state reset check: no unknown control output, 384 of 384
+  output beats after one frame, BIST done without a failure.
+- ``scripts/check_floorplan.tcl`` on both final databases: the tile's
+  outline 67.97 x 133.92 um, 65.7% standard-cell utilization, 21.5%
+  SLVT, pins on their edges and layers, both chains whole; the top's 18
+  macros fixed and apart, the tiles in one row, the line buffers in
+  mirrored pairs, 16.1% SLVT and all 16 chains whole.
+- The bump map: 29 VDD and 28 VSS bumps with 348 and 328 feed points.
+
+``scripts/signoff.sh`` ended with 10 of 11 steps passed, the top's
+sign-off failing on the pending row alone, at about 12:27.

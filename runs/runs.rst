@@ -349,6 +349,26 @@ figure.
      - 0
      - 5,969
      - `017-clean-build-view-slew-budget.rst`
+   * - 17
+     - top
+     - ECO route, second pass (commit c483a60)
+     - -17.5
+     - -43.4
+     - +22.1 / -3.3
+     - \-
+     - 0
+     - 5,969
+     - `017-clean-build-view-slew-budget.rst`
+   * - 17
+     - top
+     - ECO, the database in sign-off
+     - +5.9
+     - 0
+     - +22.1 / +5.1
+     - \-
+     - 0
+     - 5,969
+     - `017-clean-build-view-slew-budget.rst`
 
 2 Records
 =========
