@@ -367,16 +367,12 @@ are recorded in *IR hot spots under the power virus*
 11 Open items
 =============
 
-The tile has SIGNOFF PASS in runs 10, 14, 16 and 17 (in run 17 also
-under ``--release``). The top had SIGNOFF PASS in run 15 on its ECO
-database, and failed on clock slew and its record in run 16, which
-rebuilt both levels from an empty build folder. Run 17's top stopped in
-its ECO on one hold endpoint, was continued at commit c483a60, and has
-not been signed off.
-The block is not signed off and not released. The open items and
-the items closed on the way are listed in the following table with their
-figures (``signoff/pending`` and the README) and with what the flow now
-does about each.
+Both levels of run 17 have SIGNOFF PASS, also under ``signoff run
+--release`` at commit c71e818, which is release 1.0. Run 17 built both
+levels from an empty build folder, beginning at commit a3250d8 and going
+on from the top's ECO at commit c483a60. The items that were open during
+the closure, and those still open, are listed in the following table with
+their figures and with what the flow does about each.
 
 .. list-table::
    :header-rows: 1
@@ -386,63 +382,63 @@ does about each.
      - figure
      - flow now
    * - top IR drop
-     - closed: VDD 0.86% and VSS 0.97% against 2.0% at 256.0 mW (sign-off
-       of runs 13 and 15); run 11 read VDD 2.51%
+     - closed: VDD 0.868% and VSS 0.971% against 2.0% at 255.2 mW
+       (sign-off, run 17); run 11 read VDD 2.51%
      - M8 and M9 at 5.4 um, feed points at the M8 crossings, wider pair
        channels, the wider die (run 13)
    * - top LVS and macro LEF
-     - closed: no short in sign-off's LVS of runs 13 to 15 (run 11 had 3
+     - closed: no short in sign-off's LVS of runs 13 to 17 (run 11 had 3
        shorts into tiles 1, 4 and 7)
      - reads the routed tile's LEF from the floorplan on
    * - top hold
-     - closed: +3.0 ps at FF in sign-off (run 15); run 14 missed by 2.8 ps
-       from ``s_axis_tvalid``
+     - closed: +5.1 ps at FF in sign-off and in flat timing (run 17); run
+       14 missed by 2.8 ps from ``s_axis_tvalid``
      - the ECO's swaps read sign-off's port reference register at each
        corner and move the port targets by it (run 15)
    * - top setup and slew
-     - closed: setup +7.9 ps at SS and no pin over the slew limit in
-       sign-off (run 15); run 14's final stage had -28.0 ps and 18 pins
+     - closed: setup +5.9 ps at SS and no pin over the slew limit in
+       sign-off (run 17); run 14's final stage had -28.0 ps and 18 pins
      - the ECO upsizes SLVT drivers, routes the whole top again from its
        guides and then swaps thresholds on the routed wires (run 15)
    * - top port skew
-     - closed: 38.8 ps against 47.15 ps at FF (sign-off, run 15)
+     - closed: 38.6 ps against 47.15 ps at FF (sign-off, run 17)
      - no clock gate is cloned at placement
    * - slew at the tile pins
-     - closed: no pin over the limit in sign-off of run 16, the tile pins
-       counted; run 15's top drove them at up to 1,503 ps unchecked. Run
-       17's top had no pin over the tile views' 150 ps at global route.
+     - closed: no pin over the limit in sign-off of runs 16 and 17, the
+       tile pins counted (at most 115.4 ps in run 17 against the views'
+       150 ps); run 15's top drove them at up to 1,503 ps unchecked
      - the tile's views are written at a 150 ps input budget and carry it
        as ``max_transition``; the top gives each constant load its own
        tie cell (commits ecf5c57 and b505d3f)
    * - flat timing
-     - run 16's databases, read with the flat script of commit a3250d8:
-       setup -10.8 ps at SS in func and bist behind tile 7's
-       ``config_data[4]``, hold +9.0 ps (func, FF) and +9.7 ps (shift,
-       FF); run 17's databases not yet read
-     - open: the tile's views now carry the input slew at which the miss
-       arose (181 ps), so the top repairs that path against them (commit
-       b505d3f); flat timing refers the port budgets to the top's
-       registers, as sign-off does, and holds ``scan_en`` constant in
-       shift (commits b505d3f and a3250d8)
+     - closed: setup +8.0 ps at SS and hold +5.1 ps at FF in every mode,
+       every register of both levels clocked (run 17); run 16 missed
+       setup by 10.8 ps behind tile 7's ``config_data[4]``
+     - the tile's views carry the input slew budget, so the top repairs
+       the tile inputs against it (commit b505d3f); flat timing refers the
+       port budgets to the top's registers, as sign-off does, and holds
+       ``scan_en`` constant in shift (commits b505d3f and a3250d8)
    * - top clock slew
-     - 65.9 ps at TT against 60 ps on ten registers behind one leaf
-       (sign-off, run 16); 54.8 ps in run 15
-     - open: the ECO moves a leaf driver over 56 ps at TT to its loads
-       (commit 6521921); run 17's ECO moved three, and its top is not yet
-       signed off
+     - closed: 53.7 ps at TT against 60 ps (sign-off, run 17); run 16 read
+       65.9 ps on ten registers behind one leaf
+     - the ECO moves a leaf driver over 56 ps at TT to its loads (commit
+       6521921); run 17's ECO moved three
    * - sign-off record
-     - run 16's cell area, 6,603 um2, is 6.4% over run 15's record; run
-       17's top has about 5,970 um2, 3.8% under it
-     - open: renewed with ``--record`` from the first top build that
-       passes every other check
+     - closed: renewed from run 17 (5,969 um2 of cells, commit 75991f1);
+       run 16's 6,603 um2 was 6.4% over run 15's record
+     - the ECO adds hold cells only in front of the endpoints under 5 ps
+       (commit c483a60)
    * - release 1.0
-     - not made: needs one ``make signoff`` from an empty build folder and
-       ``signoff run --release``
-     - \-
+     - commit c71e818, with run 17's databases: SIGNOFF PASS under
+       ``--release`` at both levels (tile 28 checks, top 30)
+     - open: run 18 repeats the build in one pass from an empty build
+       folder with the release's files
+       (``runs/018-clean-rebuild-at-release.rst``)
    * - top abstract
-     - 16 VDD and 12 VSS of the 121 M9 straps a net are pin shapes in the
-       LEF (run 11)
-     - the views script is unchanged
+     - closed: every M9 strap is a pin shape in run 17's LEF, 177 of VDD
+       and 178 of VSS; run 11's named 16 and 12
+     - ``write_abstract_lef`` as before; when the change came between
+       runs 11 and 17 was not traced
    * - tile window
      - not placed as the plan's spine (DR-12). The tile routes with no
        overflow, and the spine trial of run 6 was worse.

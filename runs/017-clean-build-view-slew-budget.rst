@@ -371,3 +371,50 @@ each passed.
 
 ``scripts/signoff.sh`` ended with 10 of 11 steps passed, the top's
 sign-off failing on the pending row alone, at about 12:27.
+
+7 Record and release
+====================
+
+With the pending list emptied (commit 3c944ba), ``signoff run
+signoff/remosaic_top.toml --record -j 7`` on the same databases, in its
+own output folder, gave SIGNOFF PASS with 29 checks passed and wrote the
+top's figures to ``runs/signoff.csv`` (commit 75991f1):
+
+.. code-block:: text
+
+   PASS  clocks       24 of 24 items passed, 864 s
+   PASS  drc          3 of 3 items passed, 3475 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS remosaic_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+At commit c71e818, ``signoff run --release`` on the same databases gave
+the following verdicts, each with its record compared (tile at 3
+threads, top at 6, side by side with run 18's first stages):
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS remosaic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS remosaic_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff`` at commit c71e818 collected both levels' GDS, LEF,
+Liberty views, netlists, SPEF and SDC from these databases into
+``build/handoff``; its ``README.txt`` lists no open sign-off item and the
+clock insertion of each view:
+
+.. code-block:: text
+
+   Clock insertion from the clk pin, mean arrival at the registers, in ps:
+   level                  SS       TT       FF
+   remosaic_tile       292.1    217.3    175.0
+   remosaic_top        593.5    446.9    364.2
+
+8 Verdict
+=========
+
+Both levels of run 17 are signed off, under the release bars as well, and
+the project's own checks pass on them. Release 1.0 is commit c71e818 with
+these databases. The build was not one pass at one commit: it began at
+a3250d8 and went on from the top's ECO at c483a60. Run 18 repeats it in
+one pass from an empty build folder.

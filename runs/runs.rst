@@ -369,6 +369,16 @@ figure.
      - 0
      - 5,969
      - `017-clean-build-view-slew-budget.rst`
+   * - 18
+     - tile
+     - final, from an empty build folder, equal to run 17's
+     - +7.4
+     - 0
+     - +30.8 / +9.7
+     - \-
+     - 0
+     - 5,649
+     - `018-clean-rebuild-at-release.rst`
 
 2 Records
 =========

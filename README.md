@@ -11,47 +11,63 @@ per cycle, 2.1 Gpixel/s.
 
 ![Routed top](doc/images/top_final.png)
 
-The top as signed off in run 15 (its ECO database; run 16's has the same floorplan): the eight tiles
-(cross-hatched), the ten SRAMs in five mirrored pairs in the centre, and
-the top's own logic coloured by unit along the bus channel and between
-the SRAM pairs. The placed tile is in `doc/images/tile_place.png` and its
-congestion map in `doc/images/tile_congestion.png`.
+The top of run 17 as signed off (its ECO database, `8_eco`): the eight
+tiles (hatched, four at each end), the ten SRAMs in five mirrored pairs
+in the centre (hatched), and the top's own cells coloured by unit along
+the bus channel and between the SRAM pairs: the line-buffer bank in
+orange, the gearbox in green, the control unit in red, the output FIFO
+in purple, the clock tree in olive and cells outside any unit in blue.
+The picture is drawn by `scripts/dump_placement.tcl` and
+`scripts/layout_picture.py`. The placed tile is in
+`doc/images/tile_place.png` and its congestion map in
+`doc/images/tile_congestion.png`.
 
 ## Targets and results
 
 The targets are the specification's, in `signoff/*.limits.toml`. Each
-result names the run that made it (`runs/runs.rst`). **The block is not
-signed off and not released.** Run 17 rebuilt both levels by one
-`make signoff` from a clean checkout with an empty build folder, at
-commit a3250d8, whose tile views are written at a 150 ps input slew
-budget. The tile passed again (SIGNOFF PASS, 28 passed, also under
-`signoff run --release` with its record compared). The top's ECO stopped
-on one hold endpoint (-2.2 ps at FF, from `s_axis_tuser`), which its
-threshold swaps could not lift; commit c483a60 puts hold cells in front
-of every endpoint under 5 ps, and `make signoff` went on from the top's
-ECO in the same build folder. Its sign-off had not run when this revision
-landed, so the top's figures below are run 16's, and its last SIGNOFF
-PASS is run 15 (flow of commit 11fa32b, built from run 14's final
-database, not from an empty folder). The open items are listed below and
-in `signoff/pending`.
+result names the run that made it (`runs/runs.rst`); all are of run 17
+unless another run is named. Run 17 built both levels by `make signoff`
+from a clean checkout with an empty build folder, at commit a3250d8. The
+top's ECO stopped there on one hold endpoint (-2.2 ps at FF), and
+`make signoff` went on in the same build folder at commit c483a60, which
+changes only the ECO's first step; every stage before it was taken as up
+to date by the content of its inputs. Both levels then passed every
+check of `signoff run`; the top's one failure was a pending row under
+which nothing failed any more (clock slew), and its record was open on
+the cell area, which the ECO had brought 3.8% under run 15's record.
+On run 17's databases, at commit c71e818, which adds the renewed record
+to run 17's flow, `signoff run --release` gives SIGNOFF PASS at both
+levels, with each record compared and nothing open: the tile with 28
+checks passed, the top with 30.
+
+**Release 1.0 is commit c71e818**, with the databases of run 17
+(`runs/017-clean-build-view-slew-budget.rst`). Its flow files are those
+of commit c483a60, with which run 17 finished; the commits after c483a60
+change documents, the pending list, the record and the scripts of the
+layout picture, which no stage reads. Since run 17 was not one
+uninterrupted pass at one commit, run 18 builds the block again from an
+empty build folder with the release's files
+(`runs/018-clean-rebuild-at-release.rst`); see the open items below.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, also under `--release` (run 17) | FAIL: clock slew and record (run 16); PASS in run 15; run 17 not yet signed off | tile runs 10, 14, 16 and 17, top runs 15 and 16 |
-| throughput | >= 1,981 pixels per kilocycle | 1,987 | 1,987 | bench `workload`, sign-off runs 14 and 15 |
-| die area (goal) | tile <= 9,180 um2, top <= 168,000 um2 | 9,102.3 um2 | 167,837 um2 (960.768 x 174.690 um, 5.5 to 1) | runs 14 and 15 |
-| setup, SS, 943 ps | >= 0 | +17.9 ps | +5.8 ps (sign-off, run 16); flat timing -10.8 ps behind tile 7 (run 16's databases, script of commit a3250d8) | sign-off |
-| hold, every mode and corner | >= 0 | +9.7 ps | +9.1 ps at FF, `scan_in[5]` into the register file (sign-off, run 16); flat timing +9.0 ps (func, FF; run 16's databases, script of commit a3250d8) | sign-off |
-| static IR drop at virus power | tile <= 0.4%, top <= 2.0% | 0.215% | VDD 0.87%, VSS 0.97% at 257.0 mW (run 16) | sign-off, runs 10 and 16 |
-| SLVT share | <= 28% of cells | 21.5% | 15.3% (ECO stage, run 16) | runs 10 and 16 |
-| clock slew at TT | <= 60 ps | 49.4 ps | 65.9 ps on ten registers behind one leaf (run 16); 54.8 ps in run 15 | sign-off, runs 10, 15 and 16 |
-| port skew | <= 47.15 ps | passes | 39.2 ps at FF | sign-off, run 16 |
-| slew | Liberty limits | passes | 0 pins over, worst 318 ps of 320 ps, the tile pins counted (sign-off, run 16) | run 16 |
-| routing | no overflow, no router violation | 0 | 0 (run 16, ECO's full route) | |
-| DRC, LVS | clean | clean | clean (sign-off, run 16; the deck on 350 of 1,746 windows) | sign-off |
-| power, workload at TT | tile and top near the plan's 25 mW each | 20.2 mW | 257.0 mW with the tiles and SRAMs | sign-off, runs 10 and 16 |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 | 26 of 30, 19 of 20 | sign-off `mutants`, runs 10 and 16 |
-| coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | 99.9% lines, 99.5% branches | sign-off `coverage` |
+| sign-off | SIGNOFF PASS | PASS, also under `--release` | PASS, also under `--release` | 17 |
+| throughput | >= 1,981 pixels per kilocycle | 1,987 | 1,987 | bench `workload` in sign-off, 17 |
+| die area (goal) | tile <= 9,180 um2, top <= 168,000 um2 | 9,102.3 um2 | 167,837 um2 (960.768 x 174.690 um, 5.5 to 1) | 17 |
+| setup, SS, 943 ps | >= 0 | +17.9 ps | +5.9 ps, tile 7's `pix_valid` into the reorder unit | sign-off, 17 |
+| hold, every mode and corner | >= 0 | +9.7 ps at FF | +5.1 ps at FF, `u_launch` into a FIFO entry's scan input | sign-off, 17 |
+| flat timing across the levels | >= 0 in every mode, SS and FF | | setup +8.0 ps at SS, hold +5.1 ps at FF, every register clocked | `make flat-timing`, 17 |
+| static IR drop at virus power | tile <= 0.4%, top <= 2.0%, sum <= 2.4% | 0.215% at 20.2 mW | VDD 0.868%, VSS 0.971% at 255.2 mW; sum 1.17% (VSS) | sign-off, 17 |
+| SLVT share | <= 28% of cells | 21.5% | 16.1% | `scripts/check_floorplan.tcl`, 17 |
+| clock slew at TT | <= 60 ps | 49.4 ps | 53.7 ps | sign-off, 17 |
+| port skew | <= 47.15 ps | 30.8 ps at SS | 38.6 ps at FF | sign-off, 17 |
+| slew and capacitance | Liberty limits, tile pins at 150 ps | 0 pins over | 0 pins over, worst 310.9 of 320 ps; tile pins at most 115.4 ps | sign-off, 17 |
+| routing | no overflow, no router violation | 0 | 0 | sign-off, 17 |
+| DRC, LVS | clean | clean | clean (the deck on 350 of 1,746 windows) | sign-off, 17 |
+| power, workload at TT | tile and top near the plan's 25 mW each | 20.2 mW | 255.2 mW with the tiles and SRAMs, 28.3 mW in the top's own cells | sign-off, 17 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 26 of 30, 19 of 20 | sign-off `mutants`, 17 |
+| coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | 99.9% lines, 99.5% branches | sign-off `coverage`, 17 |
+| scan shift, reset states | every chain, no unknown control output | 2 chains of 2,709 | 16 chains of 3,034 or 3,035; no unknown output | own checks, 17 |
 
 ## Status
 
@@ -59,46 +75,32 @@ Closed: the specification, the reference model, the full RTL at six lanes
 with the stripe overlap and the committed curve bank, the self-checking
 testbench, constraints for every mode, both levels placed on their
 designed floorplans, scan chains at both levels, the bump map with the pad
-feed model, the tile signed off with its views and rebuilt to the same
-sign-off from an empty build folder three times (runs 14, 16 and 17,
-the last also under `--release`), the slew at the tile pins (the views
-now carry a 150 ps input budget, at which their setup checks are
-written, and run 16's top passed sign-off's slew check with the tile
-pins counted at 320 ps), the top's IR drop, LVS,
-DRC, port skew, setup and hold in sign-off (run 16), the hand-off views
-and notes (`make handoff`, `doc/integration.rst`) and the IR hot-spot
-record (`doc/ir_hotspots.rst`).
+feed model, both levels signed off on run 17's databases, with the tile
+pins' slew, the top's IR drop, LVS, DRC, port skew, clock slew, setup and
+hold all passing; flat timing across the levels in every mode at SS and
+FF; the hand-off views and notes (`make handoff`,
+`doc/integration.rst`) and the IR hot-spot record
+(`doc/ir_hotspots.rst`).
 
-Open, each with its figure in `signoff/pending` where it has one:
+Open:
 
-- Top sign-off of run 17: the top's ECO at commit c483a60 was still
-  running when this revision landed. Run 17's top reached global route
-  with setup +10.1 ps, hold +10.4 ps at FF, 5,968.8 um2 of cells and no
-  pin over its slew limit, the tile pins at 150 ps counted
-  (`runs/017-clean-build-view-slew-budget.rst`).
-- Top clock slew (run 16): 65.9 ps at TT against 60 ps on ten line-buffer
-  registers behind one leaf whose buffer stood 24 um from them. The ECO
-  of commit 6521921 moves such a leaf driver to the centre of its loads;
-  run 17's ECO moved three, and has not been signed off.
-- Top record (run 16): cell area 6,603 um2 against the recorded 6,205.4
-  um2. Run 17's top has about 5,970 um2, 3.8% under the record, since its
-  ECO adds hold cells only in front of the endpoints that need them. The
-  record is renewed by `--record` from the first build that passes every
-  other check.
-- Flat timing (`make flat-timing`): run 16's databases, read with the
-  script of commit a3250d8, miss setup by 10.8 ps at SS behind tile 7's
-  `config_data[4]` and pass hold in every mode (+9.0 ps in func and
-  +9.7 ps in shift at FF). The tile's view, written at 0 ps of input
-  slew, read 85 ps more slack there than the netlist at 181 ps; run 17's
-  views are written at 150 ps and its top is repaired against them.
-  Flat timing now refers the port budgets to the top's registers, as
-  sign-off does (run 16's -21.5 ps on port paths came from the tiles'
-  registers in the mean), and holds `scan_en` constant in shift.
-- Release 1.0 is not made: it needs one `make signoff` from an empty build
-  folder that passes at both levels and in the project's own checks, and
-  `signoff run --release` at both levels.
-- The top's LEF abstract (`write_abstract_lef`) carries 16 VDD and 12 VSS
-  M9 pins against 121 straps; not changed.
+- Run 18, the uninterrupted rebuild from an empty build folder with the
+  release's files, started at 14:43; its tile equals run 17's file for
+  file (netlist, DEF, LEF and views), and its top was building when this
+  revision was written.
+- Estimates: the SRAM model (`fakeram_256x128`) has a typical timing view
+  only, read at every corner with a 10% derate, and no power, so the
+  top's paths through the SRAMs, its timing views, its power and its IR
+  drop are estimates. Sign-off's DRC deck ran on 350 of the top's 1,746
+  windows.
+- Thin margins at the top: hold +5.1 ps at FF and setup +5.9 ps at SS in
+  sign-off. The ECO's full route moved the hold of an endpoint that it did
+  not touch by more than 8 ps (SRAM 9's write enable, run 17, section 4),
+  which the threshold swaps then absorbed.
+- Five mutants survive sign-off's draw at the top (four of the 30 over
+  all modules, one of the 20 in control logic) and none at the tile. Each
+  changes nothing that can be seen at the ports, or at six lanes, for the
+  reasons in `doc/verification.rst` (section 4.1); no test catches them.
 - The tile's window is not placed as the plan's spine (DR-12). The tile
   routes without overflow as it is, and the spine trial (run 6) was worse.
 - An interior stripe sends 1.972 output pixels a cycle, below the 1.981 of
