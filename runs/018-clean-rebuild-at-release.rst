@@ -41,5 +41,22 @@ run 17's results.
 2 Top
 =====
 
-The top's stages started at 15:37 and were running when this revision
-was written.
+The top's stages started at 15:37. Up to its final stage they read the
+same figures as run 17's first pass: setup +1.5 ps and hold +19.0 ps
+after the clock tree, +10.1 ps and +10.4 ps with no overflow at global
+route (16:21), -16.4 ps and -0.1 ps after detailed routing and in the
+final stage (17:38), 5,968.8 um2 of cells. The final DEF and netlist
+equal run 17's (``cmp``). The ECO ran from 17:42 to about 19:00 and
+repeated run 17's second pass line for line:
+
+.. code-block:: text
+
+   eco route: 5 hold endpoints under 5.0 ps as sign-off counts port paths
+   eco route: after, setup -17.5 ps, hold -3.3 ps, 0 slew and capacitance pins
+   eco hold: 11 setup and slew swaps, setup 5.9 ps, hold -3.3 ps, 0 slew and capacitance pins, SLVT 16.1%
+   eco hold: 7 threshold swaps, hold 5.1 ps, setup 5.9 ps
+   eco hold: 0 setup and 0 hold endpoints under zero as sign-off counts port paths
+
+The ECO database's DEF and netlist (``8_eco.def``, ``8_eco.v``) equal
+run 17's, the one that sign-off passed under ``--release``; its SPEF
+differs only in its ``*DATE`` line.

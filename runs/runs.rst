@@ -379,6 +379,26 @@ figure.
      - 0
      - 5,649
      - `018-clean-rebuild-at-release.rst`
+   * - 18
+     - top
+     - final, equal to run 17's
+     - -16.4
+     - -32.7
+     - +22.1 / -0.1
+     - \-
+     - 0
+     - 5,969
+     - `018-clean-rebuild-at-release.rst`
+   * - 18
+     - top
+     - ECO, equal to run 17's
+     - +5.9
+     - 0
+     - +22.1 / +5.1
+     - \-
+     - 0
+     - 5,969
+     - `018-clean-rebuild-at-release.rst`
 
 2 Records
 =========
