@@ -431,9 +431,9 @@ their figures and with what the flow does about each.
    * - release 1.0
      - commit c71e818, with run 17's databases: SIGNOFF PASS under
        ``--release`` at both levels (tile 28 checks, top 30)
-     - open: run 18 repeats the build in one pass from an empty build
-       folder with the release's files
-       (``runs/018-clean-rebuild-at-release.rst``)
+     - closed: run 18, one ``make signoff`` from an empty build folder
+       with the release's flow files, gave the same databases and passed
+       every step (``runs/018-clean-rebuild-at-release.rst``)
    * - top abstract
      - closed: every M9 strap is a pin shape in run 17's LEF, 177 of VDD
        and 178 of VSS; run 11's named 16 and 12

@@ -60,3 +60,50 @@ repeated run 17's second pass line for line:
 The ECO database's DEF and netlist (``8_eco.def``, ``8_eco.v``) equal
 run 17's, the one that sign-off passed under ``--release``; its SPEF
 differs only in its ``*DATE`` line.
+
+3 Sign-off and the project's own checks
+=======================================
+
+The clone was fast-forwarded from commit 3c944ba to c71e818 at about
+15:50, while the top's stages ran; the commits between change documents,
+the record (``runs/signoff.csv``), the layout picture and its scripts,
+none of which a stage or ``scripts/signoff.sh`` reads. The sign-off steps
+therefore read the record of commit c71e818. ``scripts/signoff.sh`` ended
+at 19:59 with every step passed:
+
+.. code-block:: text
+
+   ---- signoff_top passed
+   ---- bumps passed
+   ---- flat_timing passed
+   ---- floorplan_tile passed
+   ---- floorplan_top passed
+   ---- scan_top passed
+   ---- xcheck passed
+   11 passed, 0 failed
+
+The verdicts of both levels, each with its record compared:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS remosaic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 3190 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS remosaic_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's figures are run 17's: setup +5.9 ps at SS, hold +5.1 ps at FF,
+5,969 um2 of cells, 255.25 mW. Flat timing read the same lines as in run
+17 (setup +8.0 ps at SS, hold +22.1 ps at SS and +5.1 ps at FF, in every
+mode), the scan simulation passed all 16 chains in 3,291 shift cycles and
+the four-state check found no unknown control output.
+
+4 Verdict
+=========
+
+One ``make signoff`` from a clean checkout with an empty build folder,
+with the flow files of release 1.0 (commit c71e818), rebuilt both levels
+to GDS with their ECO stages, to the same databases as run 17, and gave
+SIGNOFF PASS at both levels and a pass in each of the project's own
+checks. The run took 5 hours 16 minutes at 8 threads, beside the
+release sign-off runs of run 17 until about 16:50.

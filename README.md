@@ -45,13 +45,17 @@ checks passed, the top with 30.
 of commit c483a60, with which run 17 finished; the commits after c483a60
 change documents, the pending list, the record and the scripts of the
 layout picture, which no stage reads. Since run 17 was not one
-uninterrupted pass at one commit, run 18 builds the block again from an
-empty build folder with the release's files
-(`runs/018-clean-rebuild-at-release.rst`); see the open items below.
+uninterrupted pass at one commit, run 18 built the block again by one
+`make signoff` from a clean checkout with an empty build folder, with the
+release's flow files (`runs/018-clean-rebuild-at-release.rst`). Its
+databases equal run 17's (final and ECO DEF and netlists, tile views and
+LEF), and it ended with 11 of 11 steps passed: SIGNOFF PASS at both
+levels with their records compared (tile 28 checks, top 30), flat timing,
+scan shift, the four-state check, the bump map and both floorplan checks.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, also under `--release` | PASS, also under `--release` | 17 |
+| sign-off | SIGNOFF PASS | PASS, also under `--release` | PASS, also under `--release` | 17 and 18 |
 | throughput | >= 1,981 pixels per kilocycle | 1,987 | 1,987 | bench `workload` in sign-off, 17 |
 | die area (goal) | tile <= 9,180 um2, top <= 168,000 um2 | 9,102.3 um2 | 167,837 um2 (960.768 x 174.690 um, 5.5 to 1) | 17 |
 | setup, SS, 943 ps | >= 0 | +17.9 ps | +5.9 ps, tile 7's `pix_valid` into the reorder unit | sign-off, 17 |
@@ -84,10 +88,6 @@ FF; the hand-off views and notes (`make handoff`,
 
 Open:
 
-- Run 18, the uninterrupted rebuild from an empty build folder with the
-  release's files, started at 14:43; its tile equals run 17's file for
-  file (netlist, DEF, LEF and views), and its top was building when this
-  revision was written.
 - Estimates: the SRAM model (`fakeram_256x128`) has a typical timing view
   only, read at every corner with a 10% derate, and no power, so the
   top's paths through the SRAMs, its timing views, its power and its IR
