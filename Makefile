@@ -170,10 +170,17 @@ eco-tile: final-tile
 
 # The routed top's ECO in two steps: edits that need wires and a new route
 # (eco_route.tcl), then threshold swaps on the routed database (eco_hold.tcl);
-# then its GDS and views from the ECO database
-ECO_TOP := flow/top/eco_common.tcl
+# then its GDS and views from the ECO database. The capture mode's hold
+# misses, one session a corner, go into the first step.
+ECO_TOP     := flow/top/eco_common.tcl
+ECO_CAPTURE := $(ECO_TOP) flow/eco_capture.tcl constraints/remosaic_top_capture.sdc
 eco-top: final-top gds-tile
-	$(STAGE) $(TOP)/8_eco_route.odb $(TOP)/7_final.odb.sha256 $(TOP_BACKEND) $(ECO_TOP) flow/top/eco_route.tcl -- \
+	$(STAGE) $(TOP)/reports/8_eco_capture_SS.txt $(TOP)/7_final.odb.sha256 $(TOP_BACKEND) $(ECO_CAPTURE) -- \
+	  env CORNER=SS $(call stage,top,flow/eco_capture.tcl,8_eco_capture_SS)
+	$(STAGE) $(TOP)/reports/8_eco_capture_FF.txt $(TOP)/7_final.odb.sha256 $(TOP_BACKEND) $(ECO_CAPTURE) -- \
+	  env CORNER=FF $(call stage,top,flow/eco_capture.tcl,8_eco_capture_FF)
+	$(STAGE) $(TOP)/8_eco_route.odb $(TOP)/7_final.odb.sha256 $(TOP_BACKEND) $(ECO_TOP) flow/top/eco_route.tcl \
+	  $(TOP)/reports/8_eco_capture_SS.txt $(TOP)/reports/8_eco_capture_FF.txt -- \
 	  $(call stage,top,flow/top/eco_route.tcl,8_eco_route)
 	$(STAGE) $(TOP)/8_eco.odb $(TOP)/8_eco_route.odb.sha256 $(TOP_BACKEND) $(ECO_TOP) flow/top/eco_hold.tcl -- \
 	  $(call stage,top,flow/top/eco_hold.tcl,8_eco)

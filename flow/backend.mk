@@ -105,7 +105,7 @@ views-top: final-top
 # Both final netlists, each tile's parasitics by path, every mode and corner.
 # The top's final database is its hold ECO's (make eco-top).
 FLAT := $(BUILD)/flat
-FLAT_RUNS := $(foreach mode,func shift bist,$(foreach corner,SS FF,$(mode)_$(corner)))
+FLAT_RUNS := $(foreach mode,func shift bist capture,$(foreach corner,SS FF,$(mode)_$(corner)))
 flat-timing: eco-top
 	@mkdir -p $(FLAT)
 	@for run in $(FLAT_RUNS); do \

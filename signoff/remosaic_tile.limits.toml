@@ -34,7 +34,7 @@ uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]
 name           = "clk"
-modes          = ["shift"]
+modes          = ["shift", "capture"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.028]
 

@@ -21,6 +21,10 @@ sdc  = ["constraints/remosaic_tile_func.sdc"]
 name = "shift"
 sdc  = ["constraints/remosaic_tile_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/remosaic_tile_capture.sdc"]
+
 # ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
@@ -37,7 +41,7 @@ load_ff   = 4
 
 [[timing.port]]
 name      = "*"
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver    = "BUFx2_ASAP7_75t_R"

@@ -44,7 +44,7 @@ uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]
 name           = "*"
-modes          = ["shift"]
+modes          = ["shift", "capture"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.028]
 
@@ -79,11 +79,11 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
 
 # ------------------------------------------------------------------------------
-# Scan shift
+# Scan shift and stuck-at capture, both on the tester's clock
 # ------------------------------------------------------------------------------
 [[timing.port]]
 name      = "*"
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver    = "BUFx2_ASAP7_75t_R"

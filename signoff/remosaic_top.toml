@@ -26,6 +26,10 @@ sdc  = ["constraints/remosaic_top_shift.sdc"]
 name = "bist"
 sdc  = ["constraints/remosaic_top_bist.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/remosaic_top_capture.sdc"]
+
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------

@@ -197,6 +197,106 @@ dict for {end_name target} $deep_misses {
 puts "eco route: [llength $added] cells added"
 
 # ------------------------------------------------------------------------------
+# Capture-mode hold
+# ------------------------------------------------------------------------------
+# In the capture mode scan_en is a tester input, and registers behind clock
+# gates far down the tree are clocked well after the reference register
+# that its budget counts from, so its short branch to their SE pins misses
+# hold. The misses come from eco_capture.tcl, one session a corner. Each
+# net that drives missing endpoints gets one chain of hold cells in front
+# of them, sized by the worst miss at 30 ps a cell (HB4xp67 at FF, light
+# load, 5% early derate). A chain on a pin that the functional mode times
+# is taken out again when it takes that pin's setup under the limit.
+set capture_aim        8.0
+set capture_cell_delay 30.0
+set capture_slack {}
+foreach corner {SS FF} {
+  set file $work/reports/8_eco_capture_$corner.txt
+  if {![file exists $file]} {
+    error "eco route: $file is missing, run flow/eco_capture.tcl at $corner first"
+  }
+  set source [open $file]
+  foreach line [split [read $source] \n] {
+    if {$line eq ""} continue
+    set fields [split $line \t]
+    if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 1]]} {
+      error "eco route: unreadable line in $file: $line"
+    }
+    lassign $fields end_name slack net_name
+    if {![dict exists $capture_slack $end_name] || $slack < [dict get $capture_slack $end_name]} {
+      dict set capture_slack $end_name $slack
+    }
+  }
+  close $source
+}
+set capture_groups {}
+dict for {end_name slack} $capture_slack {
+  set pin [get_pins -quiet $end_name]
+  if {$pin eq ""} {
+    error "eco route: capture endpoint $end_name is not a pin"
+  }
+  dict lappend capture_groups [get_full_name [get_nets -of_objects $pin]] [list $end_name $slack]
+}
+puts "eco route: [dict size $capture_slack] capture hold endpoints under $capture_aim ps on [dict size $capture_groups] nets"
+set capture_index 0
+set capture_cells 0
+dict for {net_name ends} $capture_groups {
+  set pins {}
+  set worst Inf
+  set sum_x 0.0
+  set sum_y 0.0
+  set micron [$block getDbUnitsPerMicron]
+  foreach item $ends {
+    lassign $item end_name slack
+    set pin [get_pins $end_name]
+    lappend pins $pin
+    set worst [expr {min($worst, $slack)}]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set sum_x [expr {$sum_x + double($x) / $micron}]
+    set sum_y [expr {$sum_y + double($y) / $micron}]
+  }
+  set location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+  set count [expr {int(ceil(($capture_aim - $worst) / $capture_cell_delay))}]
+  if {!$routing} {
+    dict for {layer adjustment} $layer_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+    set routing 1
+  }
+  set chain {}
+  unset_dont_use $hold_cells
+  for {set step 0} {$step < $count} {incr step} {
+    set name eco_capture_cell_[incr capture_index]
+    set made [insert_buffer -buffer_cell [lindex [get_lib_cells */$hold_cell] 0] -load_pins $pins \
+      -location $location -buffer_name $name -net_name eco_capture_net_$capture_index]
+    set inst [expr {$made eq "" ? "NULL" : [sta::sta_to_db_inst $made]}]
+    if {$inst eq "NULL"} {
+      error "eco route: insert_buffer made no cell $name on $net_name"
+    }
+    lappend chain $inst
+  }
+  set_dont_use $hold_cells
+  set setup Inf
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} {
+      set setup [expr {min($setup, $slack)}]
+    }
+  }
+  if {$setup < $hold_setup} {
+    remove_buffers {*}[lmap inst $chain {$inst getName}]
+    puts [format "eco route: capture chain on %s taken out again, setup %.1f ps under %s ps" $net_name $setup $hold_setup]
+    continue
+  }
+  lappend added {*}$chain
+  incr capture_cells [llength $chain]
+  puts [format "eco route: %s drives %d capture endpoints, worst %.1f ps, %d cells" \
+    $net_name [llength $pins] $worst [llength $chain]]
+}
+puts "eco route: $capture_cells capture hold cells added"
+
+# ------------------------------------------------------------------------------
 # Slew upsizing
 # ------------------------------------------------------------------------------
 # A driver already at SLVT whose loads stay over the slew limit (run 14:
