@@ -36,8 +36,14 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
-# Every port, scan_en and rst_n included
+# Every port, rst_n included
 set_input_delay  {*}$core_clock -max 4000 [all_inputs -no_clocks]
 set_input_delay  {*}$core_clock -min 0    [all_inputs -no_clocks]
+
+# scan_en reaches the tiles from the west edge along the bus channel, so
+# it arrives at each tile pin well after the tile's registers are clocked.
+# The top keeps it at least 20 ps after their mean arrival (the scan_en
+# check of flow/eco_capture.tcl), and flat timing times the whole path.
+set_input_delay  {*}$core_clock -min 20   [get_ports scan_en]
 set_output_delay {*}$core_clock -max 4000 [all_outputs]
 set_output_delay {*}$core_clock -min 0    [all_outputs]

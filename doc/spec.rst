@@ -633,16 +633,24 @@ at SS (0.63 V, 100 C) and hold at SS and FF.
 8.2 Modes
 ---------
 
-The modes are listed in the following table. The tile has ``func`` and
-``shift`` only.
+The modes are listed in the following table. The tile has ``func``,
+``shift`` and ``capture`` only.
 
-=========  =========  ===========  ================================================
-mode       ``clk``    ``reg_clk``  case analysis
-=========  =========  ===========  ================================================
-``func``   943 ps     5 ns         ``scan_en``, ``test_mode``, ``bist_mode`` at 0
-``shift``  10 ns      10 ns        ``scan_en``, ``test_mode`` at 1, ``bist_mode`` at 0
-``bist``   943 ps     5 ns         ``bist_mode`` at 1, ``scan_en``, ``test_mode`` at 0
-=========  =========  ===========  ================================================
+===========  =========  ===========  ================================================
+mode         ``clk``    ``reg_clk``  case analysis
+===========  =========  ===========  ================================================
+``func``     943 ps     5 ns         ``scan_en``, ``test_mode``, ``bist_mode`` at 0
+``shift``    10 ns      10 ns        ``scan_en``, ``test_mode`` at 1, ``bist_mode`` at 0
+``bist``     943 ps     5 ns         ``bist_mode`` at 1, ``scan_en``, ``test_mode`` at 0
+``capture``  10 ns      10 ns        ``test_mode`` at 1, ``bist_mode`` at 0
+===========  =========  ===========  ================================================
+
+In ``shift`` and ``capture`` both clocks come from the tester in phase. In
+``capture``, ``scan_en`` and ``rst_n`` are tester inputs, so that the
+switch of ``scan_en`` to every SE pin and the core reset past its
+synchronizer are timed. The test procedure pulses one capture clock per
+pattern, so paths between ``clk`` and ``reg_clk`` are bounded to one
+tester period with no hold check in ``capture``.
 
 8.3 Port budgets
 ----------------
@@ -650,7 +658,8 @@ mode       ``clk``    ``reg_clk``  case analysis
 In ``func`` and ``bist`` the stream inputs have 425 ps of input delay (45%
 of the period) and the stream outputs 380 ps of output delay (40%). The
 register port has 2.5 ns each way on ``reg_clk``. Other ports in those
-modes take the stream budgets. In ``shift`` every port has 4 ns each way.
+modes take the stream budgets. In ``shift`` and ``capture`` every port
+has 4 ns each way.
 Port drivers are ``BUFx2_ASAP7_75t_R`` and loads are 4 fF. Budgets count
 from the mean clock arrival at the registers.
 
@@ -719,6 +728,14 @@ The outline is 167,837 um2 against the limit of 168,000 um2. The packed
 centre of 5 pairs with 4.32 um gaps would need only 313.7 um, so the width
 that the aspect ratio adds goes to the pair channels and the gaps, where
 the line-buffer logic and the gearbox are placed.
+
+The rows outside the tiles, the SRAMs and their halos cover 62,995 um2.
+The top's own cells after scan replacement, taps included, take 3,838 um2
+of them (6.1%, run 19's floorplan). Repeaters on the bus channel, the
+clock tree and hold cells add about two thirds to that, so the plan takes
+10% of the rows for the placed and routed top, with a tolerance of 2.5
+points each way, which ``scripts/check_floorplan.tcl`` holds it to (run
+19's placement 8.4%).
 
 The ten SRAMs stand in one row in the centre section in five mirrored
 pairs, with their pins facing the pair's channel, which holds the pair's

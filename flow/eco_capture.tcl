@@ -42,5 +42,35 @@ foreach end_name [failing_endpoints min $capture_aim 2000] {
   puts $out [format "%s\t%.1f\t%s" $end_name [get_property $pin slack_min] $net]
   incr count
 }
+
+# ------------------------------------------------------------------------------
+# Scan enable at the tile pins
+# ------------------------------------------------------------------------------
+# The tile is signed off with scan_en arriving at least 20 ps after the
+# mean clock arrival at its registers in the capture mode (its capture SDC),
+# which the top must keep. Each tile pin whose earliest scan_en is under
+# that budget plus the aim is listed like a hold endpoint, with its slack
+# taken against the budget. The registers' mean is the tile's clock pin
+# plus the insertion that the tile's view of this corner states.
+if {$level eq "remosaic_top"} {
+  set tile_scan_budget 20.0
+  set role [dict get {SS slow TT typical FF fast} $corner]
+  set handle [open $tile_views/remosaic_tile_$role.insertion]
+  set insertion [string trim [read $handle]]
+  close $handle
+  foreach tile [get_cells -hierarchical -filter "ref_name == remosaic_tile"] {
+    set tile_name [get_full_name $tile]
+    set pin [get_pins $tile_name/scan_en]
+    set data [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+    set registers [expr {[get_property [get_pins $tile_name/clk] arrival_max_rise] + $insertion}]
+    set slack [expr {$data - $registers - $tile_scan_budget}]
+    puts [format "eco capture: %s scan_en %.1f ps after its registers' mean, budget %.1f ps" \
+      $tile_name [expr {$data - $registers}] $tile_scan_budget]
+    if {$slack < $capture_aim} {
+      puts $out [format "%s\t%.1f\t%s" [get_full_name $pin] $slack [get_full_name [get_nets -of_objects $pin]]]
+      incr count
+    }
+  }
+}
 close $out
 puts "eco capture: $count hold endpoints under $capture_aim ps at $corner"

@@ -44,8 +44,9 @@ if {$level eq "remosaic_tile"} {
   set chain_count       2
   set chain_limit       3200
 } else {
-  # About 5.5 to 1, taken as within 10%
-  set utilization_range {0 70}
+  # About 5.5 to 1, taken as within 10%. The plan puts the top's own cells
+  # at 10% of the rows once repaired and routed, with 2.5 points each way.
+  set utilization_range {7.5 12.5}
   set aspect_range      {4.95 6.05}
   set chain_count       16
   set chain_limit       3200

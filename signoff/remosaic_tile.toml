@@ -41,8 +41,18 @@ load_ff   = 4
 
 [[timing.port]]
 name      = "*"
-modes     = ["shift", "capture"]
+modes     = ["shift"]
 input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+# In capture the top holds scan_en at least 20 ps after the tile's
+# registers' mean clock arrival (constraints/remosaic_tile_capture.sdc)
+[[timing.port]]
+name      = "*"
+modes     = ["capture"]
+input_ns  = [0.02, 4.0]
 output_ns = [0.0, 4.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
