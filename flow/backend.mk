@@ -122,32 +122,31 @@ flat-timing: eco-top
 # ==============================================================================
 # Hand-off
 # ==============================================================================
-# GDS, abstract, Liberty a corner, netlist, SPEF a corner and the SDC of each
-# mode, for the tile and the top, from the final databases that sign-off
-# reads: the tile's 7_final and the top's hold ECO, 8_eco. The kit has one
-# set of extraction rules, so a level's one SPEF is copied under the name of
-# every corner.
+# GDS, abstract, Liberty a corner, netlist, SPEF a corner and the stand-alone
+# SDC of each mode (flow/handoff.mk), for the tile and the top, from the
+# final databases that sign-off reads: the tile's 7_final and the top's hold
+# ECO, 8_eco. The kit has one set of extraction rules, so a level's one SPEF
+# is copied under the name of every corner.
 HANDOFF       := $(BUILD)/handoff
 HANDOFF_ROLES := slow typical fast
 final_remosaic_tile := 7_final
 final_remosaic_top  := 8_eco
 
-# Source and hand-off name of each file of a level: $(1) design, $(2) modes
+# Source and hand-off name of each file of a level: $(1) design
 handoff_files = \
 	$(BUILD)/$(1)/$(final_$(1)).gds:$(1).gds \
 	$(BUILD)/$(1)/views/$(1).lef:$(1).lef \
 	$(foreach role,$(HANDOFF_ROLES),$(BUILD)/$(1)/views/$(1)_$(role).lib:$(1)_$(role).lib) \
 	$(BUILD)/$(1)/$(final_$(1)).v:$(1).v \
-	$(foreach role,$(HANDOFF_ROLES),$(BUILD)/$(1)/$(final_$(1)).spef:$(1)_$(role).spef) \
-	$(foreach mode,$(2),constraints/$(1)_$(mode).sdc:$(1)_$(mode).sdc)
+	$(foreach role,$(HANDOFF_ROLES),$(BUILD)/$(1)/$(final_$(1)).spef:$(1)_$(role).spef)
 
-HANDOFF_FILES := $(call handoff_files,remosaic_tile,func shift) \
-                 $(call handoff_files,remosaic_top,func shift bist)
+HANDOFF_FILES := $(call handoff_files,remosaic_tile) \
+                 $(call handoff_files,remosaic_top)
 HANDOFF_INSERTION := $(foreach design,remosaic_tile remosaic_top,$(foreach role,$(HANDOFF_ROLES),\
                      $(BUILD)/$(design)/views/$(design)_$(role).insertion))
 
 .PHONY: handoff
-handoff: gds-tile views-tile eco-top
+handoff: gds-tile views-tile eco-top handoff-sdc
 	@status=0; \
 	for file in $(sort $(foreach pair,$(HANDOFF_FILES),$(firstword $(subst :, ,$(pair)))) $(HANDOFF_INSERTION)); do \
 	  [ -s $$file ] || { echo "handoff: $$file is missing or empty" >&2; status=1; }; \
@@ -159,14 +158,15 @@ handoff: gds-tile views-tile eco-top
 	  echo "cp $${pair%%:*} $(HANDOFF)/$${pair#*:}"; \
 	  cp $${pair%%:*} $(HANDOFF)/$${pair#*:}; \
 	done
+	cp $(HANDOFF_SDC)/*.sdc $(HANDOFF)/
 	@set -e; { \
 	  echo "remosaic engine hand-off"; \
 	  echo "Written by make handoff (flow/backend.mk) from commit $$(git describe --always --dirty 2>/dev/null || echo unknown)."; \
 	  echo "The tile comes from build/remosaic_tile/7_final and the top from its hold ECO, build/remosaic_top/8_eco, which sign-off reads."; \
 	  echo; \
-	  printf '%-28s %s\n' file content; \
-	  for pair in $(HANDOFF_FILES); do \
-	    name=$${pair#*:}; \
+	  printf '%-32s %s\n' file content; \
+	  for name in $(foreach pair,$(HANDOFF_FILES),$(lastword $(subst :, ,$(pair)))) \
+	      $$(cd $(HANDOFF_SDC) && ls *.sdc); do \
 	    case $$name in \
 	      *.gds)         what="layout" ;; \
 	      *.lef)         what="abstract" ;; \
@@ -175,15 +175,21 @@ handoff: gds-tile views-tile eco-top
 	      *_fast.lib)    what="timing view, FF 0.77 V 0 C" ;; \
 	      *.v)           what="netlist" ;; \
 	      *.spef)        what="parasitics, the one extraction of the level" ;; \
-	      *_func.sdc)    what="constraints, functional mode" ;; \
-	      *_shift.sdc)   what="constraints, scan shift" ;; \
-	      *_bist.sdc)    what="constraints, line-buffer BIST" ;; \
+	      *_func*.sdc)    what="constraints, functional mode" ;; \
+	      *_shift*.sdc)   what="constraints, scan shift" ;; \
+	      *_capture*.sdc) what="constraints, stuck-at capture" ;; \
+	      *_bist*.sdc)    what="constraints, line-buffer BIST" ;; \
 	      *)             what="" ;; \
 	    esac; \
 	    case $$name in \
 	      remosaic_top_*.lib) what="$$what, ESTIMATE" ;; \
 	    esac; \
-	    printf '%-28s %s\n' $$name "$$what"; \
+	    case $$name in \
+	      *_SS.sdc) what="$$what, SS" ;; \
+	      *_TT.sdc) what="$$what, TT" ;; \
+	      *_FF.sdc) what="$$what, FF" ;; \
+	    esac; \
+	    printf '%-32s %s\n' $$name "$$what"; \
 	  done; \
 	  echo; \
 	  echo "ESTIMATE: the top's timing views rest on the line buffers' timing view"; \
@@ -193,9 +199,11 @@ handoff: gds-tile views-tile eco-top
 	  echo "The timing views are written one corner a session, in the functional"; \
 	  echo "mode, from an SDC without set_driving_cell, so the chip adds the delay"; \
 	  echo "of its own drivers. ASAP7 has one set of extraction rules, so the three"; \
-	  echo "SPEF files of a level hold the same extraction. The SDC files source"; \
-	  echo "/opt/signoff/sdc.tcl, which refers the port budgets to the mean clock"; \
-	  echo "arrival at the registers."; \
+	  echo "SPEF files of a level hold the same extraction. The SDC files stand"; \
+	  echo "alone: each port budget counts from the clock pin of the reference"; \
+	  echo "register named above it, the register nearest the mean clock arrival"; \
+	  echo "at the corner in the file's header. Where that register differs"; \
+	  echo "between corners, a mode has one file a corner."; \
 	  echo; \
 	  echo "Clock insertion from the clk pin, mean arrival at the registers, in ps:"; \
 	  printf '%-16s %8s %8s %8s\n' level SS TT FF; \

@@ -107,6 +107,12 @@ step floorplan_top make --no-print-directory check-top TOP_CHECK=build/remosaic_
 collect
 
 # ------------------------------------------------------------------------------
+# Hand-off, and its constraints read back from the hand-off files alone
+# ------------------------------------------------------------------------------
+step handoff make --no-print-directory handoff THREADS="$threads"
+step handoff_check make --no-print-directory handoff-check THREADS="$threads"
+
+# ------------------------------------------------------------------------------
 # Summary
 # ------------------------------------------------------------------------------
 [ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
