@@ -205,10 +205,11 @@ puts "eco route: [llength $added] cells added"
 # hold. The misses come from eco_capture.tcl, one session a corner. Each
 # net that drives missing endpoints gets one chain of hold cells in front
 # of them, sized by the worst miss at 30 ps a cell (HB4xp67 at FF, light
-# load, 5% early derate). A chain on a pin that the functional mode times
-# is taken out again when it takes that pin's setup under the limit.
-set capture_aim        8.0
-set capture_cell_delay 30.0
+# load, 5% early derate). A pin that the functional mode times gets no
+# chain where 100 ps a cell at SS would take its setup under the limit.
+set capture_aim             8.0
+set capture_cell_delay      30.0
+set capture_cell_delay_slow 100.0
 set capture_slack {}
 foreach corner {SS FF} {
   set file $work/reports/8_eco_capture_$corner.txt
@@ -257,6 +258,21 @@ dict for {net_name ends} $capture_groups {
   }
   set location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
   set count [expr {int(ceil(($capture_aim - $worst) / $capture_cell_delay))}]
+
+  # The chain's delay at SS must leave the pins' functional setup above the
+  # limit. The chain is judged before it is made, since taking cells out
+  # again (remove_buffers) left a net unrouted in run 19's first ECO.
+  set setup Inf
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} {
+      set setup [expr {min($setup, $slack)}]
+    }
+  }
+  if {$setup - $count * $capture_cell_delay_slow < $hold_setup} {
+    puts [format "eco route: no capture chain on %s, setup %.1f ps leaves no room for %d cells" $net_name $setup $count]
+    continue
+  }
   if {!$routing} {
     dict for {layer adjustment} $layer_adjustments {
       set_global_routing_layer_adjustment $layer $adjustment
@@ -264,7 +280,6 @@ dict for {net_name ends} $capture_groups {
     global_route -start_incremental
     set routing 1
   }
-  set chain {}
   unset_dont_use $hold_cells
   for {set step 0} {$step < $count} {incr step} {
     set name eco_capture_cell_[incr capture_index]
@@ -274,25 +289,12 @@ dict for {net_name ends} $capture_groups {
     if {$inst eq "NULL"} {
       error "eco route: insert_buffer made no cell $name on $net_name"
     }
-    lappend chain $inst
+    lappend added $inst
+    incr capture_cells
   }
   set_dont_use $hold_cells
-  set setup Inf
-  foreach pin $pins {
-    set slack [get_property $pin slack_max]
-    if {[string is double -strict $slack]} {
-      set setup [expr {min($setup, $slack)}]
-    }
-  }
-  if {$setup < $hold_setup} {
-    remove_buffers {*}[lmap inst $chain {$inst getName}]
-    puts [format "eco route: capture chain on %s taken out again, setup %.1f ps under %s ps" $net_name $setup $hold_setup]
-    continue
-  }
-  lappend added {*}$chain
-  incr capture_cells [llength $chain]
   puts [format "eco route: %s drives %d capture endpoints, worst %.1f ps, %d cells" \
-    $net_name [llength $pins] $worst [llength $chain]]
+    $net_name [llength $pins] $worst $count]
 }
 puts "eco route: $capture_cells capture hold cells added"
 
@@ -530,7 +532,7 @@ if {$routing} {
 }
 
 
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
   error "eco route: some nets are not routed"
 }
 check_placement -verbose
