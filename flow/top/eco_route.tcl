@@ -206,10 +206,11 @@ puts "eco route: [llength $added] cells added"
 # net that drives missing endpoints gets one chain of hold cells in front
 # of them, sized by the worst miss at 30 ps a cell (HB4xp67 at FF, light
 # load, 5% early derate). A pin that the functional mode times gets no
-# chain where 100 ps a cell at SS would take its setup under the limit.
+# chain where 150 ps a cell at SS (HB4xp67 up to 123 ps at light load,
+# 5% late derate, and wire) would take its setup under the limit.
 set capture_aim             8.0
 set capture_cell_delay      30.0
-set capture_cell_delay_slow 100.0
+set capture_cell_delay_slow 150.0
 set capture_slack {}
 foreach corner {SS FF} {
   set file $work/reports/8_eco_capture_$corner.txt
