@@ -211,6 +211,7 @@ puts "eco route: [llength $added] cells added"
 set capture_aim             8.0
 set capture_cell_delay      30.0
 set capture_cell_delay_slow 150.0
+set capture_driver          BUFx4f_ASAP7_75t_R
 set capture_slack {}
 foreach corner {SS FF} {
   set file $work/reports/8_eco_capture_$corner.txt
@@ -293,8 +294,20 @@ dict for {net_name ends} $capture_groups {
     lappend added $inst
     incr capture_cells
   }
+
+  # A hold cell cannot drive a group of SE pins within the slew limit (run
+  # 19's second ECO: 53 pins over it behind HB4xp67 cells), so a buffer
+  # drives the pins at the end of each chain
+  set name eco_capture_cell_[incr capture_index]
+  set made [insert_buffer -buffer_cell [lindex [get_lib_cells */$capture_driver] 0] -load_pins $pins \
+    -location $location -buffer_name $name -net_name eco_capture_net_$capture_index]
+  if {$made eq "" || [sta::sta_to_db_inst $made] eq "NULL"} {
+    error "eco route: insert_buffer made no driver $name on $net_name"
+  }
+  lappend added [sta::sta_to_db_inst $made]
+  incr capture_cells
   set_dont_use $hold_cells
-  puts [format "eco route: %s drives %d capture endpoints, worst %.1f ps, %d cells" \
+  puts [format "eco route: %s drives %d capture endpoints, worst %.1f ps, %d cells and a driver" \
     $net_name [llength $pins] $worst $count]
 }
 puts "eco route: $capture_cells capture hold cells added"
