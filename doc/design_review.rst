@@ -166,6 +166,43 @@ table.
        workload, of which 227.0 mW are the tiles and SRAMs and 27.1 mW the
        top's own cells, against the 25 mW of the power map.
 
+4 Gaps at release 1.0
+=====================
+
+Release 1.0 was read again against what chip integration and the test
+team need from the hand-off. The gaps found and their cover are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - HG-1
+     - Every hand-off SDC sources ``/opt/signoff/sdc.tcl``, which a chip's timer does not have, so it cannot read the block's constraints.
+     - serious
+     - ``make handoff`` writes stand-alone SDC files with the budgets against a named reference register (``scripts/handoff_sdc.tcl``), checked by ``make handoff-check``.
+     - ``make handoff-check`` on run 19: the tile's nine files pass, with func and capture WNS equal to sign-off's; release 1.0's SDC fails it. The top's files are not checked yet.
+   * - HG-2
+     - In capture, ``rst_n`` reaches the core reset past its synchronizer, ``clk`` and ``reg_clk`` pulse in phase and ``scan_en`` switches, and no mode timed any of it.
+     - serious
+     - Mode ``capture`` at both levels, in sign-off, flat timing and the hand-off. Capture hold misses are repaired in the top's ECO.
+     - tile sign-off of run 19 (SIGNOFF PASS with capture); the top's ECO capture analysis. The top's sign-off and flat timing in capture are not run yet (run 19, sections 3 and 4).
+   * - HG-3
+     - The floorplan check held the top's utilization to 0 to 70% against the 10.0% it read.
+     - minor
+     - The plan's 10% of the rows with 2.5 points each way (specification, section 9.2).
+     - ``scripts/check_floorplan.tcl`` on run 19: placement 8.4% passes, the floorplan database's 6.1% fails
+   * - HG-4
+     - Sign-off's notes on what its checks leave out were not in the documents, such as the tile's one compare point settled by random cycles.
+     - minor
+     - Listed in ``doc/verification.rst``, section 5, and in the README's open list.
+     - tile sign-off notes of run 19
+
 3 Cases of a second reading
 ===========================
 

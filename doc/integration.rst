@@ -161,7 +161,7 @@ two-flop synchronizers with held data, bounded by ``set_max_delay`` of
 The port budgets of the functional and BIST modes are listed in the
 following table. They count from the mean clock arrival at the block's
 registers, with a ``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on
-each output. In the shift mode every port has 4 ns each way.
+each output. In the shift and capture modes every port has 4 ns each way.
 
 =========================================================  ===========  ==============  ===============
 ports                                                      clock        input delay     output delay
@@ -212,22 +212,60 @@ that the tester controls it.
 7 Modes
 =======
 
-The block has three modes, set by three static pins as listed in the
-following table.
+The block has four modes, set by three static pins and, in capture, by
+``scan_en`` as listed in the following table.
 
-=========  ===========  =============  =============  ==========  ===========================
-mode       ``scan_en``  ``test_mode``  ``bist_mode``  ``clk``     ``reg_clk``
-=========  ===========  =============  =============  ==========  ===========================
-func       0            0              0              943 ps      5 ns, asynchronous
-shift      1            1              0              10 ns       10 ns, in phase with ``clk``
-bist       0            0              1              943 ps      5 ns, asynchronous
-=========  ===========  =============  =============  ==========  ===========================
+===========  ===========  =============  =============  ==========  ===========================
+mode         ``scan_en``  ``test_mode``  ``bist_mode``  ``clk``     ``reg_clk``
+===========  ===========  =============  =============  ==========  ===========================
+func         0            0              0              943 ps      5 ns, asynchronous
+shift        1            1              0              10 ns       10 ns, in phase with ``clk``
+capture      tester       1              0              10 ns       10 ns, in phase with ``clk``
+bist         0            0              1              943 ps      5 ns, asynchronous
+===========  ===========  =============  =============  ==========  ===========================
 
 In the functional mode, frames are accepted once CONTROL.ENABLE is
 written to 1 over the register port, and a frame starts with an input
-beat that carries TUSER. Capture with ``scan_en`` at 0 and ``test_mode``
-at 1 is not a mode of the constraints or of sign-off, and its timing is
-not checked.
+beat that carries TUSER.
+
+In the capture mode ``scan_en`` and ``rst_n`` are tester inputs with 4 ns
+of input delay at the 10 ns tester clock, like every other port. The
+switch of ``scan_en`` to every SE pin and clock-gate test enable, and
+``rst_n`` through the test-mode path of the core reset, are then timed
+together with the capture paths. No register has an asynchronous reset,
+so the core reset is a data input of the registers that it reaches and
+has setup and hold checks rather than recovery and removal.
+
+7.1 Test procedure
+------------------
+
+The capture mode assumes the following procedure for each stuck-at
+pattern.
+
+1. Shift the pattern in with ``scan_en`` and ``test_mode`` at 1,
+   ``bist_mode`` at 0 and both clocks at 100 MHz in phase (section 8.1).
+   ``rst_n`` and ``reg_rst_n`` are held at 1 while shifting.
+2. Lower ``scan_en`` within 4 ns after the last shift edge. It reaches
+   the farthest SE pin about 5.3 ns after the pin at SS (run 19's final
+   database: 3.6 ns along the bus channel to tile 7 and 1.7 ns inside the
+   tile), so it settles in the same cycle and no dead cycle is needed. A
+   tester that drives it later needs one more cycle before the capture.
+3. Pulse exactly one capture clock, ``clk`` or ``reg_clk``. The pattern
+   may drive ``rst_n``, which in test mode reaches the core reset past its
+   synchronizer. ``reg_rst_n`` passes its synchronizer in every mode.
+4. Raise ``scan_en`` within 4 ns after the capture edge and shift the
+   response out while the next pattern is shifted in.
+
+Paths between ``reg_clk`` and ``clk`` are bounded to one tester period
+with no hold check in the capture mode, because the procedure pulses one
+capture clock per pattern. A pattern generator must therefore never pulse
+both clocks in one capture. The chains' own paths between the two
+domains, through the lockup latches, are timed in phase in the shift mode.
+
+Inside the block ``scan_en`` reaches the tiles along the bus channel.
+Each tile is signed off with ``scan_en`` arriving at least 20 ps after the
+mean clock arrival at its registers, which the top's ECO keeps at every
+tile pin and flat timing checks on the whole path.
 
 8 Scan and BIST
 ===============
@@ -283,7 +321,8 @@ speed. It is run as follows.
 ``make handoff`` collects the files of both levels from their final
 databases into ``build/handoff``, with a ``README.txt`` that lists them.
 The files are listed in the following table, for ``remosaic_top`` and
-likewise for ``remosaic_tile``, whose SDC has no ``bist`` mode.
+likewise for ``remosaic_tile``, whose modes are ``func``, ``shift`` and
+``capture``.
 
 ==============================================  ==============================================================
 file                                            content
@@ -295,7 +334,7 @@ file                                            content
 ``remosaic_top_fast.lib``                       timing view, FF 0.77 V 0 C, estimate
 ``remosaic_top.v``                              netlist
 ``remosaic_top_{slow,typical,fast}.spef``       parasitics, one extraction under each corner's name
-``remosaic_top_{func,shift,bist}.sdc``          constraints of each mode
+``remosaic_top_<mode>[_<corner>].sdc``          stand-alone constraints of each mode, a file a corner if needed
 ==============================================  ==============================================================
 
 Each Liberty view is written by ``write_timing_model`` in its own session
@@ -327,13 +366,34 @@ insertion of section 5. The following are left out.
   estimates. The tile's views do not depend on it.
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level
-hold the same extraction. The SDC files source ``/opt/signoff/sdc.tcl``
-of the sign-off installation, which refers the port budgets to the mean
-clock arrival at the registers (``at_mean_arrival``). Outside this
-installation the budgets of section 5 apply against that arrival. At the top
-that mean is over the top's own registers, since sign-off reads the tiles
-as macros; the flat timing script (``scripts/flat_timing.tcl``) takes the
-same registers.
+hold the same extraction.
+
+The SDC files need only the hand-off files and the kit. The constraints
+that the flow and sign-off read (``constraints/``) refer the port budgets
+to the mean clock arrival at the registers through ``at_mean_arrival`` of
+the sign-off installation. ``make handoff`` writes each mode of each level
+again from the final database, one corner a session
+(``scripts/handoff_sdc.tcl``), with that call resolved: every budget is
+given with ``-clock`` and ``-reference_pin`` on the clock pin of the
+register nearest the mean arrival at that corner, and a comment above it
+names the register, its arrival and the mean. A timer without
+``-reference_pin`` can give the budget with ``-clock`` alone and add the
+stated arrival. The header names the database, mode, corner and commit.
+Where the three corners take the same reference registers, one file
+serves them; otherwise a mode has one file a corner. At the top the
+registers are the top's own, since the tiles are read as macros; the flat
+timing script (``scripts/flat_timing.tcl``) takes the same registers.
+
+``make handoff-check`` reads each hand-off SDC in a new OpenSTA session
+with only the hand-off netlist and SPEF of the level, the kit's Liberty
+and, at the top, the tile's hand-off Liberty (``scripts/handoff_check.tcl``).
+A ``source`` of a file outside the hand-off folder, a name that matches
+nothing, a register without a clock, a port without a budget or any other
+finding of ``check_setup`` fails it. It prints setup and hold WNS of each
+mode and corner beside sign-off's figures for the same database.
+On run 19's tile it passed for all nine files, with the slack of func
+and capture equal to sign-off's, and it fails on release 1.0's SDC as a
+missing hand-off file. The top's files are not yet checked.
 
 10 IR-drop budget
 =================
@@ -447,3 +507,18 @@ their figures and with what the flow does about each.
      - 1.972 output pixels a cycle, below 1.981, because 12 of 1,536
        columns are computed and not sent
      - accepted
+   * - capture mode, top
+     - open: the final database of run 19 missed capture hold by 60.7 ps
+       at FF (``scan_en`` into the register file's write data) and gave
+       tile 0's ``scan_en`` pin 45.5 ps before its registers
+     - the ECO puts chains of hold cells, each ending in a BUFx4f, in
+       front of the missing endpoints; not yet signed off (run 19)
+   * - capture mode, tile
+     - closed: hold +13.4 ps at SS and +9.7 ps at FF (sign-off, run 19)
+     - ``scan_en`` budget of 20 ps after the registers' mean, kept by
+       the top's ECO
+   * - release 1.1
+     - not made: the top's sign-off and flat timing with capture, the
+       top's hand-off check, one ``make signoff`` at one commit and
+       ``--release`` at both levels are to run
+     - run 19 is the first build with the capture mode

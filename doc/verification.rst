@@ -853,6 +853,15 @@ below. The design was not changed for any of them.
   reaches the tiles between the last flush beat of a frame and the end of
   its replay, so no pixel uses the early value.
 
+The tile's one survivor over all modules, in run 19's sign-off as in
+the runs above, sets the test enable of the divider head's
+``triple_gate`` to 1, so that ``divisor_triple`` is loaded at every edge
+rather than only at the end of digit 0. It is loaded from ``divisor``,
+which changes only when a pixel enters the divider, and the gated
+register already holds three times the previous divisor until the end of
+digit 0. Every extra load therefore writes the value that the register
+holds, the quotient does not change, and no test can catch it.
+
 4.2 Coverage
 ------------
 
@@ -877,3 +886,87 @@ it. The ``test_mode`` arm of the core reset in ``reset_sync.sv`` (line
 25) is taken only in the shift mode, which the bench does not run,
 because every functional run holds ``test_mode`` at 0. No coverage
 exclusion is used.
+
+5 What sign-off leaves out
+==========================
+
+Each check of ``signoff run`` prints a note where it leaves something
+out or estimates it. The notes that bear on what this project claims are
+listed in the following table, from the tile's sign-off of run 19
+(``build/signoff/remosaic_tile*.txt``), with what covers the part left
+out, where anything does. A row marked for both levels holds for the top
+by its configuration (the equivalence hold of ``[[inserted]]``, the same
+decks and extraction rules); the top's own notes are to be read from its
+sign-off with the capture mode, which run 19 has not reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 40 40
+
+   * - check
+     - level
+     - note
+     - cover
+   * - ``rtl``
+     - tile
+     - One of 16,109 compare points, ``datapath.normalize.frame_carry[24]``
+       (the divider's carry for a divisor of one), rests on 20,000 random
+       cycles rather than a proof.
+     - The bench's ``zeroweight`` and ``workload`` runs pass divisors of
+       one through every tile. No proof covers the point.
+   * - ``rtl``, ``equiv``
+     - both
+     - The netlists are compared with ``scan_en`` and ``test_mode`` at 0
+       only, and ``scan_out`` is not compared.
+     - The scan shift simulation (``scripts/scan_shift_sim.sh``) shifts
+       every chain of the routed netlists. The test-mode path of the core
+       reset and the capture logic are not compared with the RTL.
+   * - ``crossings``
+     - both
+     - The shift mode is not searched, paths along the chains are not
+       searched, and an input that the SDC times against a clock is taken
+       as synchronous unless a crossing names it.
+     - Shift and capture paths are timed in sign-off and flat timing.
+       ``rst_n`` and ``reg_rst_n`` are taken as synchronous inputs here;
+       each passes a two-flop synchronizer outside test mode.
+   * - ``lvs``
+     - both
+     - ASAP7 has no LVS deck. The GDS's metal and vias are traced to the
+       cells' pins, and no device is extracted.
+     - None.
+   * - ``drc``
+     - both
+     - The deck runs on a sample of windows (tile 36 of 98), and markers
+       in rules that stock blocks break too are not judged.
+     - None beyond other draws with ``--seed``.
+   * - ``power``
+     - both
+     - Activity comes from a run without cell delays, so glitch power is
+       left out. The SRAMs carry no power and are taken at 3.5 mW each.
+     - The top's power and IR drop are estimates.
+   * - ``ir``
+     - tile
+     - Static, with ideal supplies at the tile's M6 pins.
+     - The tile's drop is added to the top's (``doc/ir_hotspots.rst``).
+   * - ``electrical``
+     - both
+     - Neither Liberty nor the SDC limits fanout.
+     - None.
+   * - ``routing``
+     - both
+     - Nets with a non-default rule are held to the LEF's spacing, not to
+       the rule's.
+     - None.
+   * - ``coverage``
+     - tile
+     - 8 points in constant functions, or in code that constants switch
+       off, are not counted.
+     - None.
+   * - ``bench``, ``coverage``
+     - tile
+     - The tile is tested through the top, as its eight instances.
+     - None.
+   * - ``corners``
+     - both
+     - One set of RC rules serves the slow and the fast corner.
+     - None.

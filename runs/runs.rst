@@ -399,6 +399,46 @@ figure.
      - 0
      - 5,969
      - `018-clean-rebuild-at-release.rst`
+   * - 19
+     - tile
+     - final, sign-off with capture
+     - +7.4
+     - 0
+     - +30.8 / +9.7
+     - \-
+     - 0
+     - 5,649
+     - `019-capture-mode-standalone-sdc.rst`
+   * - 19
+     - top
+     - final
+     - -16.4
+     - -32.7
+     - +22.1 / -0.1
+     - \-
+     - 0
+     - 5,969
+     - `019-capture-mode-standalone-sdc.rst`
+   * - 19
+     - top
+     - first ECO, stopped with a net unrouted
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `019-capture-mode-standalone-sdc.rst`
+   * - 19
+     - top
+     - second ECO, stopped on 53 slew pins
+     - +5.7
+     - 0
+     - +22.2 / +5.5
+     - \-
+     - 0
+     - 5,970
+     - `019-capture-mode-standalone-sdc.rst`
 
 2 Records
 =========

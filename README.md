@@ -53,6 +53,24 @@ LEF), and it ended with 11 of 11 steps passed: SIGNOFF PASS at both
 levels with their records compared (tile 28 checks, top 30), flat timing,
 scan shift, the four-state check, the bump map and both floorplan checks.
 
+Release 1.1 adds the stuck-at capture mode at both levels and hand-off
+constraints that stand alone, on the frozen RTL of f8c9392. It is not
+made yet. Run 19 (`runs/019-capture-mode-standalone-sdc.rst`) rebuilt
+both levels from an empty build folder with the capture mode, the clone
+brought forward as the work landed. Its state at this revision is listed
+in the following table; the table after it holds release 1.0's figures.
+
+| item | tile, run 19 | top, run 19 |
+|---|---|---|
+| sign-off with capture | SIGNOFF PASS, 27 checks, record renewed (commit bd3e340) | not run yet: the second ECO stopped on 53 slew pins behind the capture chains, and the third, with a buffer at the end of each chain, had not finished when this revision landed |
+| hold in capture, SS / FF | +13.4 ps / +9.7 ps (`scan_en` to `config_data[3]` at SS) | -60.7 ps at FF and -32.9 ps at SS on the final database before the ECO (`scan_en` into the register file's write data); chains of hold cells in the ECO |
+| setup and hold in func, SS / FF | +17.9 ps / +9.7 ps, as run 17 | final stage as run 17 (-16.4 ps / -0.1 ps before its ECO) |
+| flat timing in capture, SS and FF | | not run yet |
+| stand-alone SDC, `make handoff-check` | 9 files (3 modes, one a corner), all pass; func and capture WNS equal to sign-off's | not run yet, it needs the top's ECO database |
+| floorplan check, top utilization | | placement 8.4% within 7.5 to 12.5%; floorplan database 6.1% fails, as it must |
+
+The table of targets below is release 1.0's, of run 17.
+
 | target | limit | tile | top | run |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS | PASS, also under `--release` | PASS, also under `--release` | 17 and 18 |
@@ -84,7 +102,11 @@ pins' slew, the top's IR drop, LVS, DRC, port skew, clock slew, setup and
 hold all passing; flat timing across the levels in every mode at SS and
 FF; the hand-off views and notes (`make handoff`,
 `doc/integration.rst`) and the IR hot-spot record
-(`doc/ir_hotspots.rst`).
+(`doc/ir_hotspots.rst`). For release 1.1: the capture mode in the
+constraints of both levels, in sign-off, flat timing, the ECO and the
+hand-off; the tile signed off with it (run 19); the stand-alone hand-off
+SDC and its check, passing on the tile; the floorplan check held to the
+plan's utilization of the top.
 
 Open:
 
@@ -98,9 +120,25 @@ Open:
   not touch by more than 8 ps (SRAM 9's write enable, run 17, section 4),
   which the threshold swaps then absorbed.
 - Five mutants survive sign-off's draw at the top (four of the 30 over
-  all modules, one of the 20 in control logic) and none at the tile. Each
-  changes nothing that can be seen at the ports, or at six lanes, for the
-  reasons in `doc/verification.rst` (section 4.1); no test catches them.
+  all modules, one of the 20 in control logic) and one at the tile (a
+  clock gate's test enable stuck at 1 in the divider). Each changes
+  nothing that can be seen at the ports, or at six lanes, for the reasons
+  in `doc/verification.rst` (section 4.1); no test catches them.
+- What sign-off's checks leave out is listed in `doc/verification.rst`
+  (section 5). Among it: the tile's `rtl` check settles one of its 16,109
+  compare points (`frame_carry[24]` in the divider) by 20,000 random
+  cycles rather than by proof; both equivalence checks compare with
+  `scan_en` and `test_mode` at 0 only; ASAP7 has no LVS deck, so only the
+  metal and vias are traced; the DRC deck runs on a sample of windows.
+- Release 1.1 is not made. The top's sign-off with the capture mode, flat
+  timing in capture, the top's stand-alone SDC under `make handoff-check`,
+  one `make signoff` from an empty build folder at one commit and
+  `signoff run --release` at both levels are still to run (run 19,
+  section 5).
+- In capture the tile takes `scan_en` 20 ps after the mean clock arrival
+  at its registers. The top's ECO keeps that at every tile pin and flat
+  timing checks the whole path; the tile alone does not meet 0 ps (-6.6 ps
+  at SS, run 19).
 - The tile's window is not placed as the plan's spine (DR-12). The tile
   routes without overflow as it is, and the spine trial (run 6) was worse.
 - An interior stripe sends 1.972 output pixels a cycle, below the 1.981 of
@@ -127,7 +165,8 @@ reference model, and pytest its unit checks.
 | `make final-tile gds-tile views-tile` | clock tree, routing, final database, GDS and the tile's LEF and Liberty views |
 | `make gds-top views-top` | the top through clock tree, routing, final database, GDS and its views |
 | `make eco-top` | the routed top's ECO in two steps: edits that need wires (late clock gates, hold buffers, upsizing) and a full route from the guides (`flow/top/eco_route.tcl`), then threshold swaps for setup, slew and hold (`flow/top/eco_hold.tcl`), with its GDS and views |
-| `make handoff` | the top's GDS, LEF, Liberty per corner, netlists, SPEF and SDC in `build/handoff` |
+| `make handoff` | both levels' GDS, LEF, Liberty per corner, netlists, SPEF and stand-alone SDC of each mode in `build/handoff` |
+| `make handoff-check` | reads each hand-off SDC in a fresh OpenSTA session from the hand-off files and the kit alone, with WNS beside sign-off's (`scripts/handoff_check.tcl`) |
 | `make flat-timing` | timing across the hierarchy in every mode and corner (`scripts/flat_timing.tcl`) |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels and the project's own checks; takes hours |
 | `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases/` |
