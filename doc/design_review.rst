@@ -186,7 +186,7 @@ the following table.
      - Every hand-off SDC sources ``/opt/signoff/sdc.tcl``, which a chip's timer does not have, so it cannot read the block's constraints.
      - serious
      - ``make handoff`` writes stand-alone SDC files with the budgets against a named reference register (``scripts/handoff_sdc.tcl``), checked by ``make handoff-check``.
-     - ``make handoff-check`` on run 19: the tile's nine files pass, with func and capture WNS equal to sign-off's; release 1.0's SDC fails it. The top's files are not checked yet.
+     - ``make handoff-check`` on run 19: the tile's nine files pass, with func and capture WNS equal to sign-off's; release 1.0's SDC fails it. The top's files pass on the second ECO's database of run 19, which sign-off has not read.
    * - HG-2
      - In capture, ``rst_n`` reaches the core reset past its synchronizer, ``clk`` and ``reg_clk`` pulse in phase and ``scan_en`` switches, and no mode timed any of it.
      - serious

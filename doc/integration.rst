@@ -393,7 +393,8 @@ finding of ``check_setup`` fails it. It prints setup and hold WNS of each
 mode and corner beside sign-off's figures for the same database.
 On run 19's tile it passed for all nine files, with the slack of func
 and capture equal to sign-off's, and it fails on release 1.0's SDC as a
-missing hand-off file. The top's files are not yet checked.
+missing hand-off file. The top's files passed on run 19's second ECO
+database, which sign-off has not read.
 
 10 IR-drop budget
 =================

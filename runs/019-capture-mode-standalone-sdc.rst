@@ -159,6 +159,22 @@ paths, but left 53 pins over the slew limit, and the step stopped:
    eco hold: eco_capture_cell_337405 HB4xp67_ASAP7_75t_R to HB4xp67_ASAP7_75t_L for slew at u_tile[0].u_tile/scan_en
    Error: eco_hold.tcl, 306 eco hold: 0 setup and 0 hold endpoints under zero with sign-off's port references, setup 5.7 ps, hold 5.5 ps, 53 slew and cap
 
+The step wrote its database before the final check stopped it. On that
+database the stand-alone SDC of every top mode passed ``make
+handoff-check`` (OpenSTA on the ECO netlist and SPEF, no sign-off), with
+setup and hold WNS as listed in the following table. Capture hold is
+that of the functional paths, so the chains cleared the capture misses.
+Only shift took the same reference registers at the three corners.
+
+=========  ============================  ============================
+mode       SS setup / hold               FF setup / hold
+=========  ============================  ============================
+func       +5.7 / +22.2 ps               +215.2 / +5.7 ps
+bist       +5.7 / +22.2 ps               +215.2 / +5.7 ps
+shift      +1,392.1 / +25.3 ps           +1,627.5 / +5.7 ps
+capture    +1,392.1 / +22.2 ps           +1,627.5 / +5.7 ps
+=========  ============================  ============================
+
 A hold cell is a weak driver, and the last cell of each chain drove up to
 28 SE pins. Each chain now ends in a BUFx4f that drives the pins (commit
 425f9da). On the final database with placement parasitics the edit reads
@@ -209,7 +225,8 @@ their results are not in this record:
 * flat timing in every mode, capture included, at SS and FF;
 * the top's scan shift simulation, the four-state check, the bump map and
   the floorplan check on the ECO database;
-* ``make handoff`` and ``make handoff-check`` at the top;
+* ``make handoff`` at the top, whose check ran only on the second ECO's
+  database (section 4);
 * ``signoff run --release`` at both levels.
 
 ``scan_en`` is not yet measured on the ECO database. On the top's final

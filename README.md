@@ -63,10 +63,10 @@ in the following table; the table after it holds release 1.0's figures.
 | item | tile, run 19 | top, run 19 |
 |---|---|---|
 | sign-off with capture | SIGNOFF PASS, 27 checks, record renewed (commit bd3e340) | not run yet: the second ECO stopped on 53 slew pins behind the capture chains, and the third, with a buffer at the end of each chain, had not finished when this revision landed |
-| hold in capture, SS / FF | +13.4 ps / +9.7 ps (`scan_en` to `config_data[3]` at SS) | -60.7 ps at FF and -32.9 ps at SS on the final database before the ECO (`scan_en` into the register file's write data); chains of hold cells in the ECO |
+| hold in capture, SS / FF | +13.4 ps / +9.7 ps (`scan_en` to `config_data[3]` at SS) | -60.7 ps at FF and -32.9 ps at SS before the ECO (`scan_en` into the register file's write data); +22.2 ps at SS and +5.7 ps at FF on the second ECO's database in `make handoff-check`, not sign-off |
 | setup and hold in func, SS / FF | +17.9 ps / +9.7 ps, as run 17 | final stage as run 17 (-16.4 ps / -0.1 ps before its ECO) |
 | flat timing in capture, SS and FF | | not run yet |
-| stand-alone SDC, `make handoff-check` | 9 files (3 modes, one a corner), all pass; func and capture WNS equal to sign-off's | not run yet, it needs the top's ECO database |
+| stand-alone SDC, `make handoff-check` | 9 files (3 modes, one a corner), all pass; func and capture WNS equal to sign-off's | all four modes pass on the second ECO's database; no sign-off figure to compare |
 | floorplan check, top utilization | | placement 8.4% within 7.5 to 12.5%; floorplan database 6.1% fails, as it must |
 
 The table of targets below is release 1.0's, of run 17.
