@@ -159,6 +159,13 @@ for {set round 0} {$round < 4} {incr round} {
   }
   if {!$progress} break
 }
+# The timer's design-wide worst slack is not kept up to date across
+# replace_cell calls that are taken back: run 19's second and third ECOs read
+# setup -2,816 ps here (the arrival time of a reg_clk endpoint), where each
+# path group's worst path read +7.9 ps and the written database, read again,
+# +7.9 ps. Each design-wide reading below therefore follows a full update
+# (sta::delays_invalid).
+sta::delays_invalid
 puts [format "eco hold: %d setup and slew swaps, setup %s ps, hold %s ps, %d slew and capacitance pins, SLVT %.1f%%" \
   $fast_swaps [picoseconds [sta::worst_slack_cmd max]] [picoseconds [sta::worst_slack_cmd min]] \
   [electrical_violations] [slvt_share [logic_cells]]]
@@ -208,6 +215,7 @@ for {set round 0} {$round < 20} {incr round} {
   }
   if {!$progress} break
 }
+sta::delays_invalid
 puts "eco hold: $swaps threshold swaps, hold [picoseconds [sta::worst_slack_cmd min]] ps, setup [picoseconds [sta::worst_slack_cmd max]] ps"
 
 
@@ -226,6 +234,7 @@ foreach pin_name [slew_violators] {
     puts "eco hold: [$inst getName] back to its faster threshold for slew at $pin_name"
   }
 }
+sta::delays_invalid
 puts "eco hold: $undone hold swaps taken back for slew, hold [picoseconds [sta::worst_slack_cmd min]] ps,\
   [electrical_violations] slew and capacitance pins"
 
@@ -296,6 +305,7 @@ record_stage 8_eco [list \
   "port register offset" [port_register_offset clk] \
   "block clock offset"   [block_clock_offset clk]]
 
+sta::delays_invalid
 # Port paths as sign-off reads them: an endpoint under a target of 0 here
 set setup_misses [dict size [endpoint_targets max 0.0 $differences 100]]
 set hold_misses  [dict size [endpoint_targets min 0.0 $differences 100]]
