@@ -186,22 +186,22 @@ the following table.
      - Every hand-off SDC sources ``/opt/signoff/sdc.tcl``, which a chip's timer does not have, so it cannot read the block's constraints.
      - serious
      - ``make handoff`` writes stand-alone SDC files with the budgets against a named reference register (``scripts/handoff_sdc.tcl``), checked by ``make handoff-check``.
-     - ``make handoff-check`` on run 19: the tile's nine files pass, with func and capture WNS equal to sign-off's; release 1.0's SDC fails it. The top's files pass on the second ECO's database of run 19, which sign-off has not read.
+     - ``make handoff-check`` in ``make signoff`` of run 20: all 21 files pass (tile 9, top 12), with func, bist and capture WNS equal to sign-off's at every corner; release 1.0's SDC and a renamed port fail it (run 19).
    * - HG-2
      - In capture, ``rst_n`` reaches the core reset past its synchronizer, ``clk`` and ``reg_clk`` pulse in phase and ``scan_en`` switches, and no mode timed any of it.
      - serious
      - Mode ``capture`` at both levels, in sign-off, flat timing and the hand-off. Capture hold misses are repaired in the top's ECO.
-     - tile sign-off of run 19 (SIGNOFF PASS with capture); the top's ECO capture analysis. The top's sign-off and flat timing in capture are not run yet (run 19, sections 3 and 4).
+     - tile sign-off of runs 19 and 20 (SIGNOFF PASS with capture, hold +13.4 ps at SS); the top's ECO of run 20 took capture hold from -60.7 ps at FF to +5.4 ps, and the top's sign-off with capture passed (hold +18.4 ps at SS, +5.4 ps at FF); flat timing in capture at SS and FF passed (setup +606.5 ps at SS, run 20).
    * - HG-3
      - The floorplan check held the top's utilization to 0 to 70% against the 10.0% it read.
      - minor
      - The plan's 10% of the rows with 2.5 points each way (specification, section 9.2).
-     - ``scripts/check_floorplan.tcl`` on run 19: placement 8.4% passes, the floorplan database's 6.1% fails
+     - ``scripts/check_floorplan.tcl`` on run 19: placement 8.4% passes, the floorplan database's 6.1% fails; run 20's ECO database 10.0% passes
    * - HG-4
      - Sign-off's notes on what its checks leave out were not in the documents, such as the tile's one compare point settled by random cycles.
      - minor
      - Listed in ``doc/verification.rst``, section 5, and in the README's open list.
-     - tile sign-off notes of run 19
+     - tile sign-off notes of run 19 and the top's of run 20
 
 3 Cases of a second reading
 ===========================

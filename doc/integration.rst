@@ -246,10 +246,12 @@ pattern.
    ``bist_mode`` at 0 and both clocks at 100 MHz in phase (section 8.1).
    ``rst_n`` and ``reg_rst_n`` are held at 1 while shifting.
 2. Lower ``scan_en`` within 4 ns after the last shift edge. It reaches
-   the farthest SE pin about 5.3 ns after the pin at SS (run 19's final
-   database: 3.6 ns along the bus channel to tile 7 and 1.7 ns inside the
-   tile), so it settles in the same cycle and no dead cycle is needed. A
-   tester that drives it later needs one more cycle before the capture.
+   the farthest SE pin 5.25 ns after the pin at SS (flat timing of run
+   20's ECO database: about 3.5 ns along the bus channel to tile 7 and
+   1.76 ns inside the tile, to a register of lane 4), so it settles in
+   the same cycle with 606.5 ps to spare and no dead cycle is needed. A
+   tester that drives it later than 4.6 ns after the edge needs one more
+   shift cycle before the capture.
 3. Pulse exactly one capture clock, ``clk`` or ``reg_clk``. The pattern
    may drive ``rst_n``, which in test mode reaches the core reset past its
    synchronizer. ``reg_rst_n`` passes its synchronizer in every mode.
@@ -391,10 +393,13 @@ A ``source`` of a file outside the hand-off folder, a name that matches
 nothing, a register without a clock, a port without a budget or any other
 finding of ``check_setup`` fails it. It prints setup and hold WNS of each
 mode and corner beside sign-off's figures for the same database.
-On run 19's tile it passed for all nine files, with the slack of func
-and capture equal to sign-off's, and it fails on release 1.0's SDC as a
-missing hand-off file. The top's files passed on run 19's second ECO
-database, which sign-off has not read.
+In ``make signoff`` of run 20 it passed for all 21 files (the tile's
+nine and the top's twelve), with the slack of func, bist and capture
+equal to sign-off's at every corner. In shift it reads hold up to 6.4 ps
+higher than sign-off at the top and 10.7 ps at the tile, because OpenSTA
+passes no rising edge through a clock gate whose SE is held at 1; the
+check counts those registers and prints them. It fails on release 1.0's
+SDC as a missing hand-off file (run 19).
 
 10 IR-drop budget
 =================
@@ -429,7 +434,9 @@ are recorded in *IR hot spots under the power virus*
 =============
 
 Both levels of run 17 have SIGNOFF PASS, also under ``signoff run
---release`` at commit c71e818, which is release 1.0. Run 17 built both
+--release`` at commit c71e818, which is release 1.0. Release 1.1 (commit
+e8dc42e) adds the capture mode and the stand-alone SDC, with run 20's
+databases. Run 17 built both
 levels from an empty build folder, beginning at commit a3250d8 and going
 on from the top's ECO at commit c483a60. The items that were open during
 the closure, and those still open, are listed in the following table with
@@ -509,17 +516,18 @@ their figures and with what the flow does about each.
        columns are computed and not sent
      - accepted
    * - capture mode, top
-     - open: the final database of run 19 missed capture hold by 60.7 ps
-       at FF (``scan_en`` into the register file's write data) and gave
-       tile 0's ``scan_en`` pin 45.5 ps before its registers
+     - closed: hold +18.4 ps at SS and +5.4 ps at FF in sign-off (run
+       20), the functional paths; the final database of run 19 missed by
+       60.7 ps at FF (``scan_en`` into the register file's write data)
+       and gave tile 0's ``scan_en`` pin 45.5 ps before its registers
      - the ECO puts chains of hold cells, each ending in a BUFx4f, in
-       front of the missing endpoints; not yet signed off (run 19)
+       front of the missing endpoints (four chains, 12 cells in run 20)
    * - capture mode, tile
-     - closed: hold +13.4 ps at SS and +9.7 ps at FF (sign-off, run 19)
+     - closed: hold +13.4 ps at SS and +9.7 ps at FF (sign-off, runs 19
+       and 20)
      - ``scan_en`` budget of 20 ps after the registers' mean, kept by
        the top's ECO
    * - release 1.1
-     - not made: the top's sign-off and flat timing with capture, the
-       top's hand-off check, one ``make signoff`` at one commit and
-       ``--release`` at both levels are to run
-     - run 19 is the first build with the capture mode
+     - commit e8dc42e, with run 20's databases: SIGNOFF PASS under ``--release`` at both levels (tile 28 checks, top 30)
+     - the rebuild from an empty build folder at one commit is not
+       complete (run 20, section 6)

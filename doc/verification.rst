@@ -892,12 +892,10 @@ exclusion is used.
 
 Each check of ``signoff run`` prints a note where it leaves something
 out or estimates it. The notes that bear on what this project claims are
-listed in the following table, from the tile's sign-off of run 19
-(``build/signoff/remosaic_tile*.txt``), with what covers the part left
-out, where anything does. A row marked for both levels holds for the top
-by its configuration (the equivalence hold of ``[[inserted]]``, the same
-decks and extraction rules); the top's own notes are to be read from its
-sign-off with the capture mode, which run 19 has not reached.
+listed in the following table, from the tile's sign-off of run 19 and the
+top's sign-off of run 20 (``build/signoff/remosaic_*.txt``), with what
+covers the part left out, where anything does. A row marked for both
+levels was printed by both sign-offs.
 
 .. list-table::
    :header-rows: 1
@@ -914,6 +912,23 @@ sign-off with the capture mode, which run 19 has not reached.
        cycles rather than a proof.
      - The bench's ``zeroweight`` and ``workload`` runs pass divisors of
        one through every tile. No proof covers the point.
+   * - ``rtl``
+     - top
+     - 9 of 20,659 compare points rest on 20,000 random cycles rather than
+       a proof: ``u_control.u_reg_bridge.reg_rdata[17]``, ``[20]``,
+       ``[21]`` and six more that the note does not name.
+     - The bench's ``registers`` run reads the register map back over the
+       bridge. No proof covers the points.
+   * - ``slack``
+     - top
+     - The tiles are timed by their Liberty views, not flat, and paths
+       that touch an SRAM are estimates, since its view is typical only.
+     - ``make flat-timing`` times both netlists flat in every mode at SS
+       and FF (run 20). Nothing covers the SRAM's own timing.
+   * - ``size``
+     - top
+     - Cells inside the tiles are not counted in the top's cell area.
+     - The tile's sign-off counts them.
    * - ``rtl``, ``equiv``
      - both
      - The netlists are compared with ``scan_en`` and ``test_mode`` at 0
@@ -932,22 +947,33 @@ sign-off with the capture mode, which run 19 has not reached.
    * - ``lvs``
      - both
      - ASAP7 has no LVS deck. The GDS's metal and vias are traced to the
-       cells' pins, and no device is extracted.
-     - None.
+       cells' pins, and no device is extracted. At the top the tiles are
+       traced to their pins and not inside, and the SRAMs are taken as
+       their LEF pins.
+     - The tile's own sign-off traces the tile. Nothing covers the SRAM.
    * - ``drc``
      - both
-     - The deck runs on a sample of windows (tile 36 of 98), and markers
-       in rules that stock blocks break too are not judged.
+     - The deck runs on a sample of windows (tile 36 of 98, top 350 of
+       1,746), and markers in rules that stock blocks break too are not
+       judged (370,305 at the top, in 17 rules).
      - None beyond other draws with ``--seed``.
    * - ``power``
      - both
      - Activity comes from a run without cell delays, so glitch power is
        left out. The SRAMs carry no power and are taken at 3.5 mW each.
+       At the top each tile counts with the 20.2 mW of its own run.
      - The top's power and IR drop are estimates.
    * - ``ir``
      - tile
      - Static, with ideal supplies at the tile's M6 pins.
      - The tile's drop is added to the top's (``doc/ir_hotspots.rst``).
+   * - ``ir``
+     - top
+     - Static, with ideal supplies at the 348 VDD and 328 VSS points of the
+       bump map.
+     - None: the drop ahead of the bumps (package and bumps) and the
+       dynamic drop are not analysed. The tile's drop is added to the
+       top's in ``doc/ir_hotspots.rst``.
    * - ``electrical``
      - both
      - Neither Liberty nor the SDC limits fanout.

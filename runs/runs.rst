@@ -439,6 +439,36 @@ figure.
      - 0
      - 5,970
      - `019-capture-mode-standalone-sdc.rst`
+   * - 20
+     - top
+     - ECO, killed for memory in its route
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `020-top-capture-signoff.rst`
+   * - 20
+     - top
+     - ECO, stopped on a stale slack reading
+     - +7.9
+     - 0
+     - +18.4 / +5.4
+     - \-
+     - 0
+     - 5,970
+     - `020-top-capture-signoff.rst`
+   * - 20
+     - top
+     - ECO, sign-off with capture
+     - +7.9
+     - 0
+     - +18.4 / +5.4
+     - \-
+     - 0
+     - 5,970
+     - `020-top-capture-signoff.rst`
 
 2 Records
 =========

@@ -11,9 +11,9 @@ per cycle, 2.1 Gpixel/s.
 
 ![Routed top](doc/images/top_final.png)
 
-The top of run 17 as signed off (its ECO database, `8_eco`): the eight
-tiles (hatched, four at each end), the ten SRAMs in five mirrored pairs
-in the centre (hatched), and the top's own cells coloured by unit along
+The top of run 20 as signed off for release 1.1 (its ECO database,
+`8_eco`): the eight tiles (hatched, four at each end), the ten SRAMs in
+five mirrored pairs in the centre (hatched), and the top's own cells coloured by unit along
 the bus channel and between the SRAM pairs: the line-buffer bank in
 orange, the gearbox in green, the control unit in red, the output FIFO
 in purple, the clock tree in olive and cells outside any unit in blue.
@@ -53,21 +53,47 @@ LEF), and it ended with 11 of 11 steps passed: SIGNOFF PASS at both
 levels with their records compared (tile 28 checks, top 30), flat timing,
 scan shift, the four-state check, the bump map and both floorplan checks.
 
-Release 1.1 adds the stuck-at capture mode at both levels and hand-off
-constraints that stand alone, on the frozen RTL of f8c9392. It is not
-made yet. Run 19 (`runs/019-capture-mode-standalone-sdc.rst`) rebuilt
-both levels from an empty build folder with the capture mode, the clone
-brought forward as the work landed. Its state at this revision is listed
-in the following table; the table after it holds release 1.0's figures.
+**Release 1.1 is commit e8dc42e**, with the databases of run 20
+(`runs/020-top-capture-signoff.rst`). It adds the stuck-at capture mode
+at both levels and hand-off constraints that stand alone, on the frozen
+RTL of f8c9392. Run 19 built the tile and the top up to its final
+database from an empty build folder with the capture mode; run 20 went
+on in the same build folder at commit 0224b91, whose flow files are the
+release's, with the top's ECO (capture chains, each ending in a driver),
+and `make signoff` passed every step but the top's record, which the
+capture mode's endpoints had moved. `signoff run --record` on the same
+databases renewed it (SIGNOFF PASS, 29 checks), and at commit
+e8dc42e, which adds the renewed record, `signoff run --release` gives
+SIGNOFF PASS at both levels, with each record compared and nothing
+open: the tile with 28 checks passed, the top with 30. A second clone
+with an empty build folder rebuilt the tile beside run 20 to the same
+final database, netlist, DEF and views, and the top to the same
+clock-tree database; its top's route was stopped for memory, so the top's
+route and ECO were not rebuilt (run 20, section 6). The figures of
+release 1.1 are listed in the following table; each is of run 20 unless
+another run is named.
 
-| item | tile, run 19 | top, run 19 |
-|---|---|---|
-| sign-off with capture | SIGNOFF PASS, 27 checks, record renewed (commit bd3e340) | not run yet: the second ECO stopped on 53 slew pins behind the capture chains, and the third, with a buffer at the end of each chain, had not finished when this revision landed |
-| hold in capture, SS / FF | +13.4 ps / +9.7 ps (`scan_en` to `config_data[3]` at SS) | -60.7 ps at FF and -32.9 ps at SS before the ECO (`scan_en` into the register file's write data); +22.2 ps at SS and +5.7 ps at FF on the second ECO's database in `make handoff-check`, not sign-off |
-| setup and hold in func, SS / FF | +17.9 ps / +9.7 ps, as run 17 | final stage as run 17 (-16.4 ps / -0.1 ps before its ECO) |
-| flat timing in capture, SS and FF | | not run yet |
-| stand-alone SDC, `make handoff-check` | 9 files (3 modes, one a corner), all pass; func and capture WNS equal to sign-off's | all four modes pass on the second ECO's database; no sign-off figure to compare |
-| floorplan check, top utilization | | placement 8.4% within 7.5 to 12.5%; floorplan database 6.1% fails, as it must |
+| target | limit | tile | top | run |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, also under `--release` | PASS, also under `--release` | 20 |
+| throughput | >= 1,981 pixels per kilocycle | 1,987 | 1,987 | bench `workload` in sign-off |
+| die area (goal) | tile <= 9,180 um2, top <= 168,000 um2 | 9,102.3 um2 | 167,837 um2 (960.768 x 174.690 um, 5.5 to 1) | sign-off |
+| setup, SS, 943 ps | >= 0 | +17.9 ps | +7.9 ps, tile 7's `pix_valid` into the reorder unit | sign-off |
+| hold, every mode and corner | >= 0 | +9.7 ps at FF | +5.4 ps at FF, `u_white` into SRAM 9's write data | sign-off |
+| capture, hold SS / FF | >= 0 | +13.4 ps / +9.7 ps | +18.4 ps / +5.4 ps (the functional paths); -60.7 ps at FF before the ECO | sign-off (tile run 19) |
+| flat timing across the levels | >= 0 in every mode, SS and FF | | setup +10.0 ps at SS, hold +5.4 ps at FF; capture setup +606.5 ps at SS (`scan_en` into tile 7) | `make flat-timing` |
+| stand-alone hand-off SDC | every file reads and times alone | 9 files pass | 12 files pass; WNS equal to sign-off's in func, bist and capture | `make handoff-check` |
+| static IR drop at virus power | tile <= 0.4%, top <= 2.0%, sum <= 2.4% | 0.215% at 20.2 mW | VDD 0.868%, VSS 0.971% at 255.2 mW; sum 1.17% (VSS) | sign-off |
+| SLVT share | <= 28% of cells | 21.5% | 16.1% | `scripts/check_floorplan.tcl` |
+| clock slew at TT | <= 60 ps | 49.4 ps | 52.7 ps | sign-off |
+| port skew | <= 47.15 ps | 30.8 ps at SS | 37.4 ps at FF | sign-off |
+| slew and capacitance | Liberty limits, tile pins at 150 ps | 0 pins over | 0 pins over, worst 312.7 of 320 ps; tile pins at most 115.9 ps | sign-off |
+| routing | no overflow, no router violation | 0 | 0 | sign-off |
+| DRC, LVS | clean | clean | clean (the deck on 350 of 1,746 windows) | sign-off |
+| power, workload at TT | tile and top near the plan's 25 mW each | 20.2 mW | 255.2 mW with the tiles and SRAMs, 28.3 mW in the top's own cells | sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 26 of 30, 19 of 20 | sign-off `mutants` |
+| coverage | 90% of lines and branches | 99.7% lines, 98.9% branches | 99.9% lines, 99.5% branches | sign-off `coverage` |
+| scan shift, reset states | every chain, no unknown control output | 2 chains of 2,709 | 16 chains of 3,034 or 3,035; no unknown output | own checks |
 
 The table of targets below is release 1.0's, of run 17.
 
@@ -104,9 +130,9 @@ FF; the hand-off views and notes (`make handoff`,
 `doc/integration.rst`) and the IR hot-spot record
 (`doc/ir_hotspots.rst`). For release 1.1: the capture mode in the
 constraints of both levels, in sign-off, flat timing, the ECO and the
-hand-off; the tile signed off with it (run 19); the stand-alone hand-off
-SDC and its check, passing on the tile; the floorplan check held to the
-plan's utilization of the top.
+hand-off, with both levels signed off with it (tile run 19, top run 20);
+the stand-alone hand-off SDC and its check, passing at both levels; the
+floorplan check held to the plan's utilization of the top.
 
 Open:
 
@@ -115,10 +141,10 @@ Open:
   top's paths through the SRAMs, its timing views, its power and its IR
   drop are estimates. Sign-off's DRC deck ran on 350 of the top's 1,746
   windows.
-- Thin margins at the top: hold +5.1 ps at FF and setup +5.9 ps at SS in
-  sign-off. The ECO's full route moved the hold of an endpoint that it did
-  not touch by more than 8 ps (SRAM 9's write enable, run 17, section 4),
-  which the threshold swaps then absorbed.
+- Thin margins at the top: hold +5.4 ps at FF and setup +7.9 ps at SS in
+  sign-off (run 20). The ECO's full route moves the hold of endpoints that
+  it does not touch by several ps (SRAM 9's write enable and write data,
+  runs 17 and 20), which the threshold swaps then absorb.
 - Five mutants survive sign-off's draw at the top (four of the 30 over
   all modules, one of the 20 in control logic) and one at the tile (a
   clock gate's test enable stuck at 1 in the divider). Each changes
@@ -126,15 +152,25 @@ Open:
   in `doc/verification.rst` (section 4.1); no test catches them.
 - What sign-off's checks leave out is listed in `doc/verification.rst`
   (section 5). Among it: the tile's `rtl` check settles one of its 16,109
-  compare points (`frame_carry[24]` in the divider) by 20,000 random
-  cycles rather than by proof; both equivalence checks compare with
+  compare points (`frame_carry[24]` in the divider) and the top's `rtl`
+  check 9 of its 20,659 (`reg_rdata[17]`, `[20]`, `[21]` and six more in
+  the register bridge) by 20,000 random cycles rather than by proof; the
+  top times the tiles by their views, which flat timing covers; both
+  equivalence checks compare with
   `scan_en` and `test_mode` at 0 only; ASAP7 has no LVS deck, so only the
   metal and vias are traced; the DRC deck runs on a sample of windows.
-- Release 1.1 is not made. The top's sign-off with the capture mode, flat
-  timing in capture, the top's stand-alone SDC under `make handoff-check`,
-  one `make signoff` from an empty build folder at one commit and
-  `signoff run --release` at both levels are still to run (run 19,
-  section 5).
+- The rebuild of release 1.1 from an empty build folder at one commit is
+  not complete: run 19 built the tile and the top's final database from
+  an empty folder while its clone was brought forward, run 20 finished in
+  that folder, and a second clone rebuilt the tile and the top up to its
+  clock tree with equal databases, but not its route and ECO (run 20,
+  section 6).
+- The top's ECO reads the timer's design-wide slack only after a full
+  update, since it went stale across swaps taken back (run 20, section
+  1); the cause in the timer was not traced further.
+- The capture mode's setup margin is 606.5 ps at SS in flat timing with
+  `scan_en` 4 ns after the tester's edge; a tester that drives it later
+  than about 4.6 ns needs a dead cycle (`doc/integration.rst`, 7.1).
 - In capture the tile takes `scan_en` 20 ps after the mean clock arrival
   at its registers. The top's ECO keeps that at every tile pin and flat
   timing checks the whole path; the tile alone does not meet 0 ps (-6.6 ps
