@@ -46,11 +46,20 @@ foreach {master pin views} $hardened_blocks {
 # Clock tree
 # ------------------------------------------------------------------------------
 repair_clock_inverters
+
+# The tree builder takes the branch count of its H-tree from a fan-out limit
+# on the design, which is lifted again once the tree is built
+if {[info exists clock_tree_fanout]} {
+  set_max_fanout $clock_tree_fanout [current_design]
+}
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf $clock_root_buffer \
   -sink_clustering_enable \
   -repair_clock_nets
+if {[info exists clock_tree_fanout]} {
+  set_max_fanout 100000 [current_design]
+}
 
 # A leaf whose sinks are spread out reached 69 ps of clock slew at TT once
 # extracted, over the 60 ps limit, so long clock nets are split once more
@@ -98,7 +107,11 @@ if {[llength $hardened_blocks]} {
 # Port budgets
 # ------------------------------------------------------------------------------
 # The budgets count from the registers' mean arrival, so the constraints are
-# read again now that the tree is built
+# read again now that the tree is built. The reference register is picked
+# with the tree's wires estimated, since without them a trial on run 22's
+# placement picked one 45 ps after the mean.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $constraints
 macro_hold_margins on

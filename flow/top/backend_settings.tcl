@@ -26,6 +26,12 @@ set clock_root_buffer  BUFx12_ASAP7_75t_L
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set clock_wire_length  60
 
+# The register tree's 74 leaf clusters stop the H-tree at three levels under
+# the default of 15 sinks a branch, in bottom regions of 154 x 51 um whose
+# leaf connections reach 190 um and take repeaters after the tree is
+# balanced. Four sinks a branch give five levels and regions of 77 x 25 um.
+set clock_tree_fanout  4
+
 # Tiles, whose clock pin the tree reaches early by the tile's own insertion
 set hardened_blocks [list remosaic_tile clk $tile_final/views]
 
