@@ -107,9 +107,9 @@ if {[llength $hardened_blocks]} {
 # Port budgets
 # ------------------------------------------------------------------------------
 # The budgets count from the registers' mean arrival, so the constraints are
-# read again now that the tree is built. The reference register is picked
-# with the tree's wires estimated, since without them a trial on run 22's
-# placement picked one 45 ps after the mean.
+# read again now that the tree is built, with the wires of every clock net
+# estimated, the repeaters, tile trunks and macro buffers added after the
+# tree among them, as the reference register is picked while they are read.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
