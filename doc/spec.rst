@@ -429,9 +429,7 @@ samples, which advances by two columns on each valid beat. Only the
 positions that a lane or the target capture reads are stored. Tiles with an
 even ``tile_index`` put a one-column skew register ahead of the window,
 so that in every tile column ``x + 5`` is the newest column when pixel
-``x`` starts. The parity that selects the skew register is held in one
-register per window row and one for the skew register's clock gate, so
-that no single register drives all 400 window inputs. A pixel starts on the beat that completes its window and
+``x`` starts. A pixel starts on the beat that completes its window and
 its slot groups then run on consecutive cycles. The target's 3 x 3 white
 patch is captured when the pixel starts. Because the top launches at most
 four beats in any ``24 / LANES`` cycles, the window advances by at most six

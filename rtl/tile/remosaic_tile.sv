@@ -69,17 +69,6 @@ module remosaic_tile
     tile_number    <= tile_index;
   end
 
-  // The tile's parity selects the skew register in all 400 window inputs.
-  // One register per window row, and one for the skew gate, keeps each
-  // fan-out local. They are kept so that synthesis does not merge them.
-  logic [WHITE_ROWS+RAW_ROWS:0] even_tile;
-
-  for (genvar row = 0; row <= WHITE_ROWS + RAW_ROWS; row++) begin : parity
-    (* keep *) always_ff @(posedge clk) begin
-      even_tile[row] <= !tile_index[0];
-    end
-  end
-
   // The beat registers are clocked on valid beats only. Their gate takes
   // its enable straight from col_valid, so the port's input delay and the
   // gate's setup share that path.
@@ -137,7 +126,7 @@ module remosaic_tile
     .clk          (clk),
     .scan_en      (scan_en),
     .shift        (beat_valid),
-    .even_tile    (even_tile),
+    .even_tile    (!tile_number[0]),
     .col_white    (beat_white),
     .col_raw      (beat_raw),
     .window_white (window_white),

@@ -12,7 +12,7 @@ module tile_window
   input  logic                       clk,
   input  logic                       scan_en,
   input  logic                       shift,
-  input  logic [WHITE_ROWS+RAW_ROWS:0] even_tile,
+  input  logic                       even_tile,
   input  logic [219:0]               col_white,
   input  logic [179:0]               col_raw,
   output logic [WHITE_SAMPLES*10-1:0] window_white,
@@ -39,7 +39,7 @@ module tile_window
 
   clock_gate skew_gate (
     .clk         (clk),
-    .enable      (shift & even_tile[WHITE_ROWS+RAW_ROWS]),
+    .enable      (shift & even_tile),
     .test_enable (scan_en),
     .gated_clk   (skew_clk)
   );
@@ -60,8 +60,8 @@ module tile_window
       skew <= col_white[(WHITE_ROWS + row)*10 +: 10];
     end
 
-    assign older = even_tile[row] ? skew : col_white[row*10 +: 10];
-    assign newer = even_tile[row] ? col_white[row*10 +: 10] : col_white[(WHITE_ROWS + row)*10 +: 10];
+    assign older = even_tile ? skew : col_white[row*10 +: 10];
+    assign newer = even_tile ? col_white[row*10 +: 10] : col_white[(WHITE_ROWS + row)*10 +: 10];
 
     for (genvar position = 0; position < COLUMNS; position++) begin : positions
       if (WHITE_KEEP[row][position]) begin : kept
@@ -102,8 +102,8 @@ module tile_window
       skew <= col_raw[(RAW_ROWS + row)*10 +: 10];
     end
 
-    assign older = even_tile[WHITE_ROWS + row] ? skew : col_raw[row*10 +: 10];
-    assign newer = even_tile[WHITE_ROWS + row] ? col_raw[row*10 +: 10] : col_raw[(RAW_ROWS + row)*10 +: 10];
+    assign older = even_tile ? skew : col_raw[row*10 +: 10];
+    assign newer = even_tile ? col_raw[row*10 +: 10] : col_raw[(RAW_ROWS + row)*10 +: 10];
 
     for (genvar position = 0; position < COLUMNS; position++) begin : positions
       if (RAW_KEEP[row][position]) begin : kept
