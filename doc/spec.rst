@@ -343,7 +343,11 @@ leave two pairs of margin for a longer tile latency. ``s_axis_tready``
 depends only on the room in the input skid buffer, on the flush of
 section 3.2, on ENABLE, on BIST and on the core reset. ``m_axis_tready``
 held low for any time loses no pixel, and the engine keeps TVALID and
-TDATA stable while TREADY is low.
+TDATA stable while TREADY is low. The output register is backed by a
+skid register. The FIFO is popped whenever the skid register is empty,
+and a beat popped while the output register holds a stalled beat waits
+there, so ``m_axis_tready`` drives only these two registers and never
+the FIFO's read pointer.
 
 With ``LANES`` candidate lanes per tile, the top launches at most four
 column beats in any ``24 / LANES`` consecutive cycles. At six lanes that

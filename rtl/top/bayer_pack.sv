@@ -33,6 +33,12 @@ module bayer_pack (
   logic         last_q;
   logic         frame_last_q;
   logic [19:0]  data_q;
+  logic         skid_valid;
+  logic         skid_user;
+  logic         skid_last;
+  logic         skid_frame_last;
+  logic [19:0]  skid_data;
+  logic         load_output;
   logic         transfer;
   logic         popped;
   logic [9:0]   pair;
@@ -47,8 +53,12 @@ module bayer_pack (
   logic         frame_end;
   logic [1:0]   frames;
 
-  assign transfer = valid_q && m_axis_tready;
-  assign pop      = not_empty && (!valid_q || m_axis_tready);
+  // The FIFO is popped whenever the skid register is free, so m_axis_tready
+  // reaches only the output and skid registers, beside the south pins, and
+  // not the FIFO's read side
+  assign transfer    = valid_q && m_axis_tready;
+  assign pop         = not_empty && !skid_valid;
+  assign load_output = !valid_q || m_axis_tready;
 
   // --------------------------------------------------------------------------
   // Beat position in the output frame
@@ -98,26 +108,51 @@ module bayer_pack (
   end
 
   // --------------------------------------------------------------------------
-  // Output register
+  // Output and skid registers
   // --------------------------------------------------------------------------
+  // A beat popped while the output register holds a stalled beat waits in
+  // the skid register, which then moves up on the next transfer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q      <= 1'b0;
       user_q       <= 1'b0;
       last_q       <= 1'b0;
       frame_last_q <= 1'b0;
+      skid_valid   <= 1'b0;
+    end else if (skid_valid) begin
+      if (m_axis_tready) begin
+        user_q       <= skid_user;
+        last_q       <= skid_last;
+        frame_last_q <= skid_frame_last;
+        skid_valid   <= 1'b0;
+      end
     end else if (pop) begin
-      valid_q      <= 1'b1;
-      user_q       <= frame_first;
-      last_q       <= line_end;
-      frame_last_q <= frame_end;
+      if (load_output) begin
+        valid_q      <= 1'b1;
+        user_q       <= frame_first;
+        last_q       <= line_end;
+        frame_last_q <= frame_end;
+      end else begin
+        skid_valid <= 1'b1;
+      end
     end else if (transfer) begin
       valid_q <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (pop && !load_output) begin
+      skid_user       <= frame_first;
+      skid_last       <= line_end;
+      skid_frame_last <= frame_end;
+      skid_data       <= head_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_valid && m_axis_tready) begin
+      data_q <= skid_data;
+    end else if (pop && load_output) begin
       data_q <= head_data;
     end
   end
