@@ -1,0 +1,126 @@
+.. ============================================================================
+.. 024-top-clock-tree-depth.rst : deeper top clock tree and the output skid
+.. ============================================================================
+
+=====================================================
+Run 24: a deeper top clock tree and the output skid
+=====================================================
+
+Run 22's top left its port registers 66 to 78 ps from the registers' mean
+clock arrival, against the 47.15 ps that sign-off allows, and its port
+paths missed setup. Run 24 found the cause in the shape of the register
+tree, tried three trees on run 22's placement, and built the top again
+from its clock tree with the chosen one, on run 22's placement and tile
+views at 8 threads. All stages ran at commit 22ad6ee or its flow files.
+
+1 Cause
+=======
+
+The clock path of each of run 22's port registers was walked from its
+clock pin back to the clock port (``scripts/clock_arrival_by_unit.tcl``
+and a walk of the drivers). The late registers sit behind repeaters
+(``wire*``, ``max_length*``) between an H-tree branch and its leaf
+buffer, for example ``u_fifo/read_pointer[0]`` at 78 ps after the mean:
+
+.. code-block:: text
+
+   clkbuf_leaf_43_clk_regs  BUFx8_ASAP7_75t_L     (404.8, 109.1)  arr 808.7
+   wire32652                BUFx6f_ASAP7_75t_SL   (378.2, 141.2)  arr 764.8
+   wire32653                BUFx4f_ASAP7_75t_SL   (416.3, 143.1)  arr 735.2
+   wire32600                BUFx16f_ASAP7_75t_SL  (457.5, 142.8)  arr 706.4
+   wire32615                BUFx4f_ASAP7_75t_SL   (499.2, 143.1)  arr 677.9
+   clkbuf_3_5_1_clk_regs    BUFx12_ASAP7_75t_L    (544.5, 156.3)  arr 643.1
+
+The tree builder clusters the 683 register-tree sinks into 74 leaves and
+stops its H-tree once a bottom region holds fewer than 15 of them, which
+happened at the third level. A bottom region is then 154 x 51 um, and the
+connection from its branch point to a leaf reaches 187 um. The builder's
+own repair splits connections over about 150 um before it balances the
+tree (15 buffers on 8 nets), but the flow's second ``repair_clock_nets``
+at 60 um, which holds clock slew at TT under 60 ps, comes after the
+balance and put 56 buffers on 32 nets. Registers behind four of them
+arrive 130 ps after those on a short connection of the same branch.
+
+2 Trees tried
+=============
+
+The builder takes its branch count from a fan-out limit on the design. The
+trials set ``set_max_fanout`` around ``clock_tree_synthesis`` only, on run
+22's placement, with the rest of the clock-tree stage as in the flow
+(4 threads each). The following table lists them beside run 22's stage.
+
+===================  ==========  ==========  ==========  ===========  ==========
+fan-out limit        H-tree      repeaters   setup SS    hold FF      port offset
+                     levels      after tree
+===================  ==========  ==========  ==========  ===========  ==========
+none (run 22)        3           56 on 32    -4.7 ps     +18.1 ps     77.9 ps
+8                    4           58 on 35    -8.9 ps     +18.4 ps     56.3 ps
+6                    4           56 on 36    -5.7 ps     +17.1 ps     58.5 ps
+4                    5           48 on 33    +3.6 ps     +18.1 ps     33.1 ps
+===================  ==========  ==========  ==========  ===========  ==========
+
+A limit of four gives five levels and bottom regions of 77 x 25 um. The
+repair after the balance still places repeaters, but on short runs that
+add little delay, and the port registers lie between -14.8 and +33.1 ps of
+the mean. The limit is lifted again once the tree is built, so repair
+sees no fan-out limit. It is the flow's setting for the top
+(``clock_tree_fanout`` in ``flow/top/backend_settings.tcl``).
+
+3 Top from the clock tree
+=========================
+
+The top was built again from run 22's placement with the new tree, through
+global route. The table gives the stages beside run 22's.
+
+======================  =================  =================
+figure                  run 22             run 24
+======================  =================  =================
+CTS setup SS            -4.7 ps            +3.6 ps
+CTS hold FF             +18.1 ps           +18.1 ps
+CTS port offset         77.9 ps            33.1 ps
+GRT setup SS            -83.4 ps           -11.6 ps
+GRT hold FF             +20.0 ps           +12.2 ps
+GRT port offset         85.8 ps            38.5 ps
+GRT overflow            0                  0
+======================  =================  =================
+
+Global route stopped, as the flow does on a miss over 10 ps. The 17 paths
+that miss all start at ``m_axis_tready``. The pin is on the south edge at
+(471.7, 0) um, and the logic that it drives sits with the output FIFO
+between the line-buffer pairs, so the path runs about 200 um:
+
+.. code-block:: text
+
+   425.0 1184.7 ^ input external delay
+    30.8 1215.5 ^ m_axis_tready (in)
+    22.3 1237.8 ^ input2/Y (BUFx12f_ASAP7_75t_SL)
+    21.1 1259.0 ^ u_pack/wire31908/Y (BUFx16f_ASAP7_75t_SL)
+    55.2 1314.1 ^ u_pack/wire32499/Y (BUFx12f_ASAP7_75t_SL)
+    34.2 1348.3 v u_pack/_414_/Y (OAI21x1_ASAP7_75t_SL)
+   ...
+     0.1 1553.0 ^ u_pack/m_axis_tlast$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_L)
+   -11.6   slack (VIOLATED)
+
+``m_axis_tready`` gated the FIFO's pop, so it reached the read pointer,
+the output register's enables and the frame counters' inputs. The output
+unit now has a skid register behind its output register (commit 9a1d63a):
+the FIFO is popped whenever the skid register is empty, and
+``m_axis_tready`` drives only the two registers. The locked bench passes
+every case with it, at 1,987 pixels per kilocycle.
+
+4 Tile trial
+============
+
+A tile with its parity register copied once per window row, to shorten
+the ``tile_number`` fan-out that missed setup by 22.8 ps in run 22's third
+clone, was built at 4 threads. Synthesis left each copy driving two
+inverters, placement gathered the copies by the ``tile_index`` pin in
+the north-west corner, whose cells covered 83% of a 15 x 16 um area, and
+global route ended with 182 gcells of overflow there (run 22's tile
+cleared its overflow after 14 extra iterations). The change was reverted.
+
+5 Not run
+=========
+
+Run 24's top was not routed further than global route, so it has no
+routed, ECO or sign-off figures.
