@@ -108,6 +108,47 @@ proc eco_access_failure_net {text} {
 }
 
 # ------------------------------------------------------------------------------
+# Guides over the pins
+# ------------------------------------------------------------------------------
+# The grid lines that enclose low and high, one gcell wider on each side
+proc eco_gcell_span {lines low high} {
+  set first 0
+  set last [expr {[llength $lines] - 1}]
+  for {set i 0} {$i < [llength $lines]} {incr i} {
+    if {[lindex $lines $i] <= $low} {
+      set first $i
+    }
+    if {[lindex $lines $i] <= $high} {
+      set last $i
+    }
+  }
+  return [list [lindex $lines [expr {max($first - 1, 0)}]] [lindex $lines [expr {$last + 2}]]]
+}
+
+# Guides a net over the gcells of its pins' bounding box on every routing
+# layer from M1 up to top_layer
+proc eco_guide_over_pins {net top_layer} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set die [$block getDieArea]
+  set box [$net getTermBBox]
+  lassign [eco_gcell_span [$grid getGridX] [$box xMin] [$box xMax]] x_low x_high
+  lassign [eco_gcell_span [$grid getGridY] [$box yMin] [$box yMax]] y_low y_high
+  if {$x_high eq ""} {
+    set x_high [$die xMax]
+  }
+  if {$y_high eq ""} {
+    set y_high [$die yMax]
+  }
+  set guide_box [odb::new_Rect $x_low $y_low $x_high $y_high]
+  set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} continue
+    odb::dbGuide_create $net $layer $layer $guide_box 0
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Incremental route
 # ------------------------------------------------------------------------------
 # Destroys the wires of every net whose connections changed since the
@@ -166,7 +207,9 @@ proc eco_route_changed {snapshot metal_only report drc_report {retries 4}} {
         odb::dbWire_destroy $wire
       }
       # The incremental global route guides only nets whose connections it
-      # saw change, so one pin of a listed net is connected again
+      # saw change, so one pin of a listed net is connected again. Where its
+      # pins stay in their gcells it still gets no guides from there, and is
+      # guided over its pins below.
       set iterm [lindex [$net getITerms] 0]
       if {$iterm ne ""} {
         $iterm disconnect
@@ -178,6 +221,23 @@ proc eco_route_changed {snapshot metal_only report drc_report {retries 4}} {
   }
   puts "eco incremental: [llength $access_nets] nets added for pin access: $access_nets"
   global_route -end_incremental
+
+  # Nets that the global router kept
+  # The incremental global route re-routes a dirty net only where one of its
+  # pins lands in another gcell or on another layer, and guides only those.
+  # A bit moved to the tie cell beside it stays in its gcell, so its net had
+  # no guides, and the detailed router left it without wires and without a
+  # message (revision[1] on run 22's top). Such a net is guided over the
+  # gcells of its pins.
+  global signal_layers
+  set kept {}
+  foreach name [dict keys $routed] {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [llength [$net getGuides]]} continue
+    eco_guide_over_pins $net [lindex [split $signal_layers -] end]
+    lappend kept $name
+  }
+  puts "eco incremental: [llength $kept] nets kept by the global router, guided over their pins: $kept"
 
   # Held nets
   # Every other signal net is held: marked special for the route, so that
