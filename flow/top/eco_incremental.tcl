@@ -149,6 +149,49 @@ proc eco_guide_over_pins {net top_layer} {
 }
 
 # ------------------------------------------------------------------------------
+# Held wires
+# ------------------------------------------------------------------------------
+# Copies the wire of a held net into special wiring of the same shapes and
+# returns it, or NULL for a net without wires. The router reads only the
+# special wiring of a special net.
+proc eco_hold_wire {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return NULL
+  }
+  # One iterator for every net, since deleting SWIG objects corrupted the heap
+  global eco_wire_paths
+  if {![info exists eco_wire_paths]} {
+    set eco_wire_paths [list [odb::dbWirePathItr] [odb::dbWirePath] [odb::dbWirePathShape]]
+  }
+  lassign $eco_wire_paths paths path path_shape
+  set special [odb::dbSWire_create $net ROUTED]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        odb::dbSBox_create $special $via $x $y COREWIRE
+        continue
+      }
+      # The router takes a special box as a centre line and a width, and
+      # stops on a box with both sides odd, so such a patch grows by 1 nm
+      set x_max [$shape xMax]
+      if {[$shape getDX] % 2 && [$shape getDY] % 2} {
+        incr x_max
+      }
+      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] $x_max [$shape yMax] COREWIRE
+    }
+  }
+  return $special
+}
+
+# ------------------------------------------------------------------------------
 # Incremental route
 # ------------------------------------------------------------------------------
 # Destroys the wires of every net whose connections changed since the
@@ -241,27 +284,35 @@ proc eco_route_changed {snapshot metal_only report drc_report {retries 4}} {
 
   # Held nets
   # Every other signal net is held: marked special for the route, so that
-  # the router takes its wires as fixed shapes and routes only the changed
-  # nets. With all wires open to it, the router's first pass swept the whole
-  # die and held 25 GB after 10% of it, where the full route takes 30 GB.
-  # The router still destroys the wires of special nets when it writes the
-  # database, so each held wire is copied to the net's global wire first
-  # and put back after. A held net's guides go, since the last global
-  # route's need not reach its pins (DRT-0218 on 20 nets of run 20's
-  # database). The stored access points go too: with them the router
-  # crashed while writing its own back (dbITerm::setAccessPoint).
+  # the router routes only the changed nets. With all wires open to it, the
+  # router's first pass swept the whole die and held 25 GB after 10% of it,
+  # where the full route takes 30 GB. The router ignores the ordinary wire
+  # of a special net, so each held wire is also copied into special wiring,
+  # which the router keeps clear of. Without it, the revision change on run
+  # 22's top ran revision[0] and revision[1] over the wires of 48 held nets
+  # (two more shorts in LVS). The router still destroys the wires of special
+  # nets when it writes the database, so each held wire is copied to the
+  # net's global wire first and put back after. A held net's guides go,
+  # since the last global route's need not reach its pins (DRT-0218 on 20
+  # nets of run 20's database). The stored access points go too: with them
+  # the router crashed while writing its own back (dbITerm::setAccessPoint).
   set held {}
+  set holds {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     if {[dict exists $routed [$net getName]]} continue
     if {[$net getGlobalWire] ne "NULL"} {
       error "eco incremental: [$net getName] already has a global wire"
     }
+    if {[llength [$net getSWires]]} {
+      error "eco incremental: [$net getName] already has special wiring"
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       set copy [odb::dbWire_create $net 1]
       $copy append $wire
     }
+    dict set holds $net [eco_hold_wire $net]
     $net setSpecial
     $net clearGuides
     lappend held $net
@@ -281,6 +332,10 @@ proc eco_route_changed {snapshot metal_only report drc_report {retries 4}} {
   } message]
   set log [utl::teeStringEnd]
   foreach net $held {
+    set special [dict get $holds $net]
+    if {$special ne "NULL"} {
+      odb::dbSWire_destroy $special
+    }
     $net clearSpecial
     set copy [$net getGlobalWire]
     if {$copy eq "NULL"} continue
