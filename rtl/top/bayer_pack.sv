@@ -140,8 +140,10 @@ module bayer_pack (
     end
   end
 
+  // Every popped beat is written to the skid register, so that its enable
+  // does not wait for m_axis_tready
   always_ff @(posedge clk) begin
-    if (pop && !load_output) begin
+    if (pop) begin
       skid_user       <= frame_first;
       skid_last       <= line_end;
       skid_frame_last <= frame_end;
