@@ -49,13 +49,13 @@ set cap_margin  10
 # FF hold lost 6 to 13 ps from global route to the routed stage (runs 19
 # and 22, a scan hop behind a late leaf of the beat clock). Repair keeps
 # 28 ps, so the tile holds +10 ps at FF in the top's flat timing.
-# Port inputs lost up to 15 ps of setup from global route to the routed
-# stage, behind a hold buffer and the port's BUFx2 (col_raw[7] at -4.7 ps
-# in run 24's tile), so repair keeps 20 ps of setup, and hold repair
-# leaves it as much.
-set setup_margin  20
+set setup_margin  10
 set hold_margin   28
 
+# Hold repair keeps this much setup slack. Port inputs lost up to 15 ps of
+# setup from global route to the routed stage behind a hold buffer and the
+# port's BUFx2 (col_raw[7] at -4.7 ps in run 24's tile). A setup margin of
+# 20 ps in both repairs left global route's incremental pass congested.
 set hold_setup_margin 20
 
 # The platform bars every *xp* cell, which includes the hold buffers. They
