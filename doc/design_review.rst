@@ -334,14 +334,15 @@ following table.
      - revision change in metal
      - Open: on a scratch copy of run 22's routed top the change from
        0x01 to 0x02 moved bits 0 and 1 with no cell added, removed,
-       resized or moved and re-routed only the two bit nets, but left
-       ``revision[1]`` without wires in two attempts, so LVS and the ID
-       read of the changed top were not run (run 22, section 4). On a copy of run
-       20's top, a tie load moved in metal only re-routed 2 nets and left
-       the other 35,933 wires unchanged, LVS passed, and a resized cell
-       failed the metal-only mode (run 23). ``scripts/id_read_sim.sh``
-       reads 0x524D5301 on run 20's ECO netlist and fails when told to
-       expect 0x524D5302.
+       resized or moved, re-routed only the two bit nets with 36,675
+       held, in 438 s at 9.4 GB, and ``scripts/id_read_sim.sh`` read
+       0x524D5302 on the changed netlist and 0x524D5301 on the unchanged
+       copy (run 24, section 5). LVS failed on both copies with 67 shorts
+       that run 22's own ECO route made before the held wires were given
+       to the router as special wiring, so the change has no clean LVS
+       yet. On a copy of run 20's top, a tie load moved in metal only
+       re-routed 2 nets, LVS passed, and a resized cell failed the
+       metal-only mode (run 23).
    * - DR-17
      - floorplan check
      - The tile's check on run 22's final database counts 60 spare scan

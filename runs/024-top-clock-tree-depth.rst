@@ -119,7 +119,49 @@ the north-west corner, whose cells covered 83% of a 15 x 16 um area, and
 global route ended with 182 gcells of overflow there (run 22's tile
 cleared its overflow after 14 extra iterations). The change was reverted.
 
-5 Not run
+5 Revision change in metal
+==========================
+
+Run 22's revision change from 0x01 to 0x02 had left ``revision[1]``
+without wires (run 22, section 4). It was run again on a scratch copy of
+run 22's routed ECO database (``8_eco_route``) at 4 threads, with two
+faults of the incremental route found and fixed in
+``flow/top/eco_incremental.tcl`` (commits 2985c59 and b9ad4fb).
+
+- The incremental global route routes a changed net again only when a
+  pin moves to another gcell or layer, and writes guides only for such
+  nets. Gcells are 0.57 um wide and a revision pair is 0.324 um, so bit
+  1's move from TIELO to TIEHI stayed in one gcell and the net reached
+  the detailed router with no guide, which skipped it without a warning
+  (bit 0's move crossed a gcell edge). A changed net left without guides
+  now gets guides over its pins' gcells, one gcell wider on each side, on
+  M1 to M7.
+- The held nets are marked special, and the detailed router reads only
+  the special wiring of a special net, so it saw none of the held wires
+  and routed the bit nets over 48 of them with no violation reported.
+  Each held wire is now copied into special wiring for the route and
+  taken out after it.
+
+With both fixes the stage re-routed the two bit nets and held 36,675, in
+438 s at a peak of 9.4 GB (``/usr/bin/time -v``). The worst untouched
+setup stayed at -34.27 ps and the worst untouched hold at +8.24 ps; the
+largest change counted as untouched, 4.5 ps, is bit 1's own register,
+because the timer takes the tie nets as constants and finds no endpoint
+behind them. The ID read gave the following lines:
+
+.. code-block:: text
+
+   id_read: PASS ID reads 0x524d5302                          (changed netlist)
+   id_read: PASS ID reads 0x524d5301                          (unchanged copy)
+   id_read: FAIL ID reads 0x524d5302, expected 0x524d5301     (wrong expectation)
+
+LVS failed on both copies with 67 shorts and no open, so the change adds
+none. The five shorts that sign-off prints are on nets that run 22's own
+ECO route re-routed, which ran before the second fix and so routed over
+held wires. Run 22's routed ECO database is therefore not clean, and the
+revision change has no clean LVS yet.
+
+6 Not run
 =========
 
 Run 24's top was not routed further than global route, so it has no
