@@ -52,16 +52,16 @@ set cap_margin  10
 set setup_margin  10
 set hold_margin   28
 
-# Hold repair keeps this much setup slack
+# Hold repair keeps this much setup slack. Port inputs lost up to 15 ps of
+# setup from global route to the routed stage behind a hold buffer and the
+# port's BUFx2 (col_raw[7] at -4.7 ps in run 24's tile). A setup margin of
+# 20 ps in both repairs left global route's incremental pass congested.
 set hold_setup_margin 20
 
-# The platform bars every *xp* cell, which includes the hold buffers. HB1
-# alone is freed for hold repair, since a scan hop or a port input needs
-# 10 to 30 ps at FF. Given all four, repair placed only HB4, which adds
-# 64 ps at FF and 142 ps at SS over a BUFx2: 5,834 of them took 10% of
-# run 24's tile cell area, and the one on col_raw[7] left setup at -4.7 ps
-# where hold had 90 ps to spare at FF.
-set hold_cells {HB1xp67_ASAP7_75t_R}
+# The platform bars every *xp* cell, which includes the hold buffers. They
+# are freed for hold repair alone, since a scan hop or a port input needs
+# 10 to 30 ps at FF, which takes one HB cell or two or three BUFx2.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ------------------------------------------------------------------------------
 # Routing
