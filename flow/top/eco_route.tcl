@@ -504,6 +504,10 @@ if {$routing} {
     foreach fill $best {
       dict set removed [lindex $fill 2] 1
     }
+
+    # The cell starts in its gap, since the legaliser looks no further than
+    # 500 sites and failed on five capture cells in run 24
+    $inst setLocation [lindex $best 0 0] [[[lindex $best 0 2] getBBox] yMin]
   }
   foreach fill [dict keys $removed] {
     odb::dbInst_destroy $fill
