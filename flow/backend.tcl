@@ -390,3 +390,34 @@ proc add_input_slew_limit {path limit_ps} {
   puts "add_input_slew_limit: $count inputs of $path limited to $limit_ps ps"
   return $count
 }
+
+# Hold cells on paths within the limit of their setup margin take the least
+# delay that keeps their hold margin. Repair inserts one kind of hold cell,
+# the one with the most delay, where a port input or scan hop often needs
+# far less.
+proc downsize_hold_cells {setup_limit hold_margin candidates} {
+  set changed 0
+  foreach inst [get_cells -quiet hold*] {
+    set name [get_full_name $inst]
+    set master [get_property $inst ref_name]
+    if {![string match HB* $master]} continue
+    set output [get_pins $name/Y]
+    if {[get_property $output slack_max] >= $setup_limit} continue
+    set kept $master
+    foreach candidate $candidates {
+      if {$candidate eq $master} break
+      replace_cell $name $candidate
+      if {[get_property $output slack_min] >= $hold_margin} {
+        set kept $candidate
+        break
+      }
+    }
+    if {$kept ne $master} {
+      incr changed
+    } else {
+      replace_cell $name $master
+    }
+  }
+  puts "downsize_hold_cells: $changed hold cells made smaller"
+  return $changed
+}

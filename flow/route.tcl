@@ -167,6 +167,15 @@ if {$route_stage eq "global"} {
     }
   }
 
+  # Hold cells on paths near the setup margin
+  if {[info exists hold_downsize_setup]} {
+    global_route -start_incremental
+    downsize_hold_cells $hold_downsize_setup $hold_margin $hold_downsize_cells
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
+
   macro_hold_margins off
 
   # ----------------------------------------------------------------------------

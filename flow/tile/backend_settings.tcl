@@ -63,6 +63,13 @@ set hold_setup_margin 20
 # 10 to 30 ps at FF, which takes one HB cell or two or three BUFx2.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# Repair places only HB4, which adds 64 ps at FF and 142 ps at SS over a
+# BUFx2. At global route, hold cells on paths with less setup than this
+# take the smallest of these that keeps the hold margin. On run 24's
+# routed tile that made 58 smaller and took col_raw[7] from -4.7 ps.
+set hold_downsize_setup 40
+set hold_downsize_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
