@@ -505,9 +505,13 @@ if {$routing} {
       dict set removed [lindex $fill 2] 1
     }
 
-    # The cell starts in its gap, since the legaliser looks no further than
-    # 500 sites and failed on five capture cells in run 24
-    $inst setLocation [lindex $best 0 0] [[[lindex $best 0 2] getBBox] yMin]
+    # A new cell starts in its gap, since the legaliser looks no further
+    # than 500 sites and failed on five capture cells in run 24. A moved
+    # clock driver stays at the centre of its loads: started in its gap it
+    # went 200 um away from two tile clock pins and left them 133 ps late.
+    if {![dict exists $moved $inst]} {
+      $inst setLocation [lindex $best 0 0] [[[lindex $best 0 2] getBBox] yMin]
+    }
   }
   foreach fill [dict keys $removed] {
     odb::dbInst_destroy $fill
