@@ -402,6 +402,13 @@ foreach item [clock_slew_pins $clock_slew_trigger] {
     puts [format "eco route: clock slew %.1f ps at %s, driven by %s (%s), not moved" $slew $pin_name [$inst getName] $master]
     continue
   }
+
+  # The tile trunk is balanced against the registers' tree, so its drivers
+  # stay where the clock-tree stage put them
+  if {[string match tile_clock_* [$inst getName]]} {
+    puts [format "eco route: clock slew %.1f ps at %s, driven by the tile trunk's %s, not moved" $slew $pin_name [$inst getName]]
+    continue
+  }
   set sum_x 0
   set sum_y 0
   set count 0
@@ -549,7 +556,7 @@ if {$routing} {
 }
 
 
-# A net left without wires goes on the access list (up to eight), so that
+# A net left without wires goes on the access list (up to sixteen), so that
 # the next attempt destroys and routes it with the changed nets. Run 22's
 # first ECO left two such nets, one of them not among the changed ones.
 if {![design_is_routed -verbose]} {
@@ -562,7 +569,7 @@ if {![design_is_routed -verbose]} {
       lappend unrouted [$net getName]
     }
   }
-  if {[llength $unrouted] && [llength $unrouted] <= 8} {
+  if {[llength $unrouted] && [llength $unrouted] <= 16} {
     set output [open $access_list a]
     foreach name $unrouted {
       puts $output "$name\tunrouted"
