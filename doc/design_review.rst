@@ -337,7 +337,7 @@ following table.
        resized or moved, re-routed only the two bit nets with 36,675
        held, in 438 s at 9.4 GB, and ``scripts/id_read_sim.sh`` read
        0x524D5302 on the changed netlist and 0x524D5301 on the unchanged
-       copy (run 24, section 5). LVS failed on both copies with 67 shorts
+       copy (run 24, section 6). LVS failed on both copies with 67 shorts
        that run 22's own ECO route made before the held wires were given
        to the router as special wiring, so the change has no clean LVS
        yet. On a copy of run 20's top, a tie load moved in metal only

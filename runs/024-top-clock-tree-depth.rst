@@ -108,8 +108,92 @@ the FIFO is popped whenever the skid register is empty, and
 ``m_axis_tready`` drives only the two registers. The locked bench passes
 every case with it, at 1,987 pixels per kilocycle.
 
-4 Tile trial
-============
+4 Top with the output skid
+==========================
+
+The top was then built from synthesis at commit 9a1d63a (the skid
+register in, flow files of commit 22ad6ee) at 8 threads, on the tile of
+section 5.1, with the two ECO route fixes of section 6 taken in before
+its ECO ran. The following table lists its stages.
+
+======================  ==========  ==========  ==========  ==========
+figure                  CTS         GRT         routed      ECO
+======================  ==========  ==========  ==========  ==========
+setup SS                +11.5 ps    +21.9 ps    +13.1 ps    ECO_SETUP
+hold FF                 +15.5 ps    +3.1 ps     -3.3 ps     ECO_HOLD
+port register offset    41.2 ps     37.4 ps     34.4 ps     ECO_OFFSET
+overflow, DRC           \-          0           0           ECO_DRC
+======================  ==========  ==========  ==========  ==========
+
+Global route started its repair at -19.3 ps on ``u_pack/skid_data[6]``,
+whose enable still followed ``m_axis_tready``, and ended at +21.9 ps. The
+skid register now takes every popped beat (commit b5c1632), which this
+build does not have.
+
+The ECO needed two fixes in ``flow/top/eco_route.tcl``:
+
+#. Its first start stopped on DPL-0036: the legaliser, which looks no
+   further than 500 sites, placed 46 of the 51 new and moved cells and
+   failed on five capture hold cells whose fill gaps lay farther away.
+   New cells now start in the gap chosen for them.
+#. The second start moved ``tile_clock_west_pair0``, a tile clock
+   driver moved for 56.2 ps of slew at tile 1's clock pin, into its gap
+   200 um away. Tile 0's clock then arrived 133 ps late with 399 ps of
+   slew, and hold at its ``scan_in[1]`` read -124.2 ps. A moved clock
+   driver now stays at the centre of its loads.
+
+ECO_RESULT
+
+5 Tile
+======
+
+5.1 Tile at 8 threads
+---------------------
+
+The tile was built from synthesis at commit f9f285b at 8 threads. Its
+final stage read setup -4.7 ps at SS on ``col_raw[7]``, hold +18.0 ps at
+FF, 5,925.1 um2 of cells and no routing violation. Sign-off passed 26
+checks, with slack and the record open:
+
+.. code-block:: text
+
+   560.0  887.7 ^ input external delay
+    13.7  901.4 ^ col_raw[7] (in)
+   191.5 1092.9 ^ hold3885/Y (HB4xp67_ASAP7_75t_R)
+    71.3 1164.2 ^ input173/Y (BUFx2_ASAP7_75t_L)
+     3.7 1168.0 ^ beat_raw[7]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+    -4.7   slack (VIOLATED)
+
+Hold repair had placed 5,834 hold cells, all HB4, about 10% of the cell
+area. With the routed wires, a BUFx2 in place of ``hold3885`` reads
++137.3 ps of setup at SS and +26.0 ps of hold at FF, and HB1 reads
++55.1 ps and +54.8 ps, so the HB4 was far more than the hold margin of
+28 ps needed. Repair inserts one kind of hold cell, the one with the most
+delay.
+
+5.2 Tiles tried
+---------------
+
+The following builds started from the placement of section 5.1 at 8
+threads. The first three did not help.
+
+- Both repairs keeping 20 ps of setup: global route's incremental pass
+  after the repair stopped on GRT-0232.
+- Hold repair alone keeping 20 ps of setup: the databases came out equal
+  to section 5.1's, so that margin never decided a hold cell.
+- HB1 as the only hold cell: the clock-tree stage inserted 7,325 of them
+  (+8% area) and stopped at the resizer's buffer limit, with scan hops
+  16.8 ps short at SS.
+- A pass at global route that gives each hold cell on a path with less
+  than 40 ps of setup the smallest hold cell that keeps the hold margin
+  (``downsize_hold_cells``, commit 6052a0b): it made 62 cells smaller,
+  and the final stage read setup +0.4 ps on ``tile_number[0]`` into the
+  window and hold +19.5 ps at FF.
+
+TILE_SIGNOFF
+
+5.3 Tile trial with copied parity
+---------------------------------
 
 A tile with its parity register copied once per window row, to shorten
 the ``tile_number`` fan-out that missed setup by 22.8 ps in run 22's third
@@ -119,7 +203,7 @@ the north-west corner, whose cells covered 83% of a 15 x 16 um area, and
 global route ended with 182 gcells of overflow there (run 22's tile
 cleared its overflow after 14 extra iterations). The change was reverted.
 
-5 Revision change in metal
+6 Revision change in metal
 ==========================
 
 Run 22's revision change from 0x01 to 0x02 had left ``revision[1]``
@@ -161,7 +245,7 @@ ECO route re-routed, which ran before the second fix and so routed over
 held wires. Run 22's routed ECO database is therefore not clean, and the
 revision change has no clean LVS yet.
 
-6 Not run
+7 Not run
 =========
 
 Run 24's top was not routed further than global route, so it has no

@@ -549,6 +549,56 @@ figure.
      - 0
      - \-
      - `023-top-incremental-eco.rst`
+   * - 24
+     - top
+     - clock tree with a fan-out limit of 4 (run 22's placement)
+     - +3.6
+     - 0
+     - +32.9 / +18.1
+     - \-
+     - \-
+     - 6,301
+     - `024-top-clock-tree-depth.rst`
+   * - 24
+     - top
+     - global route, setup guard missed (m_axis_tready paths)
+     - -11.6
+     - -85.9
+     - +27.8 / +12.2
+     - 0
+     - \-
+     - 6,576
+     - `024-top-clock-tree-depth.rst`
+   * - 24
+     - tile
+     - final at 8 threads, sign-off open on setup
+     - -4.7
+     - -8.0
+     - +34.2 / +18.0
+     - \-
+     - 0
+     - 5,925
+     - `024-top-clock-tree-depth.rst`
+   * - 24
+     - top
+     - detailed route with the output skid
+     - +13.1
+     - 0
+     - +0.1 / -3.3
+     - \-
+     - 0
+     - 6,547
+     - `024-top-clock-tree-depth.rst`
+   * - 24
+     - tile
+     - final with hold cells downsized at global route
+     - +0.4
+     - 0
+     - +36.6 / +19.5
+     - \-
+     - 0
+     - 5,923
+     - `024-top-clock-tree-depth.rst`
 
 2 Records
 =========
