@@ -358,5 +358,6 @@ following table.
      - structure check
      - The tile's structure check passed with no entry for the islands in
        run 22, and an ``[[allow]]`` entry for them failed as matching
-       nothing in the trial build. The top's check, with the revision
-       cells, is open until run 22's top is signed off.
+       nothing in the trial build. The top's structure check passed on
+       run 24's ECO database, with the eight revision pairs and 24
+       islands in and no entry for either.

@@ -119,10 +119,10 @@ its ECO ran. The following table lists its stages.
 ======================  ==========  ==========  ==========  ==========
 figure                  CTS         GRT         routed      ECO
 ======================  ==========  ==========  ==========  ==========
-setup SS                +11.5 ps    +21.9 ps    +13.1 ps    ECO_SETUP
-hold FF                 +15.5 ps    +3.1 ps     -3.3 ps     ECO_HOLD
-port register offset    41.2 ps     37.4 ps     34.4 ps     ECO_OFFSET
-overflow, DRC           \-          0           0           ECO_DRC
+setup SS                +11.5 ps    +21.9 ps    +13.1 ps    +17.0 ps
+hold FF                 +15.5 ps    +3.1 ps     -3.3 ps     +7.2 ps
+port register offset    41.2 ps     37.4 ps     34.4 ps     34.3 ps
+overflow, DRC           \-          0, \-       \-, 0       \-, 0
 ======================  ==========  ==========  ==========  ==========
 
 Global route started its repair at -19.3 ps on ``u_pack/skid_data[6]``,
@@ -142,7 +142,27 @@ The ECO needed two fixes in ``flow/top/eco_route.tcl``:
    slew, and hold at its ``scan_in[1]`` read -124.2 ps. A moved clock
    driver now stays at the centre of its loads.
 
-ECO_RESULT
+The third start left seven nets without wires (the two nets of a moved
+leaf driver and five nets that need the access list), listed them and
+routed in its second attempt: 88 nets re-routed with the rest held, the
+worst untouched setup went from +13.13 to +13.51 ps and the worst
+untouched hold from +10.02 to +9.98 ps (largest changes 3.6 and 1.5 ps).
+After 16 threshold swaps the ECO read setup +17.0 ps at SS and hold
++7.2 ps at FF, and stopped on slew, as it does on any slew or capacitance
+pin:
+
+.. code-block:: text
+
+   eco_capture_cell_1038542/A            320.00  569.29 -249.29 (VIOLATED)
+   u_tile[1].u_tile/scan_en              150.00  319.04 -169.04 (VIOLATED)
+   eco_capture_cell_2438556/A            320.00  437.22 -117.22 (VIOLATED)
+   u_tile[3].u_tile/scan_in[0]           150.00  261.83 -111.83 (VIOLATED)
+
+The capture hold cells on the tiles' ``scan_en`` and ``scan_in`` nets
+found no fill gap near their loads, and started in gaps far away, so
+their wires carry the slew. The gap search has no bound on distance, and
+the legaliser keeps every other cell locked, so no room is made near the
+pins. That is the next fix; the top has no clean ECO database yet.
 
 5 Tile
 ======
@@ -190,7 +210,12 @@ threads. The first three did not help.
   and the final stage read setup +0.4 ps on ``tile_number[0]`` into the
   window and hold +19.5 ps at FF.
 
-TILE_SIGNOFF
+Sign-off on this tile (without ``--release``) passed every check but the
+record, and reported that nothing fails under the pending row for slack,
+which was then removed. Its worst setup is +0.4 ps at SS and its worst
+hold +19.7 ps at FF in the functional mode, and the scan shift
+simulation passed both chains (2,965 shift cycles). The setup is far
+from release 1.1's +17.9 ps; the ``tile_number`` fan-out is its limit.
 
 5.3 Tile trial with copied parity
 ---------------------------------
@@ -248,5 +273,8 @@ revision change has no clean LVS yet.
 7 Not run
 =========
 
-Run 24's top was not routed further than global route, so it has no
-routed, ECO or sign-off figures.
+The first top of run 24 (on run 22's placement) stopped at global route.
+The second reached its ECO database, which stopped on slew pins, so no
+GDS or views were written for it, and neither flat timing, the hand-off,
+its check nor ``signoff run --release`` ran at either level. No record
+was renewed.

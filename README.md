@@ -11,37 +11,36 @@ per cycle, 2.1 Gpixel/s.
 
 ![Routed top](doc/images/top_final.png)
 
-The top of run 20 as signed off for release 1.1 (its ECO database,
-`8_eco`): the eight tiles (hatched, four at each end), the ten SRAMs in
-five mirrored pairs in the centre (hatched), and the top's own cells
-coloured by unit along the bus channel and between the SRAM pairs. The
-routed tile of run 22, with its 30 spare islands drawn as black boxes,
-is in `doc/images/tile_final.png`. Both pictures are drawn by
+The routed top of run 24 (its final database before the ECO): the eight
+tiles (hatched, four at each end), the ten SRAMs in five mirrored pairs
+in the centre (hatched), the top's own cells coloured by unit, the 24
+spare-cell islands as black boxes and the eight revision pairs in
+magenta beside the register file. The routed tile of run 22, with its 30
+islands, is in `doc/images/tile_final.png`. Both pictures are drawn by
 `scripts/dump_placement.tcl` and `scripts/layout_picture.py`.
 
 ## Targets and results
 
-Release 1.2 is not made yet. Its design (spare-cell islands at both
-levels, the ID's revision cells, a register stage on the tile outputs
-with a FIFO of 41 pairs, and an ECO that routes only changed nets) was
-built for the first time in run 22 (`runs/022-release-1-2-first-build.rst`).
-The figures of that build are listed in the following table against the
-targets, which are the specification's (`signoff/*.limits.toml`) and
-those of release 1.2's plan. A dash marks a figure that run 22 did not
-reach.
+Release 1.2 is not made yet. Its design was built in runs 22 and 24
+(`runs/022-release-1-2-first-build.rst`,
+`runs/024-top-clock-tree-depth.rst`), and neither level is signed off.
+The following table lists the targets, which are the specification's
+(`signoff/*.limits.toml`) and those of release 1.2's plan, against the
+newest figure of each and the run that made it. A dash marks a figure
+that no build of release 1.2's design reached.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS under `--release` | FAIL: setup -0.65 ps and capture hold -5.5 ps, record | not run | 22 |
-| sign-off with the tile's fixes | SIGNOFF PASS | FAIL: setup -22.8 ps at SS, 31 endpoints behind `tile_number` | - | 22, third clone |
-| throughput | >= 1,981 pixels per kilocycle | 1,987 | 1,987 | bench `workload`, 22 |
-| top setup at SS | >= +20 ps, sign-off and flat timing | - | -83.4 ps at global route, -34.2 ps routed, -34.3 ps after the ECO (31 port endpoints) | 22 |
-| top hold at FF | >= +10 ps, sign-off and flat timing | - | -0.6 ps routed, +8.2 ps after the ECO | 22 |
-| tile setup / hold at FF | no worse than release 1.1 (+17.9 / +9.7 ps) | -0.65 ps in sign-off / +20.2 ps in the flow | | 22 |
+| sign-off | SIGNOFF PASS under `--release` | OPEN on the record alone: setup +0.4 ps at SS, hold +19.7 ps at FF | not run on a complete top | 24 |
+| throughput | >= 1,981 pixels per kilocycle | 1,987 | 1,987 | bench `workload`, 24 |
+| top setup at SS | >= +20 ps, sign-off and flat timing | | +21.9 ps at global route, +13.1 ps routed, +17.0 ps after the ECO | 24 |
+| top hold at FF | >= +10 ps, sign-off and flat timing | | -3.3 ps routed, +7.2 ps after the ECO | 24 |
+| tile setup / hold at FF | no worse than release 1.1 (+17.9 / +9.7 ps) | +0.4 / +19.7 ps in sign-off | | 24 |
+| port register offset | within 47.15 ps of the mean | | 34.4 ps routed (77.9 ps in run 22) | 24 |
 | spare islands | about 1.5% of the cell area, full scan | 30 islands, 60 scan flops, 1.18% | 24 islands, 48 scan flops | floorplan check, 22 |
-| revision field | ID reads 0x524D5301, set in M1 and M2 | | 0x524D5301 at RTL and on the routed netlist; the change to 0x02 left one bit net without wires | bench `registers`, 22 |
-| ECO re-routed nets | only nets whose connections changed | | 143 of 36,679 (138 changed, 5 listed), 699 s, 12.0 GB | 22 |
-| die | tile 67.97 x 133.92 um, top 960.8 x 174.7 um | kept | kept | 22 |
+| revision field | ID reads 0x524D5301, set in M1 and M2 | | 0x524D5301 on the routed netlist; 0x524D5302 after the change in metal, whose LVS is not clean | 22, 24 |
+| ECO re-routed nets | only nets whose connections changed | | 88 re-routed, 38,475 held, 658 s, 12.4 GB | 24 |
+| die | tile 67.97 x 133.92 um, top 960.8 x 174.7 um | kept | kept | 24 |
 
 Earlier releases, with their figures in their run records:
 
@@ -55,24 +54,31 @@ Earlier releases, with their figures in their run records:
 
 ## Status
 
-Open for release 1.2 (`doc/design_review.rst`, sections 5 and 6):
+Open for release 1.2 (`signoff/pending`, `doc/design_review.rst`,
+sections 5 and 6):
 
-- The top's clock tree leaves its port registers 66 to 78 ps from the
-  registers' mean, against 24 ps in run 19, because `repair_clock_nets`
-  puts repeaters on long leaf nets after the tree is balanced (run 22,
-  section 2). Port paths then miss setup. Global route's reference
-  register is now picked on placement parasitics; the clock tree's own
-  balance after the repeaters is not yet fixed.
-- The tile misses setup by 22.8 ps at SS on the fan-out of
-  `tile_number` into the window with the hold repair that keeps 10 ps of
-  setup, and release 1.1's tile met +17.9 ps (run 22, section 1).
-- The revision change in metal on a routed top (DR-16), the top's
-  margins, release 1.2's records and its clean build are not done.
-- The ECO's incremental route left nets without wires in six attempts on
-  run 22's top before the seventh routed 143 nets, with the rest held, in
-  699 s at 12.0 GB. Listed nets now get one pin connected again inside
-  the incremental global route, and a hold cell taken out again is
-  removed by hand (run 22, section 3).
+- The tile's setup is thin. Hold repair places only HB4 cells (5,834,
+  about 10% of the tile's cells), and one on `col_raw[7]` left setup at
+  -4.7 ps. A pass at global route now gives hold cells on paths with less
+  than 40 ps of setup the smallest hold cell that keeps the hold margin,
+  and the tile's final stage reads +0.4 ps on the `tile_number` fan-out
+  (run 24, section 5), far from release 1.1's +17.9 ps.
+- The top's clock tree now keeps its port registers within 34.4 ps of
+  the mean (a fan-out limit of four gives the register tree five H-tree
+  levels), and a skid register behind the output register keeps
+  `m_axis_tready` out of the FIFO's read side. The top of run 24 was
+  built with the skid register's first form and the tile of commit
+  f9f285b. Its ECO met setup (+17.0 ps at SS) and hold (+7.2 ps at FF),
+  but stopped on 8 slew pins where capture hold cells for the tiles'
+  `scan_en` and `scan_in` found no fill gap near their loads (run 24,
+  section 4), so the top has no clean ECO database and was not signed
+  off under the release bars.
+- The revision change in metal routes both bit nets and reads 0x524D5302,
+  but LVS on the scratch copy shows 67 shorts that run 22's own ECO route
+  made before the held wires were given to the router (run 24,
+  section 6). It has to be shown again on a top whose ECO ran with the
+  fix.
+- Release 1.2's records and its clean `make signoff` are not done.
 
 Open from earlier releases:
 
@@ -93,8 +99,9 @@ Open from earlier releases:
   without overlap (`doc/design_review.rst`, section 3).
 
 RTL changes after the freeze of commit f8c9392 are those of release 1.2's
-plan: the revision cells, the tile-output register stage with the FIFO's
-depth and credit, and the two-cycle drop after the core reset.
+plan (the revision cells, the tile-output register stage with the FIFO's
+depth and credit, and the two-cycle drop after the core reset) and the
+output unit's skid register, which run 24's port paths called for.
 
 ## Use
 
