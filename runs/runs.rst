@@ -599,6 +599,16 @@ figure.
      - 0
      - 5,923
      - `024-top-clock-tree-depth.rst`
+   * - 24
+     - top
+     - ECO, stopped on 8 slew pins
+     - +17.0
+     - 0
+     - +30.7 / +7.2
+     - \-
+     - 0
+     - 6,552
+     - `024-top-clock-tree-depth.rst`
 
 2 Records
 =========
