@@ -164,6 +164,36 @@ their wires carry the slew. The gap search has no bound on distance, and
 the legaliser keeps every other cell locked, so no room is made near the
 pins. That is the next fix; the top has no clean ECO database yet.
 
+Sign-off (without ``--release``) ran on this ECO database, which has no
+GDS. Slack passed in every mode and corner, and reported that nothing
+fails under the pending row for the top's slack, which was removed. The
+worst slacks it read are listed in the following table.
+
+==============  ===========  ===========
+mode            setup SS     hold FF
+==============  ===========  ===========
+func, bist      +20.4 ps     +9.3 ps
+capture         +1,380 ps    +2.5 ps
+shift           +1,380 ps    +9.3 ps
+==============  ===========  ===========
+
+Electrical failed on the 8 slew pins above, and structure (with the
+revision pairs and islands and no ``[[allow]]`` entry), equivalence,
+crossings, constraints, exceptions, power, IR drop and the gate-level
+simulation passed. Three other checks failed:
+
+- Clocks: 78.4 ps of clock-pin slew at TT, against 60 ps, on three
+  registers of ``g_group[1].u_repeater``'s data clock leaf, which the
+  ECO had moved for that slew without mending it. The port register
+  offset passed.
+- Routing: eight end-of-line spacing violations on M4 from the ECO's
+  route, six at the hold cell that started in a far fill gap at (305.8,
+  138.5) um, which the router had not reported.
+- DRC and LVS, for want of the GDS that the stopped ECO did not write.
+
+The top is therefore not signed off, and its record (cell area 6,551.7
+um2 against release 1.1's 5,970.3) was not renewed.
+
 5 Tile
 ======
 

@@ -31,10 +31,10 @@ that no build of release 1.2's design reached.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS under `--release` | OPEN on the record alone: setup +0.4 ps at SS, hold +19.7 ps at FF | not run on a complete top | 24 |
+| sign-off | SIGNOFF PASS under `--release` | OPEN on the record alone: setup +0.4 ps at SS, hold +19.7 ps at FF | FAIL: slew pins, clock slew on one leaf, 8 routing violations, no GDS for DRC and LVS; slack passes | 24 |
 | throughput | >= 1,981 pixels per kilocycle | 1,987 | 1,987 | bench `workload`, 24 |
-| top setup at SS | >= +20 ps, sign-off and flat timing | | +21.9 ps at global route, +13.1 ps routed, +17.0 ps after the ECO | 24 |
-| top hold at FF | >= +10 ps, sign-off and flat timing | | -3.3 ps routed, +7.2 ps after the ECO | 24 |
+| top setup at SS | >= +20 ps, sign-off and flat timing | | +20.4 ps in sign-off (+17.0 ps in the ECO's own timing); flat timing not run | 24 |
+| top hold at FF | >= +10 ps, sign-off and flat timing | | +9.3 ps in sign-off, +2.5 ps in the capture mode; flat timing not run | 24 |
 | tile setup / hold at FF | no worse than release 1.1 (+17.9 / +9.7 ps) | +0.4 / +19.7 ps in sign-off | | 24 |
 | port register offset | within 47.15 ps of the mean | | 34.4 ps routed (77.9 ps in run 22) | 24 |
 | spare islands | about 1.5% of the cell area, full scan | 30 islands, 60 scan flops, 1.18% | 24 islands, 48 scan flops | floorplan check, 22 |
@@ -68,11 +68,14 @@ sections 5 and 6):
   levels), and a skid register behind the output register keeps
   `m_axis_tready` out of the FIFO's read side. The top of run 24 was
   built with the skid register's first form and the tile of commit
-  f9f285b. Its ECO met setup (+17.0 ps at SS) and hold (+7.2 ps at FF),
-  but stopped on 8 slew pins where capture hold cells for the tiles'
-  `scan_en` and `scan_in` found no fill gap near their loads (run 24,
-  section 4), so the top has no clean ECO database and was not signed
-  off under the release bars.
+  f9f285b. Sign-off on its ECO database passed slack (setup +20.4 ps at
+  SS, hold +9.3 ps at FF, +2.5 ps in the capture mode) and failed on 8
+  slew pins where capture hold cells for the tiles' `scan_en` and
+  `scan_in` found no fill gap near their loads (run 24, section 4). It
+  also failed on 78.4 ps of clock slew at TT on one leaf (60 ps allowed)
+  and on eight spacing violations from the ECO's route. The ECO stops on
+  slew pins, so no GDS or views were written, DRC and LVS could not run,
+  and the top is not signed off.
 - The revision change in metal routes both bit nets and reads 0x524D5302,
   but LVS on the scratch copy shows 67 shorts that run 22's own ECO route
   made before the held wires were given to the router (run 24,
