@@ -136,9 +136,9 @@ reference model, and pytest its unit checks.
 `build/` holds every result and is not committed. Each stage is redone
 when the content of its inputs or its command changes. The thread count
 is part of the command, so every target of one build folder runs at the
-same `THREADS` (8 by default), or the stages are built again. A CI run of commit 3b35b3f in a fresh clone, with an
-empty HOME and an empty build folder, passed all eight steps in 31
-minutes at four threads.
+same `THREADS` (8 by default), or the stages are built again. A CI run of commit c4302df in a fresh clone, with an
+empty HOME and an empty build folder, passed all eight steps at four
+threads.
 
 ## Documents
 
