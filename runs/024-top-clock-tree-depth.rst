@@ -162,7 +162,12 @@ The capture hold cells on the tiles' ``scan_en`` and ``scan_in`` nets
 found no fill gap near their loads, and started in gaps far away, so
 their wires carry the slew. The gap search has no bound on distance, and
 the legaliser keeps every other cell locked, so no room is made near the
-pins. That is the next fix; the top has no clean ECO database yet.
+pins. That is the next fix; the top has no clean ECO database yet. A
+trial that kept a cell with no gap within 20 um at its place, took out
+the fill within 15 um and four rows of it and let the cells there move
+freed only nine cells around the five capture cells, whose loads are the
+tiles' pins under the bus channel, and stopped on DPL-0036 again. It was
+not kept.
 
 Sign-off (without ``--release``) ran on this ECO database, which has no
 GDS. Slack passed in every mode and corner, and reported that nothing
