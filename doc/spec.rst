@@ -711,7 +711,12 @@ the bus channel to the eight tile clock pins, the SRAMs and the top's
 registers. Each tile clock pin is reached earlier than the top's registers
 by the tile's own insertion delay, taken from the tile's clock-tree report,
 so that registers on both sides of every tile port are clocked together.
-The SRAM clock pins hang on the register tree.
+The SRAM clock pins hang on the register tree. The register tree is an
+H-tree of five levels over leaf clusters of about ten registers, so that
+no bottom region is wider than about 77 um and no leaf connection needs a
+repeater after the tree is balanced (run 24). Registers on port paths
+must lie within 47.15 ps (5% of the period) of the registers' mean clock
+arrival.
 
 9 Floorplan
 ===========
