@@ -713,8 +713,9 @@ by the tile's own insertion delay, taken from the tile's clock-tree report,
 so that registers on both sides of every tile port are clocked together.
 The SRAM clock pins hang on the register tree. The register tree is an
 H-tree of five levels over leaf clusters of about ten registers, so that
-no bottom region is wider than about 77 um and no leaf connection needs a
-repeater after the tree is balanced (run 24). Registers on port paths
+no bottom region is wider than about 77 um and the repeaters that clock
+slew needs after the tree is balanced lie on short connections (run 24).
+Registers on port paths
 must lie within 47.15 ps (5% of the period) of the registers' mean clock
 arrival.
 
