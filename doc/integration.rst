@@ -198,10 +198,11 @@ of each reset alone is listed in the following table.
    * - ``reg_rst_n`` alone
      - Not affected. Frames go on.
      - ``reg_ack`` is low from the fourth ``reg_clk`` edge. A request
-       dropped during the reset takes effect if the register port took
-       ``reg_req`` at a ``reg_clk`` edge before the third edge after
-       ``reg_rst_n`` falls, else not. The first request after the reset
-       completes normally.
+       dropped during the reset takes effect if ``reg_req`` was high at
+       two or more ``reg_clk`` edges before the third edge after
+       ``reg_rst_n`` falls, has no effect if it was high at none of
+       them, and may take effect or not if it was high at one. The first
+       request after the reset completes normally.
 
 A transfer in the first cycle after a reset ends is handled as any other.
 While ``test_mode`` is 1, the core reset follows ``rst_n`` directly, so

@@ -553,11 +553,12 @@ event                      stream                                              r
                                                                                the reset may be performed again after the
                                                                                reset ends.
 ``reg_rst_n`` alone        unaffected, frames go on                            ``reg_ack`` low. A request dropped during the
-                                                                               reset takes effect if the register port took
-                                                                               ``reg_req`` at a ``reg_clk`` edge before the
-                                                                               third edge after ``reg_rst_n`` falls, else not.
-                                                                               The first request after the reset completes
-                                                                               normally.
+                                                                               reset takes effect if ``reg_req`` was high at two
+                                                                               or more ``reg_clk`` edges before the third edge
+                                                                               after ``reg_rst_n`` falls, has no effect if it was
+                                                                               high at none of them, and may take effect or not
+                                                                               if it was high at one. The first request after the
+                                                                               reset completes normally.
 =========================  ==================================================  ==================================================
 
 A transfer in the first cycle after either reset ends is handled as any

@@ -402,7 +402,7 @@ stability          a beat offered while TREADY is low is offered again unchanged
 beat count         no beat beyond the planned frames, and none in the 300 cycles after the last
 unknown values     ``m_axis_tvalid``, ``s_axis_tready``, ``reg_ack``, ``bist_done`` and ``bist_fail``
                    are never unknown after the first reset, and output beats hold no unknown bit
-core reset         ``s_axis_tready`` and ``m_axis_tvalid`` low from the fourth ``clk`` edge after
+core reset         ``s_axis_tready`` and ``m_axis_tvalid`` low from the third ``clk`` edge after
                    ``rst_n`` falls, ``reg_ack`` low from the fourth ``reg_clk`` edge, until the reset ends
 register reset     ``reg_ack`` low from the fourth ``reg_clk`` edge after ``reg_rst_n`` falls
 BIST outputs       ``bist_done`` and ``bist_fail`` low outside the BIST run

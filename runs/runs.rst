@@ -659,6 +659,16 @@ figure.
      - 0
      - 6,545
      - `025-one-feed-point-a-bump.rst`
+   * - 26
+     - top
+     - RTL simulation: request dropped in a register port reset, locked bench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `026-register-reset-drop.rst`
 
 2 Records
 =========

@@ -263,7 +263,7 @@ module axis_sink #(
   // Every clock
   // ---------------------------------------------------------------------------
   // Outputs are judged only once the first core reset has acted, since the
-  // gate-level runs start every flop at any value (spec: from the fourth edge)
+  // gate-level runs start every flop at any value
   int reset_edges = 0;
 
   always @(posedge clk) begin

@@ -324,8 +324,8 @@ module remosaic_tb;
     cycle++;
     core_reset_edges = (rst_n === 1'b0) ? core_reset_edges + 1 : 0;
 
-    // The reset acts from the third edge, so the ports are low from the fourth
-    if (core_reset_edges > 3) begin
+    // The reset acts from the third edge, and the ports are low from that edge
+    if (core_reset_edges > 2) begin
       if (s_axis_tready !== 1'b0)
         report("s_axis_tready is not low in core reset");
       if (m_axis_tvalid !== 1'b0)
